@@ -32,6 +32,10 @@ LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>&1)
 # $(call lay_out,SCRIPT)
 lay_out = $(LAYOUT) -no_init -no_splash -exit $(1)
 
+# Settings of the layout tool's own, which the flow sources before repair
+LAYOUT_SETTINGS := tools/layout_settings.tcl
+export LAYOUT_SETTINGS
+
 # Pictures
 # The layout tool draws none; OpenROAD draws them from a DEF.
 VIEWER := openroad
