@@ -60,11 +60,12 @@ set_output_delay {*}$core -max 530 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 
 # Scan chains
-# The chains carry nothing in functional mode but are timed on the core
-# clock with the mesh budget, so that no chain end is left unconstrained.
-set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
+# The chains carry data only in a shift, from a tester at 100 MHz. They are
+# timed on the core clock with 100 ps outside, so that no chain end is left
+# unconstrained, while a bank's chain end may cross half the die to its port.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Reset and PLL
@@ -73,7 +74,9 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # synchronizer and every gated handshake output within one core period, so
 # that no port offers or takes a transfer a cycle into reset; there is no
 # hold relation to any clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# The pin's edge bears no relation to the tree, so its delay counts from the
+# ideal clock edge and not from the registers' mean arrival.
+set_input_delay -clock clk_core 0 [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # The lock leaves the PLL on a reference edge (its view's arc from ref_clk),

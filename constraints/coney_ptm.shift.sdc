@@ -57,7 +57,8 @@ set_output_delay {*}$shift -min 0 $data_outputs
 # Reset and PLL
 # rst_n asserts the core reset asynchronously, as in the functional mode;
 # the PLL lock is masked by test_mode.
-set_input_delay {*}$shift 0 [get_ports rst_n]
+# As there, its delay counts from the ideal clock edge.
+set_input_delay -clock scan_clk 0 [get_ports rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # Each bank releases rst_n with its own synchronizer; the assertion is bounded.
