@@ -1,5 +1,5 @@
 # Sign-off of the top level: head, spine and south strip, eight banks and the PLL
-include = "signoff/coney_ptm.limits.toml"
+include = ["signoff/coney_ptm.limits.toml", "power/coney_ptm.sources.toml"]
 design = "designs/coney_ptm.json"
 
 [files]
@@ -55,12 +55,12 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.47]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["in0_*", "in1_*", "eg_*", "lane*"]
