@@ -36,6 +36,10 @@ lay_out = $(LAYOUT) -no_init -no_splash -exit $(1)
 LAYOUT_SETTINGS := tools/layout_settings.tcl
 export LAYOUT_SETTINGS
 
+# The layout tool's repair of a routed layout, which the flow's ECO stages source
+ROUTED_REPAIR := tools/routed_repair.tcl
+export ROUTED_REPAIR
+
 # Pictures
 # The layout tool draws none; OpenROAD draws them from a DEF.
 VIEWER := openroad
