@@ -26,7 +26,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: all check signoff-function signoff-early signoff clean
 
-all: bank-place top-place top-clock-trial top-image
+all: bank-backend top-backend top-check-final
 
 # Function of both levels in the sign-off command, without layout
 signoff-function:
@@ -40,7 +40,8 @@ signoff-early: $(BANK_BUILD)/legalize.odb $(TOP_BUILD)/synth.v
 
 check: signoff-function bank-place bank-equivalence signoff-early bank-check
 
-signoff:
+# The top's check of levels reads the bank's whole run from its default folder.
+signoff: bank-backend top-backend
 	$(SIGNOFF) run signoff/ptm_bank.toml
 	$(SIGNOFF) run signoff/coney_ptm.toml
 	$(MAKE) own-checks

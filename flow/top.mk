@@ -11,6 +11,7 @@ TOP_LAYOUT := build/coney_ptm
 CHECKS := build/checks
 TOP_NETLIST ?= $(TOP_LAYOUT)/synth.v
 TOP_SDC ?= constraints/coney_ptm.func.sdc
+TOP_SHIFT_SDC ?= constraints/coney_ptm.shift.sdc
 PLL_LEF := views/ptm_pll.lef
 PLL_SLOW_LIB := views/ptm_pll_ss.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -30,19 +31,19 @@ endif
 BANK_LEF ?= $(TOP_LAYOUT)/placeholder/ptm_bank.lef
 BANK_LIB ?= $(TOP_LAYOUT)/placeholder/ptm_bank.lib
 
-TOP_FLOW := flow/top_settings.tcl flow/top_procs.tcl
+TOP_FLOW := flow/top_settings.tcl flow/top_procs.tcl $(LAYOUT_SETTINGS)
 TOP_VIEWS := $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB) $(PLL_LEF) $(PLL_SLOW_LIB)
 # The stages from the clock tree on time the fast and typical corners too.
 TOP_CORNER_VIEWS := $(foreach corner,tt ff,$(BANK_LIB:_ss.lib=_$(corner).lib) views/ptm_pll_$(corner).lib)
-TOP_ENV := TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+TOP_ENV := TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_SLOW_LIB)
 
 # Pictures and the checks read the layout in openroad, which has odb's Python.
 OPENROAD ?= openroad
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-clock-trial top-image top-bumps top-ir \
-	top-check bank-check test-check-floorplan top-stamp-check top-scan-swap top-global-place \
-	top-scan-stitch top-cts top-route top-finish top-gds top-clock-report top-layout-image \
+	top-check top-check-final bank-check test-check-floorplan top-stamp-check top-scan-swap top-global-place \
+	top-scan-stitch top-cts top-shift-hold top-route top-finish top-gds top-clock-report top-layout-image \
 	top-backend top-signoff-layout
 
 # $(call top_stamp,FILE,INPUTS)
@@ -81,8 +82,28 @@ $(eval $(call top_stage,scan_stitch,scan_stitch.odb,$(TOP_LAYOUT)/global_place.o
 $(eval $(call top_stage,place,placed.odb,$(TOP_LAYOUT)/scan_stitch.odb))
 $(eval $(call top_stage,clock_trial,clock_trial.rpt,$(TOP_LAYOUT)/placed.odb))
 $(eval $(call top_stage,cts,cts.odb,$(TOP_LAYOUT)/placed.odb $(TOP_CORNER_VIEWS)))
-$(eval $(call top_stage,route,route.odb,$(TOP_LAYOUT)/cts.odb $(TOP_CORNER_VIEWS)))
-$(eval $(call top_stage,finish,final.odb,$(TOP_LAYOUT)/route.odb $(TOP_CORNER_VIEWS)))
+$(eval $(call top_stage,shift_hold,cts_shift.odb,$(TOP_LAYOUT)/cts.odb $(TOP_CORNER_VIEWS) $(TOP_SHIFT_SDC)))
+$(eval $(call top_stage,route,route.odb,$(TOP_LAYOUT)/cts_shift.odb $(TOP_CORNER_VIEWS)))
+$(eval $(call top_stage,finish,final.odb,$(TOP_LAYOUT)/route_shift.odb $(TOP_CORNER_VIEWS)))
+
+# Repair of the routed layout, one mode a stage: the functional mode, then
+# the shift mode on its result
+# $(call top_eco,MODE,INPUT)
+define top_eco
+$(TOP_LAYOUT)/stamps/layout_route_$(1): top-stamp-check $(TOP_LAYOUT)/$(2) $(TOP_CORNER_VIEWS) $(TOP_SHIFT_SDC) \
+		$(ROUTED_REPAIR) $(TOP_VIEWS)
+	@$$(call top_stamp,$$@,$(TOP_LAYOUT)/$(2) $(TOP_CORNER_VIEWS) $(TOP_SHIFT_SDC) $(ROUTED_REPAIR) \
+		flow/top_route_eco.tcl $(TOP_FLOW) $(TOP_VIEWS))
+
+$(TOP_LAYOUT)/route_$(1).odb: $(TOP_LAYOUT)/stamps/layout_route_$(1)
+	rm -f $$@
+	mkdir -p $(TOP_LAYOUT)/logs
+	TOP_ECO_MODE=$(1) $(TOP_ENV) $$(call lay_out,flow/top_route_eco.tcl) \
+		> $(TOP_LAYOUT)/logs/layout_route_$(1).log 2>&1 \
+		|| { tail -n 20 $(TOP_LAYOUT)/logs/layout_route_$(1).log; exit 1; }
+endef
+$(eval $(call top_eco,func,route.odb))
+$(eval $(call top_eco,shift,route_func.odb))
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-pins: $(TOP_LAYOUT)/pins.odb
@@ -93,6 +114,7 @@ top-scan-stitch: $(TOP_LAYOUT)/scan_stitch.odb
 top-place: $(TOP_LAYOUT)/placed.odb
 top-clock-trial: $(TOP_LAYOUT)/clock_trial.rpt
 top-cts: $(TOP_LAYOUT)/cts.odb
+top-shift-hold: $(TOP_LAYOUT)/cts_shift.odb
 top-route: $(TOP_LAYOUT)/route.odb
 top-finish: $(TOP_LAYOUT)/final.odb
 
@@ -128,7 +150,7 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/stamps/gds
 		--lef $(abspath $(TOP_GDS_LEFS)) --gds $(abspath $(TOP_CELL_GDS)) --allow-empty $(TOP_EMPTY_CELLS) --out $@ \
 		> $(TOP_LAYOUT)/logs/gds.log 2>&1 || { tail -n 20 $(TOP_LAYOUT)/logs/gds.log; exit 1; }
 
-top-backend: top-gds top-clock-report top-ir top-layout-image
+top-backend: top-gds top-clock-report top-ir top-bumps top-layout-image
 
 # First sign-off of the layout, its function left out
 TOP_SIGNOFF_LAYOUT := placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics
@@ -150,8 +172,12 @@ $(TOP_LAYOUT)/floorplan.png: $(TOP_LAYOUT)/placed.odb flow/top_image.tcl
 		$(OPENROAD) -no_init -exit flow/top_image.tcl > $(TOP_LAYOUT)/logs/image.log 2>&1 \
 		|| { tail -n 20 $(TOP_LAYOUT)/logs/image.log; exit 1; }
 
-# Bumps and the supply sources for sign-off
-top-bumps: $(TOP_LAYOUT)/power_sources.toml
+# Bumps and the supply sources for sign-off. The sign-off configuration
+# reads the committed copy, which the layout's own replaces.
+top-bumps: power/coney_ptm.sources.toml
+
+power/coney_ptm.sources.toml: $(TOP_LAYOUT)/power_sources.toml
+	cmp -s $< $@ || cp $< $@
 
 $(TOP_LAYOUT)/power_sources.toml: $(TOP_LAYOUT)/final.def power/bump_plan.py
 	python3 power/bump_plan.py --def $(TOP_LAYOUT)/final.def \
@@ -177,6 +203,14 @@ top-check: $(TOP_LAYOUT)/placed.odb scripts/check_floorplan.py
 		$(addprefix --lef ,$(CHECK_TOP_LEFS)) --settings flow/top_settings.tcl \
 		> $(CHECKS)/coney_ptm.floorplan.txt 2>&1; status=$$?; \
 		grep -a -E '^(pass|FAIL|     |info|check_floorplan)' $(CHECKS)/coney_ptm.floorplan.txt; exit $$status
+
+# The same checks on the routed top, whose wires must stay on M1 to M7
+top-check-final: $(TOP_LAYOUT)/final.def scripts/check_floorplan.py
+	mkdir -p $(CHECKS)
+	python3 scripts/check_floorplan.py --level top --def $(TOP_LAYOUT)/final.def \
+		$(addprefix --lef ,$(CHECK_TOP_LEFS)) --settings flow/top_settings.tcl \
+		> $(CHECKS)/coney_ptm.final_floorplan.txt 2>&1; status=$$?; \
+		grep -a -E '^(pass|FAIL|     |info|check_floorplan)' $(CHECKS)/coney_ptm.final_floorplan.txt; exit $$status
 
 bank-check: $(BANK_CHECKED_DEF:.def=.odb) scripts/check_floorplan.py
 	mkdir -p $(CHECKS)

@@ -5,9 +5,20 @@ source [file join [file dirname [info script]] top_procs.tcl]
 
 set_thread_count $threads
 read_corner_views $repair_corners
-read_db $build_dir/route.odb
+read_db $build_dir/route_shift.odb
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# Violations that the shift mode's repair left are routed first, before the
+# constraints are read, as in the repair stages. What stays is reported
+# here and judged by sign-off's routing check.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] route_bottom_layer route_top_layer
+file mkdir $build_dir/reports
+detailed_route -output_drc $build_dir/reports/finish_route_drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+set violations [detailed_route_num_drvs]
+puts "finish: $violations routing violations, see $build_dir/reports/finish_route_drc.rpt"
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -102,6 +113,41 @@ foreach inst [$block getInsts] {
   }
   puts [format "clock trim: %-22s %.1f ps, now %.1f ps with %d of %d cells in %s, for %.1f ps" $name \
     $before [group_mean $inst] $count [llength $cells] $vt $target]
+}
+
+# Clock gates' own trees
+# A gate's tree can reach across the head strip: on the routed wires the
+# entry registers of one response buffer came out at 626 ps at the slow
+# corner, 118 ps after the head group's mean and over the insertion limit.
+# A gate whose latest register lies more than the allowance after the head
+# group's mean takes the faster flavour for every buffer of its tree, if
+# that brings the register sooner.
+set gate_trim_allowance 40.0
+proc latest_sink {net} {
+  set latest 0.0
+  foreach iterm [clock_sinks $net] {
+    set latest [expr {max($latest, [get_property [sta_pin $iterm] arrival_max_rise])}]
+  }
+  return $latest
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || ![llength [clock_sinks $net]]} continue
+  set before [latest_sink $net]
+  if {$before <= $target + $gate_trim_allowance} continue
+  set cells [tree_cells $net]
+  set masters [lmap cell $cells {[$cell getMaster] getName}]
+  set_flavour $cells SL
+  set after [latest_sink $net]
+  if {$after >= $before} {
+    foreach cell $cells master $masters {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    set after $before
+  }
+  puts [format "clock trim: gate %s, latest register %.1f ps, now %.1f ps with %d cells in SL" \
+    [$inst getName] $before $after [llength $cells]]
 }
 set_dont_touch [get_cells clock_*]
 

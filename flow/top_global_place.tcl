@@ -138,6 +138,38 @@ dict for {name group} $groups {
 # and the clock stays ideal until the tree is built.
 global_placement -timing_driven -density $place_density
 
+# The response buffers' entries feed the egress in the head strip, behind
+# one clock gate per buffer. Left free, the placer put some entries of the
+# southern banks' buffers in the last channel, near the arrival registers;
+# the gate's tree then spanned 430 um and reached them 80 ps after the top's
+# other registers, on paths to the egress port. Entries and gates outside
+# the head strip join their buffer's other entries there, and legalization
+# places them.
+set head_bottom_dbu [um_to_dbu $head_bottom]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_head\.u_response\.gen_bank\\?\[\d+\\?\]\.u_buffer)\.(entry_|u_entry_gate\.)} \
+      [$inst getName] -> buffer]} {
+    dict lappend buffers $buffer $inst
+  }
+}
+set moved 0
+dict for {buffer insts} $buffers {
+  set inside [lmap inst $insts {expr {[lindex [$inst getLocation] 1] >= $head_bottom_dbu ? $inst : [continue]}}]
+  if {![llength $inside]} {
+    error "placement: no entry of $buffer lies in the head strip"
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap inst $inside {lindex [$inst getLocation] 0}]] / [llength $inside]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap inst $inside {lindex [$inst getLocation] 1}]] / [llength $inside]}]
+  foreach inst $insts {
+    if {[lindex [$inst getLocation] 1] < $head_bottom_dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "placement: $moved response entries and gates moved into the head strip"
+
 report_design_area
 write_db $build_dir/global_place.odb
 write_def $build_dir/global_place.def

@@ -107,7 +107,8 @@ puts "spine: $removed via stack shapes between M2 and M7 removed"
 # carried south past its edge to the nearest core VSS strap on M8 and joined
 # there by the same via array that pdngen puts between M8 and M9. A stripe
 # whose path would touch an M9 strap of another net is left out. Single V8
-# cuts at the grid's pitch broke the cut spacing rules.
+# cuts at the grid's pitch broke the cut spacing rules. Each wire covers its
+# stripe to the PLL's far edge, where a VSS bump lands on it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set pll [lindex [instances_of $pll_master] 0]
@@ -119,6 +120,8 @@ set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set vss [$block findNet VSS]
 set m9_blockers {}
+set m9_ground {}
+set bridge_overlap [um_to_dbu 0.1]
 set m8_ground {}
 set ground_vias {}
 set via89 ""
@@ -142,6 +145,9 @@ foreach net [$block getNets] {
       if {[$box getTechLayer] eq $m9 && $net ne $vss} {
         lappend m9_blockers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
+      if {[$box getTechLayer] eq $m9 && $net eq $vss} {
+        lappend m9_ground [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
       if {[$box getTechLayer] eq $m8 && $net eq $vss && [$box yMax] <= $pll_y} {
         lappend m8_ground [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
@@ -151,7 +157,6 @@ foreach net [$block getNets] {
 if {$via89 eq ""} {
   error "pdngen made no via between M8 and M9"
 }
-set overlap [um_to_dbu 1.0]
 set spacing [um_to_dbu 0.5]
 set joined 0
 set ground_wire [odb::dbSWire_create $vss ROUTED]
@@ -169,7 +174,7 @@ foreach mpin [[[$pll getMaster] findMTerm VSS] getMPins] {
     }
     if {$strap eq ""} continue
     set y0 [lindex $strap 1]
-    set y1 [expr {$pll_y + [$shape yMin] + $overlap}]
+    set y1 [expr {$pll_y + [$shape yMax]}]
     set clear 1
     foreach box $m9_blockers {
       lassign $box bx0 by0 bx1 by1
@@ -179,6 +184,22 @@ foreach mpin [[[$pll getMaster] findMTerm VSS] getMPins] {
     }
     if {!$clear} continue
     odb::dbSBox_create $ground_wire $m9 $x0 $y0 $x1 $y1 STRIPE
+
+    # A core VSS strap on M9 that stops short of the stripe, closer than
+    # the spacing rule allows, is carried on to meet it.
+    foreach box $m9_ground {
+      lassign $box bx0 by0 bx1 by1
+      set gap_y0 [expr {max($by0, $y0)}]
+      set gap_y1 [expr {min($by1, $y1)}]
+      if {$gap_y1 <= $gap_y0} continue
+      if {$bx1 < $x0 && $x0 - $bx1 < $spacing} {
+        odb::dbSBox_create $ground_wire $m9 [expr {$bx1 - $bridge_overlap}] $gap_y0 \
+          [expr {$x0 + $bridge_overlap}] $gap_y1 STRIPE
+      } elseif {$bx0 > $x1 && $bx0 - $x1 < $spacing} {
+        odb::dbSBox_create $ground_wire $m9 [expr {$x1 - $bridge_overlap}] $gap_y0 \
+          [expr {$bx0 + $bridge_overlap}] $gap_y1 STRIPE
+      }
+    }
 
     # Where a core VSS strap on M9 already meets the M8 strap under the
     # stripe, its own vias join them, and a second array would cut into them.

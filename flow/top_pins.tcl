@@ -97,7 +97,12 @@ dict for {row names} $row_ports {
   }
   set_io_pin_constraint -pin_names $names -region left:[expr {$gap_bottom + 1}]-[expr {$bank_bottom - 1}]
 }
-set_io_pin_constraint -pin_names $west -region left:[expr {$head_bottom + 2}]-[expr {$die_height - 2}]
+# The scan clock and test mode go to the bypass mux beside the PLL in the
+# northeast corner, so they take the north end of the edge.
+set mux_ports {scan_clk test_mode}
+set west [lmap name $west {expr {$name in $mux_ports ? [continue] : $name}}]
+set_io_pin_constraint -pin_names $mux_ports -region left:[expr {$die_height - 12}]-[expr {$die_height - 2}]
+set_io_pin_constraint -pin_names $west -region left:[expr {$head_bottom + 2}]-[expr {$die_height - 14}]
 
 # The M7 supply straps reach the north and south edges, with their stacks of
 # vias down to the rails, so no pin stands over them there.

@@ -30,10 +30,20 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 
 # Repair
-# Ports get buffers, except the clocks and test_mode, which case analysis
-# holds: scan_en has its own tree from the stitching.
+# The layout tool's own settings come first; its database keeps them for
+# the later stages.
+source $::env(LAYOUT_SETTINGS)
+
+# Every port gets a buffer. Case analysis would hide test_mode and scan_clk
+# from the buffering and from the slew repair, although both cross the die
+# (scan_clk is the core clock in shift mode), so it is lifted here. The nets
+# between the ports and their buffers are kept as they are, or setup repair
+# takes some buffers out again. scan_en has its own tree from the stitching.
+unset_case_analysis [get_ports {test_mode scan_clk}]
 buffer_ports -inputs -outputs
+set_dont_touch [get_nets -of_objects [get_ports *]]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_clk}]
 repair_timing -setup -setup_margin $place_setup_margin
 
 # Legalization

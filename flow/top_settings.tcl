@@ -104,6 +104,10 @@ set tap_buffer BUFx12f_ASAP7_75t_SL
 set spine_vertical_layers {M1 M3 M5 M7}
 set spine_middle {0.5 0.8}
 set spine_adjustment 0.5
+set mouth_depth 3.5
+set mouth_adjustment 0.4
+set row0_spine_m7_adjustment 0.7
+set route_calls 5
 # Detailed routing starts only from global routes whose worst slacks at the
 # slow and fast corners are above the gate values.
 set route_congestion_iterations 100
@@ -131,12 +135,20 @@ set group_root_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_7
   BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 
 # Repair after the tree
+# Hold margins stand just under 0, since the layout tool pads, at any margin
+# of 0 or more, thousands of endpoints that already meet hold; those
+# buffers crowded the spine's mouths, and detailed routing failed there.
 set cts_setup_margin 20
-set hold_margin 15
+set hold_margin -0.001
 # After global routing: detailed routing slowed the clock to the banks at FF
 # by about 30 ps against the global route's estimate (the trunk's wide rule
 # is not kept), which turned +22 ps of hold on the scan inputs into -9 ps.
-set route_hold_margin 45
+# That margin is kept at the bank pins alone: on every path it took 7,500
+# hold buffers, mostly on the top's scan chains, and the route then failed.
+set route_hold_margin -0.001
+set bank_hold_margin 35
+set sdc_hold_uncertainty 10
+set shift_hold_margin -0.001
 
 # Finish
 # Each threshold voltage has its own fillers, which continue its implant.
