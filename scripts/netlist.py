@@ -19,7 +19,7 @@ KEYWORDS = {"always", "always_comb", "always_ff", "always_latch", "begin", "case
 
 # Cells that pass a signal from A to Y, by master name
 BUFFER = re.compile(r"^(BUFx|HB\d)")
-INVERTER = re.compile(r"^INVx")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 # Standard cell output pins; a hierarchical instance takes its module's ports
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")

@@ -14,6 +14,14 @@ import netlist
 KNOWN_WARNINGS = {
     "1212",  # timing group from an output port in the kit's SIMPLE libraries
 }
+# Warnings that stand only with these words. ref_clk reaches only the PLL, and
+# its crossing into clk_core is bounded by a maximum delay. In a flat run a
+# bank's pins are no endpoints; the bank's own synchronizers are timed from
+# rst_n instead.
+KNOWN_WARNING_TEXTS = {
+    "1010": re.compile(r"between clocks ref_clk and clk_core\.$"),
+    "1551": re.compile(r"'u_bank\d+/rst_n' is not a valid endpoint\.$"),
+}
 WARNING = re.compile(r"^(?:\[WARNING \S+?-?(\d+)\]|Warning:? (\d+)?:?)\s*(.*)$")
 
 
@@ -93,7 +101,8 @@ def session_problems(status, text, prefix):
         match = WARNING.match(line)
         if match:
             number = match.group(1) or match.group(2)
-            if number not in KNOWN_WARNINGS:
+            known_text = KNOWN_WARNING_TEXTS.get(number)
+            if number not in KNOWN_WARNINGS and not (known_text and known_text.search(line.strip())):
                 problems.append(f"unexpected warning: {line.strip()}")
         elif line.startswith("Error") or line.startswith("[ERROR"):
             problems.append(line.strip())
