@@ -73,3 +73,28 @@ output_ns = [0.0, 4.0]
 name = ["pll_mult*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 2.0]
+
+# Fields of the link formats that the block ignores or drives as zero
+[[allow]]
+what = "unread_input"
+names = ["in0_flit[16]", "in0_flit[56]", "in0_flit[57]", "in0_flit[58]", "in0_flit[59]", "in0_flit[60]", "in0_flit[61]",
+         "in1_flit[16]", "in1_flit[56]", "in1_flit[57]", "in1_flit[58]", "in1_flit[59]", "in1_flit[60]", "in1_flit[61]"]
+reason = "operand bit 16, which no packet uses, and address bits 5 to 10 (the top of the line offset and the slice select), which the block ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["eg_data[32]", "eg_data[33]", "eg_data[34]", "eg_data[35]", "eg_data[36]"]
+reason = "bits 36 to 32 of the egress response are zero by the interface specification"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_pll.lock"]
+to = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
+reason = "rst_n and the PLL lock assert the core reset asynchronously, and the top's two-stage synchronizer releases it on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_pll.lock"]
+to = ["u_bank*.rst_n"]
+reason = "each bank takes the lock-qualified reset asynchronously and releases it with its own two-stage synchronizer, which the bank's own run checks"
