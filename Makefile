@@ -24,7 +24,7 @@ SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: all check signoff-function signoff-early signoff clean
+.PHONY: all check signoff-function signoff-early signoff doc-images clean
 
 all: bank-backend top-backend top-check-final
 
@@ -45,6 +45,14 @@ signoff: bank-backend top-backend
 	$(SIGNOFF) run signoff/ptm_bank.toml
 	$(SIGNOFF) run signoff/coney_ptm.toml
 	$(MAKE) own-checks
+
+# Pictures of both routed levels for the documents, drawn from their final
+# DEFs; this rule is their generator.
+doc-images: build/ptm_bank/final.def build/coney_ptm/final.def flow/draw_layout.tcl
+	DRAW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DRAW_DEF=build/ptm_bank/final.def \
+		DRAW_PNG=doc/images/ptm_bank.png DRAW_RESOLUTION=0.25 $(call draw,flow/draw_layout.tcl)
+	DRAW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(BANK_LEF) $(PLL_LEF)" DRAW_DEF=build/coney_ptm/final.def \
+		DRAW_PNG=doc/images/coney_ptm.png DRAW_RESOLUTION=0.5 $(call draw,flow/draw_layout.tcl)
 
 clean:
 	rm -rf build/*

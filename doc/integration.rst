@@ -13,7 +13,7 @@ behaviour at the ports is specified in `Coney-PTM interface
 Ports and clocks
 ----------------
 
-The die is about 312 by 572 um. The links are on the north edge, the result
+The die is 305.26 by 582.12 um. The links are on the north edge, the result
 lanes on the south edge, and scan, straps and reset on the west edge beside
 the head strip. The PLL is in the northeast corner.
 
@@ -119,7 +119,11 @@ it for all other nets.
   be steady. Any change drops lock at once and resets the core.
 
 The core supply is fed from a bump array on a 50 um pitch for each of
-``VDD`` and ``VSS`` over the whole block, and the top grid takes M8 and M9.
+``VDD`` and ``VSS`` over the whole block, the two nets alternating 25 um
+apart along shared rows, and the top grid takes M8 and M9. The bump plan is
+``power/bump_plan.py``; its sites and feed points for the routed block are
+in ``power/coney_ptm.sources.toml``. One ``VSS`` bump lands on the PLL's
+ground stripes and one ``VDD_PLL`` bump on its supply stripes.
 The static IR drop allowed inside the block is 2% on each rail, from the
 bumps to the cells.
 

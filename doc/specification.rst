@@ -564,7 +564,7 @@ first stage. ``scan_en`` reaches all scan flops through a buffer tree.
 Floorplan
 ---------
 
-The die is about 312 by 572 um. The eight banks stand in two columns of four
+The die is 305.26 by 582.12 um. The eight banks stand in two columns of four
 beside a vertical spine, the head strip runs along the north edge, and the
 lane output registers sit in a south strip. The PLL takes the northeast
 corner.
@@ -611,22 +611,33 @@ bank mirrored. Banks route M1 to M6 and put their supply pins on M6.
 Die size
 ~~~~~~~~
 
-Across, the die is two bank columns and the spine, 150 + 12 + 150 = 312 um.
-The spine and the 8 um channels between bank rows are the only gaps between
-banks, and no gap exceeds the 12 um allowed.
+The routed bank is 146.61 by 121.50 um, since its flow sizes the core from
+the synthesized cell area. Across, the die is two bank columns and the
+spine, 146.61 + 12 + 146.61 = 305.22 um, rounded up to the site grid
+(305.26 um). The spine and the channels between bank rows are the only gaps
+between banks. The channels are 12 um rather than the 8 um first planned,
+because the lane registers, the repeaters and the wires that turn from the
+spine into each channel needed the room, and no gap exceeds the 12 um
+allowed.
 
 Down the die, the south strip, four bank rows with three channels and the
-head strip add up to 10 + 4 x 122 + 3 x 8 + 50 = 572 um. Our first estimate
-was about 580 um, and the floorplan uses the 572 um that the parts need. The
-head strip's 50 um are the PLL's 40 um and its 10 um keep-out. The first
-bank row therefore starts right below the keep-out and ``u_bank1`` stays 10
-um from the PLL, within the 12 um gap limit and outside the keep-out.
+head strip add up to 10 + 4 x 121.5 + 3 x 12 + 50 = 582 um, rounded up to
+the row grid (582.12 um). The head strip's 50 um are the PLL's 40 um and its
+10 um keep-out. The first bank row therefore starts right below the
+keep-out and ``u_bank1`` stays 10 um from the PLL, within the 12 um gap
+limit and outside the keep-out.
 
-The banks reach the west and east die edges, so the west pins (scan, test,
-straps and reset) sit on the west edge of the head strip. The north edge
-carries the two ingress links and the egress link west of the keep-out, and
-``ref_clk`` right above the PLL's reference pin. The south edge carries the
-465 lane pins, each lane in one eighth of the edge.
+The banks reach the west and east die edges. The west pins sit on the west
+edge: each bank's scan ports face the channel just south of its row (or the
+south strip for the last row), ``scan_clk`` and ``test_mode`` take the north
+end of the edge, nearest the bypass mux beside the PLL, and the top's own
+chains, ``scan_en``, the straps and ``rst_n`` stand beside the head strip.
+The north edge carries the two ingress links and the egress link west of
+the keep-out, and ``ref_clk`` right above the PLL's reference pin. The south
+edge carries the 465 lane pins, each lane in one eighth of the edge, in the
+order 0, 2, 4, 6, 7, 5, 3, 1 from west to east, so that the west banks'
+lanes run from the west edge inwards and the east banks' from the spine
+outwards and no lane crosses another.
 
 Vertical wiring
 ~~~~~~~~~~~~~~~
@@ -652,7 +663,7 @@ also need for pin access. The lanes, the request buses and the response
 buses therefore run on M7 over the bank columns, which stop at M6. One
 column offers 150 / 0.064 = 2,340 M7 tracks, of which the M7 power straps
 leave the large majority. The repeaters of these buses sit in the spine and
-the 8 um channels.
+the 12 um channels.
 
 PLL corner
 ~~~~~~~~~~
@@ -670,7 +681,12 @@ Power and IR
 The bank grid uses M1 and M2 rails with M5 and M6 straps, and the bank's
 supply pins are on M6. The top grid uses M8 and M9 straps fed from a bump
 array on a 50 um pitch for each core net, and reaches the banks and the
-spine cells through M7. ``VDD_PLL`` comes from separate bumps over the PLL.
+spine cells through M7. The two nets share their bump rows, 50 um apart,
+and alternate along them 25 um apart, with the pattern centred on the die,
+so that each net reaches every edge alike. The VDD site over the PLL
+carries ``VDD_PLL``, on the PLL's supply stripes, and the VSS site next to
+it lands on the PLL's ground stripes, which the grid joins to the core
+ground on M9 and M8.
 
 Static IR drop may reach 2% on each rail, core and PLL supplies. Because the
 drops of the two levels add, we share it out as 0.5% inside a bank (3.5 mV

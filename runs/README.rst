@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something, newest last. Slack in ps at
 SS (setup) and FF (hold) unless the row says otherwise; area is the placed
-cells, taps and macros over the core.
+cells, taps and macros over the core. DRC counts the router's own markers,
+but for sign-off rows, which count the deck's.
 
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
 Run                          Level        Stage      WNS     TNS      Hold     Overflow  DRC   Util     Record
@@ -15,4 +16,7 @@ bank first route             ptm_bank     sign-off   +92.3   0        +12.4    0
 bank sign-off, 1fabb5f       ptm_bank     sign-off   +71.6   0        +11.3    0         0     55.3%    bank-signoff
 bank sign-off, 2349849       ptm_bank     PASS       +71.6   0        +11.3    0         0     55.3%    bank-signoff
 top first route attempt      coney_ptm    routed     +24.2   0        -8.4     74 edges  n/a   n/a      top-first-route
+bank sign-off, rebuilt       ptm_bank     PASS       +71.6   0        +11.3    0         0     55.3%    bank-signoff
+top route, a6bb7e9           coney_ptm    routed     +69.9   0        +6.8     0         0     84%      top-route-closure
+top sign-off, a6bb7e9        coney_ptm    FAIL       +70.4   0        +6.2     n/a       30759 83.8%    top-signoff
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================

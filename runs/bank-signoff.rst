@@ -49,3 +49,17 @@ The lock check was not applicable there only because the clean checkout had
 no copy of the locked limits beside it; in the project's own tree it
 passes.
 
+
+Rebuilt for the top
+-------------------
+
+The top's sign-off reads the bank's whole run from the default folder, so
+the bank was built again in the project's tree from the same files. Its
+netlist, DEF, abstract and timing views came out byte for byte as in the
+clean checkout. ``make bank-signoff`` then gave::
+
+    SIGNOFF PASS ptm_bank: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults
+
+with the lock check passing and the figures of ``signoff.csv`` compared
+and unchanged (record, 21 of 21).
