@@ -67,3 +67,9 @@ max = 11
 [[goal]]
 figure = "bench_retire_walk_cycles"
 max = 2200
+
+# Outline at RTL freeze: two bank columns, a 12 um spine, four bank rows with 12 um channels,
+# the head strip with the PLL and its keep-out, and the south strip, 305.26 by 582.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 178500

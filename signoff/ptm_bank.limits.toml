@@ -25,3 +25,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.040]
+
+# Outline at RTL freeze: standard cells and macros at 53% of the core, 146.61 by 121.50 um
+[[goal]]
+figure = "die_area_um2"
+max = 17900
