@@ -127,18 +127,18 @@ OWN_BANK_SIM := --design ptm_bank $(addprefix --model ,$(OWN_SRAM_MODELS)) \
 	$(addprefix --cell-model ,$(OWN_CELL_MODELS)) --simulate '$(CHECK_SIMULATE)'
 
 test-own-checks:
-	python3 tests/flat_timing/bad_inputs.py --work $(OWN_TESTS)/flat_timing --corner ss --spef $(OWN_BANK_SPEF) -- \
+	python3 tests/cases/flat_timing/bad_inputs.py --work $(OWN_TESTS)/flat_timing --corner ss --spef $(OWN_BANK_SPEF) -- \
 		--top ptm_bank --netlist $(OWN_BANK_NETLIST) --sdc func constraints/ptm_bank.func.sdc \
 		$(call own_liberty,ss) --sta '$(OWN_CHECKS_STA)'
-	python3 tests/clock_insertion/bad_inputs.py --work $(OWN_TESTS)/clock_insertion \
+	python3 tests/cases/clock_insertion/bad_inputs.py --work $(OWN_TESTS)/clock_insertion \
 		--netlist $(OWN_BANK_NETLIST) --design ptm_bank --clock-port clk -- \
 		--top ptm_bank --sdc constraints/ptm_bank.func.sdc --spef ss $(OWN_BANK_SPEF) \
 		--corner ss --clock clk_core $(call own_liberty,ss) --sta '$(OWN_CHECKS_STA)'
-	python3 tests/slvt_share/bad_inputs.py --work $(OWN_TESTS)/slvt_share --netlist $(OWN_BANK_NETLIST) -- \
+	python3 tests/cases/slvt_share/bad_inputs.py --work $(OWN_TESTS)/slvt_share --netlist $(OWN_BANK_NETLIST) -- \
 		--top ptm_bank $(addprefix --macro ,$(OWN_MACROS)) --limit 25
-	python3 tests/reset_check/bad_inputs.py --work $(OWN_TESTS)/reset_check --netlist $(OWN_BANK_NETLIST) \
+	python3 tests/cases/reset_check/bad_inputs.py --work $(OWN_TESTS)/reset_check --netlist $(OWN_BANK_NETLIST) \
 		--design ptm_bank --control rsp_valid -- --bench scripts/bank_reset_tb.sv --bench-top bank_reset_tb \
 		$(addprefix --output ,lane_valid rsp_valid rq_release init_done) $(OWN_BANK_SIM)
-	python3 tests/scan_check/bad_inputs.py --work $(OWN_TESTS)/scan_check --netlist $(OWN_BANK_NETLIST) \
+	python3 tests/cases/scan_check/bad_inputs.py --work $(OWN_TESTS)/scan_check --netlist $(OWN_BANK_NETLIST) \
 		--design ptm_bank -- --bench scripts/bank_scan_tb.sv --bench scripts/scan_shifter.sv \
 		--bench-top bank_scan_tb --chains 4 $(OWN_BANK_SIM)

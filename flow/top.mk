@@ -225,10 +225,10 @@ bank-check: $(BANK_CHECKED_DEF:.def=.odb) scripts/check_floorplan.py
 # missing or truncated DEF; in the bank a misplaced pin, a broken scan chain
 # and routing above M6.
 test-check-floorplan: $(TOP_LAYOUT)/placed.odb $(BANK_CHECKED_DEF:.def=.odb) scripts/check_floorplan.py \
-		tests/check_floorplan/bad_inputs.py
-	python3 tests/check_floorplan/bad_inputs.py --level top --def $(TOP_LAYOUT)/placed.def \
+		tests/cases/check_floorplan/bad_inputs.py
+	python3 tests/cases/check_floorplan/bad_inputs.py --level top --def $(TOP_LAYOUT)/placed.def \
 		--settings flow/top_settings.tcl $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
 		--out $(CHECKS)/bad_inputs/top
-	python3 tests/check_floorplan/bad_inputs.py --level bank --def $(BANK_CHECKED_DEF) \
+	python3 tests/cases/check_floorplan/bad_inputs.py --level bank --def $(BANK_CHECKED_DEF) \
 		--settings flow/bank_settings.tcl $(addprefix --lef ,$(CHECK_BANK_LEFS)) \
 		--out $(CHECKS)/bad_inputs/bank
