@@ -13,7 +13,10 @@ synchronous to ``clk_core``, the PLL output. The link partners are clocked
 from the same clock. A transfer on a valid/ready link happens at a rising
 edge of ``clk_core`` where both are high. ``in0_ready``, ``in1_ready`` and
 ``eg_valid`` depend only on the block's own state, never on the partner's
-valid or ready in the same cycle.
+valid or ready in the same cycle. ``in0_ready`` and ``in1_ready`` are always
+equal, so the two links are accepted or held together. An offered flit that
+is not taken may be changed or withdrawn. Once ``eg_valid`` is high, it and
+``eg_data`` stay unchanged until the response is taken or reset is entered.
 
 Ports
 -----
@@ -108,8 +111,8 @@ Configuration packets
 
 A configuration packet takes effect in ingress order. Ingress order is the
 order of acceptance, and in a cycle where both links accept, link 0 comes
-first. A lookup after a configuration write in ingress order uses the new
-value; a lookup before it uses the old value.
+first. Lookups in flight meet configuration writes as Order and collisions
+gives.
 
 ========================= ===========================================================
 Packet                    Refused with
@@ -125,6 +128,13 @@ Packet                    Refused with
 ``COUNT_READ``            ``BAD_TAG`` if the tag is at least ``NUM_TAGS``
 ========================= ===========================================================
 
+When several checks fail, the status is the first that applies in the
+order ``BAD_OPCODE``, ``BAD_TAG``, ``BUSY``. With ``NUM_TAGS`` at 32 every
+5-bit tag is in range, so in this build ``BAD_TAG`` comes only from tag 0 in
+a ``RETIRE`` or in a ``MAP_WRITE`` that makes its entry valid. A
+``MAP_WRITE`` that makes its entry invalid is never refused. Tag 0 takes
+``MASK_WRITE``, ``LIMIT_WRITE`` and ``COUNT_READ`` like any other tag.
+
 A refused packet changes nothing. A limit above 4,096 is stored as written
 and acts as no limit.
 
@@ -133,16 +143,26 @@ ingress order, so no later lookup can allocate a line for T. Each bank then
 invalidates every line of T, writing back the dirty ones on its lane (kind
 ``WRITEBACK``). When all eight banks have done so, the retiring bit clears
 and the response leaves with status ``OK``. T's mask stays 0 until a
-``MASK_WRITE``. Map entries that name T are left as they are. Retires of
-different tags may overlap, and each completes on its own. A lookup after
-the retire can still hit a line of T that its bank has not yet invalidated;
-a write hit makes the line dirty, and it is then written back.
+``MASK_WRITE``. ``LIMIT_WRITE`` and ``COUNT_READ`` of T are served as
+usual while it retires. Map entries that name T are left as they are, so
+lookups that map to T during and after the retire get tag T and, with its
+mask at 0, allocate nothing. Retires of different tags may overlap, and
+each completes on its own. A lookup after the retire can still hit a line of
+T that its bank has not yet invalidated; a write hit makes the line dirty,
+and it is then written back.
+
+The retiring bit clears when the last bank reports, at least three cycles
+before the response is taken, and earlier still while responses wait for
+``eg_ready``. A packet accepted after the response was taken sees T free. One
+accepted in between may find T retiring or free, so a partner that needs T
+free waits for the response.
 
 ``COUNT_READ`` returns the named bank's line or miss count of the tag. The
 value includes every lookup to that bank before the read in ingress order and
 none after it. While a retire of the tag is running, the line count may be
 any value between the count before the retire and 0. After the retire's
-response, the tag's line count is 0 in every bank.
+response, the tag's line count is 0 in every bank. The miss count is not
+cleared by a retire and wraps at 2^32.
 
 ``ERROR_INJECT`` arms the named bank: the next way entry that the bank writes
 for a lookup fill (an allocating miss) after the packet in ingress order has
@@ -150,7 +170,10 @@ the given bit inverted after its parity is made. Bits 0 to 31 are the way
 entry's bits (see Tag parity). A second ``ERROR_INJECT`` before that fill
 replaces the first. The response leaves at once with status ``OK``.
 
-``ERROR_READ`` returns the bank's error log and leaves it unchanged.
+``ERROR_READ`` returns the bank's error log and leaves it unchanged. Like a
+count, the log includes every lookup to that bank before the read in ingress
+order and none after it. Walker steps, which have no place in ingress order,
+are included up to a point that the ports do not show.
 
 Egress response
 ---------------
@@ -168,7 +191,10 @@ Bits      Field    Meaning
 31:0      value    ``COUNT_READ``: the count; ``ERROR_READ``: the log; else 0
 ========= ======== ===========================================================
 
-The order of responses is free: the partner matches them by source ID.
+The order of responses is free, whatever the order of their packets, and
+the partner matches them by source ID. Responses are not ordered against
+lane words either, except that a retire's response never leaves before the
+writebacks of its walk (see Order and collisions).
 While ``eg_ready`` is low, responses wait inside the block. Once its
 response space is full, a configuration packet that needs space holds the
 head, and both links stop accepting until space frees.
@@ -220,22 +246,75 @@ A miss that cannot allocate has alloc, hit, dirty, way and vtag at 0.
 A walker writeback (kind 2) has alloc and hit 0, dirty 1, the line's way,
 set, owner and address tag, and src_id 0.
 
-Order and hazards
------------------
+Order and collisions
+--------------------
 
-Every effect of a lookup (hit, fill, age, counts) is seen by the next lookup
-to the same bank in ingress order, however close they are. Two lookups to one
-missing line, one right after the other on the two links in one cycle or on
-one link in back-to-back cycles, allocate it once: the second hits the fill.
-A lookup never erases another's fill, and no age update is lost.
+Each bank handles the requests sent to it (lookups, count reads, error reads
+and error injects) in ingress order, and every effect of one (hit, fill, age,
+counts, error log) is seen by the next, however close they are. The lane
+words of a bank's lookups therefore leave on its lane in ingress order, with
+the walker's writebacks among them. The table gives the outcome wherever two
+requests meet on one line, set, table entry or resource. "After" and "before"
+mean ingress order.
 
-The words on a lane leave in the bank's processing order. A writeback of a
-line always leaves before the lane word of any lookup that later fills its
-way. A writeback of a retired line leaves between the retire's acceptance
-and its response.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
 
-Lookups to different banks are independent, and their lane words are not
-ordered against each other.
+   * - Requests that meet
+     - Outcome
+   * - Two lookups to one bank in one cycle
+     - Link 0's lookup is handled first. Its lane word leaves first, and link
+       1's lookup sees all its effects.
+   * - Two lookups to one missing line, in one cycle on both links or in
+       back-to-back cycles on one link
+     - The line is allocated at most once. When the first lookup fills it,
+       the second hits that fill and sees it dirty if the first was a
+       ``WRITE``.
+   * - Lookups to one set in consecutive cycles
+     - Each victim choice sees the fills, ages and dirty bits of the lookups
+       before it. No fill is erased and no age update is lost.
+   * - ``MAP_WRITE``, ``MASK_WRITE``, ``LIMIT_WRITE`` or ``RETIRE`` and
+       lookups in flight
+     - A lookup after the packet uses the new map entry, mask or limit, also
+       on link 1 in the cycle of a write on link 0. A lookup before it uses
+       the old value, even if it has not yet reached its bank.
+   * - Two writes to one map entry, or to one tag's mask or limit, in one
+       cycle
+     - Both take effect in order, so link 1's value stays.
+   * - A line limit and lookups to one bank
+     - The limit is the one in force at the lookup's place in ingress order,
+       and the line count is the bank's count after every earlier lookup to
+       that bank.
+   * - ``RETIRE`` of T and a later lookup that gets T
+     - The lookup sees a mask of 0 and allocates nothing. It can still hit a
+       line of T that the walk has not yet invalidated, and a write hit
+       makes that line dirty, so it is written back before the response.
+   * - ``RETIRE`` of T and an earlier lookup of T still in flight
+     - The lookup may fill a line for T. That line is invalidated (written
+       back if dirty) before the retire's response.
+   * - ``RETIRE`` of T and a later ``MASK_WRITE`` of T, ``RETIRE`` of T or
+       ``MAP_WRITE`` that makes an entry valid with T
+     - Refused with ``BUSY``, also on link 1 in the cycle of the ``RETIRE``
+       on link 0. The end of the retiring state is given under Configuration
+       packets.
+   * - ``COUNT_READ`` and lookups to its bank
+     - The count includes every earlier lookup to that bank and no later
+       one. During a retire of its tag the line count is bounded as given
+       above.
+   * - ``ERROR_INJECT`` and lookups to its bank
+     - The first allocating miss of that bank after the packet is corrupted.
+       Earlier lookups are not, even if still in flight, and a later
+       ``ERROR_INJECT`` before that fill replaces the bit.
+   * - A walker writeback and a later fill of the same way
+     - The writeback leaves on the lane first.
+   * - A walker writeback and the retire's response
+     - The writeback leaves after the retire's acceptance and no later than
+       the cycle in which the response is taken.
+   * - Lane words of different banks
+     - Not ordered against each other.
+   * - Responses, including two retires that complete together
+     - Not ordered. Each packet gets exactly one response.
 
 Lanes and credits
 -----------------
@@ -243,9 +322,19 @@ Lanes and credits
 Each lane starts with 16 credits after reset, for the 16 lane buffers of its
 data array. Sixteen cover the credit loop (about 11 cycles from a word's
 issue in the bank to its returned credit being usable) with margin, so one
-word per cycle can be sustained. A lane word takes one credit, and each ``laneN_credit`` pulse
-returns one. The bank never sends without a credit. A bank whose lane has no
-credit stops, and its queue then fills and holds ingress.
+word per cycle can be sustained. Every lane word, lookup or writeback,
+takes one credit, and each ``laneN_credit`` pulse returns one. The bank never
+sends without a credit, so at most 16 words of a lane are ever unreturned.
+The data array must never return more credits than it has received words. A
+bank whose lane has no credit stops, and its queue then fills and holds
+ingress.
+
+``lane_reset`` rises with the core reset, without a clock edge, and falls at
+the core clock edge at which reset is left. While it is high no
+``laneN_valid`` is high, and the data arrays must empty their lane buffers
+and send no credit pulse. They send none afterwards for words received
+before it. When it falls, each lane holds 16 credits again. The first lane
+word after that comes more than 256 cycles later, behind the tag clear.
 
 Tag parity
 ----------
@@ -275,10 +364,12 @@ write hit to a clean line) takes a second cycle of the bank.
 A lookup accepted at edge 1 has its lane word valid at the port after edge
 10, 9 cycles later, when its bank queue is empty and the lane has credit.
 
-Retire walk: with every link offering a request every cycle, each bank's
-walk completes within 2,200 cycles of the retire's acceptance, counting
-neither the cycles of writeback slots nor the cycles in which the lane had
-no credit.
+Retire: with both links offering a request every cycle and ``eg_ready``
+high, the response to a ``RETIRE`` is taken at most 2,200 cycles after the
+``RETIRE`` was accepted, however many dirty lines (one to sixteen) the tag
+holds in a set. The count leaves out, for the bank where they add up to
+most, one cycle for each writeback word on its lane and every cycle in which
+its lane had no credit.
 
 Reset
 -----
@@ -291,15 +382,11 @@ both are high again.
 
 While the core is in reset, ``in0_ready``, ``in1_ready``, ``eg_valid`` and
 every ``laneN_valid`` are low, from the moment reset is entered, and
-``lane_reset`` is high. Every table, counter, queue and pending response is
-cleared; accepted lookups and packets without a lane word or response are
-dropped. After reset each bank clears its tags, one set per cycle (256
+``lane_reset`` is high (see Lanes and credits). Every table, counter, queue
+and pending response is cleared; accepted lookups and packets without a lane
+word or response are dropped. After reset each bank clears its tags, one set per cycle (256
 cycles), and the ingress links open only when every bank is done. The first
 flit offered when ``in0_ready`` or ``in1_ready`` rises is accepted.
-
-While ``lane_reset`` is high, the data arrays must empty their lane buffers
-and send no credit pulse, and they send none afterwards for words received
-before it. The lanes then restart with 16 credits each.
 
 The PLL has no reset of its own. It locks 32 reference edges after the
 reference runs with a steady ``pll_mult``, and loses lock at once when
