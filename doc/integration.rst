@@ -1,193 +1,342 @@
 Coney-PTM integration notes
 ===========================
 
-Coney-PTM is the tag complex of one LLC slice. It sits between the slice's
-mesh stop, which sends it lookups and configuration packets, and the slice's
-data arrays, which receive one result word per lookup on eight result lanes.
-It contains a PLL, which makes the 850 MHz core clock from a 50 MHz
-reference. These notes give what the chip must provide around the block. The
+Coney-PTM is the tag complex of one LLC slice, and the chip places 32 copies
+of ``coney_ptm``, one beside each slice. Each copy sits between its slice's
+mesh stop, which sends it lookups and configuration packets on two ingress
+links, and the slice's data arrays, which receive one result word per lookup
+on eight result lanes. Each copy has its own PLL, which makes its 850 MHz
+core clock from a 50 MHz reference. These notes give what the chip must
+provide around one copy and what rests under the views it receives. The
 behaviour at the ports is specified in `Coney-PTM interface
 <interface.rst>`_, and the design in `Coney-PTM specification
 <specification.rst>`_.
 
-Ports and clocks
-----------------
+Figures name the run that gave them, by its name in the Runs record. The
+top's layout figures come from the routed top of commit ``a6bb7e9`` (top
+route and top sign-off), the bank's from its sign-off at ``2349849``. A
+figure that no run records is marked as not measured.
 
-The die is 305.26 by 582.12 um. The links are on the north edge, the result
-lanes on the south edge, and scan, straps and reset on the west edge beside
-the head strip. The PLL is in the northeast corner.
+Outline and abstract
+--------------------
 
-====================== ======================================== ============ ======= ===================
-Interface              Ports                                    Clock        Edge    Budget outside
-====================== ======================================== ============ ======= ===================
-ingress links          ``in0_valid``, ``in0_ready``,            ``clk_core`` north   470 ps in and out
-                       ``in0_flit[95:0]``, ``in1_*`` alike
-egress link            ``eg_valid``, ``eg_ready``,              ``clk_core`` north   470 ps in and out
-                       ``eg_data[63:0]``
-result lanes           ``laneN_valid``, ``laneN_data[55:0]``,   ``clk_core`` south   530 ps in and out
-                       ``laneN_credit`` (N = 0 to 7)
-lane reset             ``lane_reset``                           see Reset    south   530 ps on release
-PLL reference          ``ref_clk``                              50 MHz       north   clock
-PLL strap              ``pll_mult[5:0]``                        static       west    none
-reset                  ``rst_n``                                asynchronous west    none
-scan                   ``scan_clk``, ``scan_en``,               ``scan_clk`` west    ``shift`` mode
-                       ``test_mode``, ``scan_in[39:0]``,
-                       ``scan_out[39:0]``
-====================== ======================================== ============ ======= ===================
+The block is 305.26 by 582.12 um (177,699 um2 in the top sign-off). The
+eight banks stand in two columns beside a 12 um spine, the head strip runs
+along the north edge, and the lane output registers sit in a 10 um strip
+along the south edge. The PLL takes the northeast corner. The block routes
+its signals on M1 to M7, which the final floorplan check of the top sign-off
+confirmed, and its supply grid takes M8 and M9 above them.
+
+The LEF abstract of ``coney_ptm`` holds these layers.
+
+============= ===============================================================
+Layers        Contents
+============= ===============================================================
+outline       the die, 305.26 by 582.12 um, origin at its southwest corner
+M1 to M7      an obstruction over the whole outline
+M4 and M6     signal pins on the west edge
+M5 and M7     signal pins on the north and south edges, ``ref_clk`` on M5
+M8            ``VDD`` and ``VSS`` straps, 1.6 um wide, each net on a 12 um
+              pitch, with none over the PLL
+M9            ``VDD`` and ``VSS`` straps as on M8, at right angles, and over
+              the PLL its four ``VDD_PLL`` and four ``VSS`` stripes (2 um)
+============= ===============================================================
+
+The PLL is 40 by 40 um with its lower left corner at (265.248, 542.112) um.
+Inside the block a 10 um keep-out holds cells away from it and a routing
+blockage on every layer holds other nets off it. The chip must route
+nothing over the block on M8 and M9 besides the bumps' connections to the
+supply straps, and over the PLL nothing but ``VDD_PLL`` and ``VSS``. The
+final floorplan check of the top sign-off found no cell within 10 um of the
+PLL and the clock buffer 12.041 um from ``u_pll/clk_out``.
+
+Pins
+----
+
+Every signal pin lies on the north, south or west edge, and the east edge
+has none.
+
+====== ======================================================= =====================================
+Edge   Ports                                                   Placement
+====== ======================================================= =====================================
+north  ``in0_*``, ``in1_*``, ``eg_*`` (262 pins)               west of the PLL keep-out
+north  ``ref_clk``                                             straight above the PLL's own
+                                                               ``ref_clk`` pin, 20 um east of the
+                                                               PLL's west edge
+south  ``laneN_valid``, ``laneN_data``, ``laneN_credit``,      each lane in one eighth of the edge,
+       ``lane_reset`` (465 pins)                               lanes 0, 2, 4, 6, 7, 5, 3, 1 from
+                                                               west to east
+west   ``scan_clk``, ``test_mode``                             north end of the edge
+west   ``rst_n``, ``pll_mult``, ``scan_en``, the top's chains  beside the head strip, but
+                                                               ``scan_in[6]`` and ``scan_out[7]``
+                                                               at the south end
+west   bank N's chains, ``scan_in``/``scan_out`` 8 + 4N to     beside the gap just south of the
+       11 + 4N                                                 bank's row
+====== ======================================================= =====================================
+
+The lane order keeps every lane on the side of its bank, so a data array
+west of the spine takes lanes 0, 2, 4 and 6 and one east of it lanes 1, 3, 5
+and 7.
+
+Supplies and bumps
+------------------
+
+The block has three supply nets. ``VDD`` and ``VSS`` are the core supply at
+0.7 V nominal (0.63 V at the slow corner). ``VDD_PLL`` feeds the PLL alone,
+at core voltage, and the PLL's ground is ``VSS``, joined to the core ground
+in metal on M8 and M9.
+
+The bump plan is written by ``power/bump_plan.py`` from the routed layout,
+and its feed points for sign-off are committed with it. Each core net has a
+bump array on a 50 um pitch, 12 rows of 6 sites with 16 um pads. The two
+nets share their rows and alternate along them 25 um apart, and the pattern
+is centred on the die, so that each net reaches every edge alike. The VDD
+site over the PLL carries ``VDD_PLL`` and lands on the PLL's supply stripes,
+and the VSS site next to it lands on the PLL's ground stripes.
+
+======== ====== ============== ===================================== =====================
+Net      Bumps  Feed points    Where                                 Drop, top sign-off
+======== ====== ============== ===================================== =====================
+VDD      71     321 on M9      the whole block                       1.33%
+VSS      72     288 on M9      the whole block, one on the PLL       2.63% (18.4 mV)
+VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.06) um   0.0009%
+======== ====== ============== ===================================== =====================
+
+The bump and feed point counts are those of the plan made from the routed
+top of commit ``a6bb7e9``. For 32 copies the chip provides 4,608 bump sites,
+32 of them for ``VDD_PLL``.
+
+The static drop allowed is 2% on each rail, from the bumps to the cells,
+shared as 0.5% inside a bank and 1.5% at the top. The bank meets its share
+(0.456% on VDD and 0.449% on VSS, bank sign-off). At the top VSS is over its
+share, at the short rows of the clock tree in the spine (147.8, 244.6 um),
+and this stands open. The chip's own drop above the bumps is not part of
+these figures and is not measured.
+
+On the bench's workload one copy draws 293.8 mW, 286.2 mW of it in the banks
+and the PLL (top sign-off), so 32 copies draw about 9.4 W. The PLL takes
+4 mW of this on ``VDD_PLL``, the analog team's figure.
+
+PLL reference, straps and bypass
+--------------------------------
+
+The reference enters on ``ref_clk`` at 50 MHz from a bump above the PLL,
+where the chip's clock plan must put it, one for each copy. Only the PLL
+reads it. The PLL locks 32 reference edges (640 ns) after the reference runs
+with a steady strap, and loses lock at once when the strap changes or the
+reference stops for more than 1.5 periods. The block has no lock output, so
+the chip sees a loss of lock only as the core reset it causes.
+
+============= ========================================================================
+Port          What the chip provides
+============= ========================================================================
+``pll_mult``  the multiplier strap from the fuse controller, 17 for 850 MHz, steady
+              while the block runs. It is timed on ``ref_clk`` with 2 ns outside.
+``test_mode`` low in functional operation, high and steady for a whole scan test. High
+              selects ``scan_clk`` as the core clock through the bypass mux and makes
+              the core ignore lock.
+``scan_clk``  held low outside a scan test, 100 MHz during one
+``scan_en``   low in functional operation
+============= ========================================================================
+
+Clocks and port budgets
+-----------------------
+
+The core clock ``clk_core`` is defined at the PLL output (1,176 ps), with
+40 ps of setup uncertainty (20 ps of it PLL jitter) and 10 ps for hold, 5%
+derates on cells and nets, and 10% on the SRAMs and the PLL, whose views
+are typical only or estimates. The block exports no clock. Its budgets
+assume that the mesh stop and the data arrays are clocked by ``clk_core`` in
+phase with the block's port registers, so the chip's clock plan must
+provide that clock to them.
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
-The budgets outside are the part of the 1,176 ps cycle left to the partner
-and the wiring to it, counted from the mean clock arrival at the block's
-port registers. A partner that drives an input must therefore have it stable
-470 ps after the clock edge (530 ps on the lanes), and an output is valid
-706 ps after the edge (646 ps on the lanes), which leaves the rest of the
-cycle to the wire and the partner's setup. Hold is checked with no delay
-outside.
+The budget outside is counted from the mean clock arrival at the block's
+registers. An input must arrive at the pin within the budget after the
+clock edge. An output reaches the pin at most the rest of the cycle, less
+the setup uncertainty, after the edge, which leaves the budget to the wire
+and the partner's setup. Hold is checked with no delay outside, so an input
+may change right after the edge.
 
-The block exports no clock. Its budgets assume that the mesh stop and the
-data arrays are clocked by ``clk_core`` in phase with the block's port
-registers, so the chip's clock plan must provide that clock to them.
+=============================== ============ ============ ==================================
+Ports                           Mode         Outside      Inside
+=============================== ============ ============ ==================================
+``in0_*``, ``in1_*``, ``eg_*``  func         470 ps       outputs valid 666 ps after the edge
+``laneN_*``, ``lane_reset``     func         530 ps       outputs valid 606 ps after the edge
+``scan_in``, ``scan_out``       func         100 ps       carry nothing outside a shift
+``rst_n``                       func, shift  asynchronous assertion within 1,176 ps of the
+                                                          pin, no hold relation
+``pll_mult``                    func, shift  2,000 ps     on ``ref_clk``, into the PLL
+scan and every other port       shift        4,000 ps     on ``scan_clk`` (10 ns)
+=============================== ============ ============ ==================================
+
+In the top sign-off the worst setup slack was +70.4 ps at SS in the
+functional mode and +517.0 ps in shift, and hold +6.2 ps at FF in both.
+Flat timing of both levels gave +39.4 ps of setup at SS and +6.8 ps of hold
+at FF (+372.5 and +12.2 ps in shift), the project's own check on that
+layout. The registers on port paths stood within 35.1 ps of the mean clock
+arrival (top sign-off), and -17.5 to +12.6 ps at SS in the top's clock
+report. The slack of each port path alone is not recorded.
+
+The ``ptm_bank`` views carry the bank's own budgets, its share of each
+boundary cycle with the top. From the bank's port, 600 ps are outside on the
+request, response, release and ``init_done`` ports, 350 ps on the lane
+ports, and inputs change no sooner than 30 ps after the edge. The bank's
+``rst_n`` must reach its synchronizer within 400 ps.
 
 Link partners
 -------------
 
-The ingress and egress links are valid/ready links. A transfer happens at a
-rising edge where valid and ready are both high. ``in0_ready``,
-``in1_ready`` and ``eg_valid`` come from registers. The partner can use them
-early in the cycle, and the block does not wait for the partner's valid or
-ready in the same cycle.
-
-Lookups produce no egress response. Every other packet gets exactly one, and
-responses leave in any order. The mesh stop matches a response to its packet
-by source ID, so it must not reuse a source ID for a configuration packet
-while an earlier packet with that ID still waits for its response.
+The ingress and egress links are valid/ready links, with ``in0_ready``,
+``in1_ready`` and ``eg_valid`` driven from registers, so the partner can use
+them early in the cycle. Lookups produce no egress response and every other
+packet gets exactly one, in any order. The mesh stop matches a response to
+its packet by source ID, so it must not reuse a source ID for a
+configuration packet while an earlier packet with that ID still waits for
+its response.
 
 The egress partner may hold ``eg_ready`` low. Responses then wait in the
 block, up to nine of them (eight in the egress queue and one in the output
 register). Once that space is full, configuration packets wait at ingress
-and hold the lookups behind them. A partner that holds ``eg_ready``
-low for long therefore stops lookups too.
+and hold the lookups behind them, so a partner that holds ``eg_ready`` low
+for long stops lookups too.
 
 Data arrays
 -----------
 
 Lane N carries the results of bank N. A lane word is offered for one cycle
 with ``laneN_valid`` high and has no ready, so the data array must always
-take it. Lookups of one bank leave on its lane in the bank's processing
-order, and the data array must handle the words of one lane in the order
-they arrive. A walker writeback (kind 2) names the set, way, owner and
-address tag of a dirty line. It always arrives before the word of any later
-fill of that way, so a data array that keeps lane order reads the line out
-before the refill. Every other lane word carries its lookup's source ID.
+take it. The words of one lane arrive in the bank's order and must be
+handled in that order. A walker writeback (kind 2) names the set, way, owner
+and address tag of a dirty line. It always arrives before the word of any
+later fill of that way, so a data array that keeps lane order reads the line
+out before the refill.
 
-Credits:
+Each lane starts with 16 credits, one for each of the data array's 16 lane
+buffers, which the data array must have. It pulses ``laneN_credit`` for one
+cycle for each buffer it frees and never returns more credits than words
+received. A credit returns to the bank at the earliest 9 cycles after the
+word that used it was issued, when the data array pulses in the cycle after
+it takes the word. Sixteen credits cover that loop, so a lane carries one
+word per cycle while the data array frees each buffer within about five
+cycles. A lane without credit stops its bank, and then the ingress links.
 
-* Each lane starts with 16 credits after reset, one for each of the data
-  array's 16 lane buffers. The data array must have those 16 buffers.
-* A one-cycle pulse on ``laneN_credit`` returns one credit. The data array
-  pulses once for each buffer it frees, and does not return more credits
-  than words received.
-* The block sends nothing without a credit. A lane without credit stops its
-  bank, and then the ingress links.
-* A credit returns to the bank at the earliest 9 cycles after the lookup that
-  used it was issued, when the data array pulses in the cycle after it takes
-  the word. Sixteen credits cover that loop, so a lane carries one word per
-  cycle while the data array frees each buffer within about five cycles.
+Reset and lane reset
+--------------------
 
-While ``lane_reset`` is high, the data arrays must empty their lane buffers
-and send no credit pulse, and they must not send one later for a word
-received before it. When it falls, each lane starts again with 16 credits.
-``lane_reset`` rises asynchronously, without a clock edge, whenever the core
-enters reset, and falls on a ``clk_core`` edge. The data arrays must treat
-its rising edge as asynchronous.
+``rst_n`` is asynchronous and active low. The core enters reset at once,
+without a clock edge, when ``rst_n`` falls or, outside test mode, when the
+PLL loses lock. While the core is in reset, ``in0_ready``, ``in1_ready``,
+``eg_valid`` and every ``laneN_valid`` are low and ``lane_reset`` is high.
+Accepted packets without a response and lookups without a lane word are
+dropped, and their partners must not wait for them. The four-state reset
+simulation of the top sign-off layout found all 12 of these control outputs
+known in reset.
 
-PLL
----
+Power-up runs in this order.
 
-The PLL is a 40 by 40 um black box from the analog team, placed in the
-northeast corner with a 10 um keep-out for cells and a routing blockage over
-it for all other nets.
+#. The supplies come up with ``rst_n`` low or high, ``test_mode`` and
+   ``scan_en`` low, and ``pll_mult`` at its value.
+#. The reference starts. The PLL locks 32 reference edges later (640 ns).
+#. The core leaves reset two core clock edges after both ``rst_n`` and lock
+   are high, and ``lane_reset`` falls at that edge.
+#. Each bank clears its tags for 256 cycles (about 301 ns), and the ingress
+   links open when all banks are done, about 305 ns after the later of
+   ``rst_n`` and lock. With ``rst_n`` already high they open about 945 ns
+   after the reference starts. The first flit offered when ready rises is
+   accepted.
 
-* Supply: ``VDD_PLL`` at core voltage from separate bumps over the PLL,
-  drawing 4 mW. Its ground is the core ``VSS``, joined in metal. The chip
-  must provide the ``VDD_PLL`` bumps and keep the chip's core power wiring
-  off the PLL.
-* Reference: 50 MHz on ``ref_clk`` from the bump above the PLL, where the
-  chip's clock plan puts it. The pin sits on the north edge right above the
-  PLL's reference pin.
-* Strap: ``pll_mult[5:0]`` from the fuse controller, 17 for 850 MHz. It must
-  be steady. Any change drops lock at once and resets the core.
+These times follow from the design as the specification's Reset section
+derives them. The bench's reset run checks that the links open, but no run
+records the opening time.
 
-The core supply is fed from a bump array on a 50 um pitch for each of
-``VDD`` and ``VSS`` over the whole block, the two nets alternating 25 um
-apart along shared rows, and the top grid takes M8 and M9. The bump plan is
-``power/bump_plan.py``; its sites and feed points for the routed block are
-in ``power/coney_ptm.sources.toml``. One ``VSS`` bump lands on the PLL's
-ground stripes and one ``VDD_PLL`` bump on its supply stripes.
-The static IR drop allowed inside the block is 2% on each rail, from the
-bumps to the cells.
-
-Reset and lock
---------------
-
-``rst_n`` is asynchronous and active low. The core enters reset at once when
-``rst_n`` falls or, outside test mode, when the PLL loses lock (the
-reference stopped for more than 1.5 periods, or a changed strap). The block
-has no lock output, so the chip sees a loss of lock only as a core reset.
-
-While the core is in reset, ``in0_ready``, ``in1_ready``, ``eg_valid`` and
-every ``laneN_valid`` are low and ``lane_reset`` is high. Accepted packets
-without a response and lookups without a lane word are dropped, and their
-partners must not wait for them.
-
-The core leaves reset two core edges after ``rst_n`` and lock are both high.
-Each bank then clears its tags for 256 cycles (about 301 ns), and the
-ingress links open when all banks are done, about 305 ns after the later of
-the two. At power-up the PLL locks 32 reference edges (640 ns) after the
-reference runs with a steady strap, so with ``rst_n`` already high the links
-open about 945 ns after the reference starts. The first flit offered when
-ready rises is accepted.
+``lane_reset`` rises asynchronously whenever the core enters reset, so the
+data arrays must treat its rising edge as asynchronous. It falls on a
+``clk_core`` edge, timed with the lanes' 530 ps. While it is high, the data
+arrays must empty their lane buffers and send no credit pulse, and they must
+not send one later for a word received before it. When it falls, each lane
+starts again with 16 credits, and the first word comes after the tag clear.
+A reset from a loss of lock therefore reaches the data arrays as well.
 
 Scan
 ----
 
-Scan uses the PLL bypass. With ``test_mode`` high the core runs on
-``scan_clk`` (100 MHz) and lock is ignored, so the reference may be stopped.
+Scan uses the PLL bypass, so the reference may be stopped during a test.
 ``test_mode`` must be static during a test, and ``rst_n`` must stay high
-while shifting.
+while shifting. With ``scan_en`` high each scan flop shifts one place at
+each ``scan_clk`` edge. The chains invert, so a bit comes out inverted after
+an odd number of flops. The reset synchronizers are on no chain.
 
-There are 40 chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are the top's
-chains, and ``scan_in[8+4N+3:8+4N]`` and ``scan_out`` of the same bits are
-bank N's. With ``scan_en`` high each scan flop shifts one place at each
-``scan_clk`` edge. The chains invert, so a bit comes out inverted after an
-odd number of flops. Chain lengths and order come with the hand-off netlist.
-The reset synchronizers are not on any chain.
+There are 40 chains per copy, 1,280 for the chip.
+
+=========================== =========================== ===========================================
+Chains                      Ports                       Length
+=========================== =========================== ===========================================
+top, 8 chains               ``scan_in[7:0]``,           5,872 scan flops in all (top sign-off
+                            ``scan_out[7:0]``           floorplan check), 734 a chain on average
+bank N, 4 chains each       ``scan_in[11+4N:8+4N]``,    not recorded
+                            the same ``scan_out`` bits
+=========================== =========================== ===========================================
+
+The length of each chain is not recorded in any run record. The scan check
+(``make check-scan-sim``) prints it from the routed netlist, which defines
+it. The plan put the longest chain at about 1,000 flops and a load at about
+10 us at 100 MHz, which no run has measured. All 40 chains shifted correctly
+in the scan check of the top sign-off layout. Fault coverage is not
+measured.
 
 Hand-off views
 --------------
 
-``make handoff`` builds all views from a clean checkout into
+``make handoff`` builds the views from a clean checkout into
 ``build/handoff/``.
 
 =================== ================================================================
 View                Contents
 =================== ================================================================
-GDS                 ``coney_ptm`` with the eight banks merged, and ``ptm_bank`` alone
-LEF                 abstract of ``coney_ptm``, of ``ptm_bank``, and the PLL's view
-Liberty             timing views of ``coney_ptm`` and ``ptm_bank`` at the slow
-                    and fast corners, and the PLL's views
+GDS                 ``coney_ptm`` with the eight banks merged, and ``ptm_bank``
+                    alone. The SRAMs and the PLL are empty cells in it.
+LEF                 the abstract of ``coney_ptm`` (above), of ``ptm_bank``, and the
+                    PLL's view
+Liberty             timing views of ``coney_ptm`` and ``ptm_bank`` at SS, TT and
+                    FF, and the PLL's views
 netlist             routed Verilog of ``coney_ptm`` and ``ptm_bank``
-SPEF                extracted parasitics of both levels
-SDC                 constraints of both levels in the ``func`` and ``shift`` modes,
-                    with the bank's port budgets
-timing reports      flat timing of the whole block across both levels
+SPEF                extracted parasitics of both levels for each corner
+SDC                 constraints of both levels in the ``func`` and ``shift`` modes
 =================== ================================================================
 
-The PLL's layout comes from the analog team. This hand-off carries only its
-abstract, its timing views and its behavioral model.
+The kit has one set of extraction rules, so the SPEF of each corner comes
+from the same rules. The PLL's layout comes from the analog team, and this
+hand-off carries only its abstract, its timing views and its behavioral
+model.
+
+What rests on abstract and typical-only models
+----------------------------------------------
+
+The tag and age SRAMs are the platform's abstract memories
+(``fakeram_256x128``, ``fakeregfile_128x64``), with a typical Liberty view
+only, and the PLL's views are written by the project from the analog team's
+figures. These figures therefore rest on them.
+
+* Timing at every corner uses the typical SRAM view with 10% derates, and
+  the PLL's view with 10%. The setup and hold slack above are only as good
+  as those views.
+* The SRAMs' power is a fixed estimate, 3 mW for each tag SRAM and 1.5 mW
+  for each age SRAM (15 mW a bank, 120 mW for the block), and the PLL's
+  4 mW is the analog team's. The power figures (293.8 mW a copy, bank
+  35.27 mW) and every static drop above are estimates that rest on them.
+* LVS treats the SRAMs and the PLL as black boxes, and the GDS has no layout
+  for them, so the chip must merge their layouts from their providers before
+  its own DRC and LVS.
+* Gate-level simulation uses the project's own SRAM and PLL models.
 
 Status
 ------
 
-The block is handed off as built. What is signed off and what is still open
-(each with its figure) is kept in the README, which holds the current state.
+The bank is signed off and the top is not. Three failures of the top
+sign-off stand open: 30,757 V6 spacing markers in the top grid's via stacks
+(and 2 ``V0.M1.AUX.3`` markers in the head strip), the VSS drop of 2.63%,
+and 343.4 ps of slew on three pins of the scan enable tree. The grid's fix
+needs the whole top layout to run again, so views handed off before then
+will change. The README keeps the current state and every open item with
+its figure.
