@@ -315,8 +315,8 @@ What rests on abstract and typical-only models
 
 The tag and age SRAMs are the platform's abstract memories
 (``fakeram_256x128``, ``fakeregfile_128x64``), with a typical Liberty view
-only, and the PLL's views are written by the project from the analog team's
-figures. These figures therefore rest on them.
+only. The PLL's views are the project's own, and their reference-side
+figures are estimates of the analog team's. These figures rest on them.
 
 * Timing at every corner uses the typical SRAM view with 10% derates, and
   the PLL's view with 10%. The setup and hold slack above are only as good
