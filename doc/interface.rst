@@ -346,12 +346,12 @@ A way entry is 32 bits: ``[31]`` parity, ``[30:26]`` owner, ``[25]`` dirty,
 A way whose entry has bad parity is never a hit, never a victim and never
 written back, and its stored bits are kept unchanged when other ways of its
 word are written. It stays in this state until reset. Its owner's line count
-is not corrected. The first lookup or walker step that reads it records it in
-the bank's error log (the lowest bad way, where one read finds several).
+is not corrected. The first lookup or set visited by the walker that reads it
+records it in the bank's error log (the lowest bad way, where one read finds several).
 
 Error log (``ERROR_READ`` value): ``[31]`` an error has been seen, ``[30:27]``
 way and ``[26:19]`` set of the first one, ``[15:0]`` the number of lookups and
-walker steps that found a bad way, saturating at 0xFFFF.
+sets visited by the walker that found a bad way, saturating at 0xFFFF.
 
 Throughput and latency
 ----------------------
@@ -368,8 +368,10 @@ Retire: with both links offering a request every cycle and ``eg_ready``
 high, the response to a ``RETIRE`` is taken at most 2,200 cycles after the
 ``RETIRE`` was accepted, however many dirty lines (one to sixteen) the tag
 holds in a set. The count leaves out, for the bank where they add up to
-most, one cycle for each writeback word on its lane and every cycle in which
-its lane had no credit.
+most, the writeback slots and every cycle in which its lane had no credit. A
+writeback slot is two cycles for each walker writeback that leaves at most 8
+cycles after the previous walker writeback of its set, cycles without credit
+not counted in that gap.
 
 Reset
 -----
