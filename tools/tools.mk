@@ -47,6 +47,14 @@ VIEWER := openroad
 # $(call draw,SCRIPT)
 draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
 
+# Read-back of hand-off views
+# The layout tool writes the abstracts and timing views, so OpenROAD reads
+# them back.
+VIEW_READER := openroad
+
+# $(call read_back,SCRIPT)
+read_back = $(VIEW_READER) -no_init -exit -threads 1 $(1)
+
 # Equivalence
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs copied one folder below.
