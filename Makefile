@@ -18,6 +18,7 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/top.mk
 include checks/checks.mk
+include flow/handoff.mk
 include model/model.mk
 
 SIGNOFF := signoff
