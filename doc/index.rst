@@ -14,3 +14,5 @@ a VMID map, eight hardened tag banks and a PLL, in ASAP7 at 850 MHz.
   the plan, their fixes and the runs that cover them.
 * `Coney-PTM integration notes <integration.rst>`_ give what the chip must
   provide around the block and the views it receives.
+* `Coney-PTM hand-off views <handoff.rst>`_ list the views that the chip
+  receives, how they are written and how each was read back.
