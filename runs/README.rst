@@ -19,4 +19,5 @@ top first route attempt      coney_ptm    routed     +24.2   0        -8.4     7
 bank sign-off, rebuilt       ptm_bank     PASS       +71.6   0        +11.3    0         0     55.3%    bank-signoff
 top route, a6bb7e9           coney_ptm    routed     +69.9   0        +6.8     0         0     84%      top-route-closure
 top sign-off, a6bb7e9        coney_ptm    FAIL       +70.4   0        +6.2     n/a       30759 83.8%    top-signoff
+hand-off views, a6bb7e9      both, flat   hand-off   +39.4   n/a      +6.8     n/a       n/a   n/a      handoff-timing
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
