@@ -75,7 +75,7 @@ every port against it.
 
 The constraints count most port delays from the mean clock arrival at the
 block's registers. They find that register with ``at_mean_arrival`` from the
-sign-off command's SDC helper, which a tool must load to read them.
+SDC procedures of the sign-off command, which a tool must load to read them.
 
 Read-back and timing
 --------------------

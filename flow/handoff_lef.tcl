@@ -1,5 +1,4 @@
-# coney_ptm abstract for the chip: outline, signal pins, the bump-facing
-# supply straps as pins, obstructions and the PLL keep-out
+# coney_ptm abstract for the chip
 
 source [file join [file dirname [info script]] top_settings.tcl]
 source [file join [file dirname [info script]] top_procs.tcl]

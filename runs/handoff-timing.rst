@@ -88,7 +88,7 @@ What the views leave out
   edges (rails and wire ends at the pins); the outline layer equals the die.
 * The three SPEF files of the top hold the same values, since the kit has one
   set of extraction rules.
-* The constraints of both levels load the sign-off command's SDC helper for
+* The constraints of both levels load the sign-off command's SDC procedures for
   the mean clock arrival, which a reader of them needs too.
 * The integration notes' table of hand-off views names the slow and fast
   corners only and has not been brought up to date.
