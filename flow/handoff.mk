@@ -198,8 +198,8 @@ handoff: handoff-views handoff-readback handoff-timing
 # The read-back checks on the views and on broken copies of them, which
 # they must fail
 test-handoff-checks: $(HANDOFF_TOP)/coney_ptm.lef $(HANDOFF_TOP)/coney_ptm_shift_ss.lib $(HANDOFF_TOP)/coney_ptm.gds \
-		$(HANDOFF_TIMING)/coney_ptm/summary.txt tests/handoff/bad_inputs.py
-	python3 tests/handoff/bad_inputs.py --work $(HANDOFF)/tests --reader '$(call read_back,)' \
+		$(HANDOFF_TIMING)/coney_ptm/summary.txt tests/cases/handoff/bad_inputs.py
+	python3 tests/cases/handoff/bad_inputs.py --work $(HANDOFF)/tests --reader '$(call read_back,)' \
 		--tech-lef $(TECH_LEF) --lef $(HANDOFF_TOP)/coney_ptm.lef --liberty $(HANDOFF_TOP)/coney_ptm_shift_ss.lib \
 		--def $(TOP_LAYOUT)/final.def --gds $(HANDOFF_TOP)/coney_ptm.gds --other-def $(BANK_BUILD)/final.def \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds-python $(GDS_PYTHON) --sdc constraints/coney_ptm.func.sdc \
