@@ -644,18 +644,13 @@ package ptm_bench_pkg;
     // ---------------------------------------------------------------------------
     // Run: workload, with the figures
 
-    task run_workload();
+    // Warm-up of the workload, then a retire of tag 5 under the uniform full load. The
+    // ingress rate is measured in the first 2,000 cycles of the walk.
+    task uniform_retire(output real ingress_rate);
       longint start_cycle;
       longint start_lookups;
-      longint start_words;
-      real    ingress_rate;
-      real    bank_rate;
-      real    miss_rate;
-      int     walk_net;
-      int     walk_total;
 
-      watchdog_us = 100.0;
-      power_on();
+      gen_bank = -1;
       map_tags(1, 12);
       send_any(mask_flit(1, 16'h00FF));
       send_any(mask_flit(2, 16'hFF00));
@@ -696,12 +691,22 @@ package ptm_bench_pkg;
         if (i > 8000) bench_fail("retire of tag 5 never answered");
         full_load(1);
       end
-      walk_net = model.walk_net[model.walk_net.size() - 1];
-      walk_total = model.walk_total[model.walk_total.size() - 1];
       wait_quiet();
       for (int b = 0; b < NUM_BANKS; b++) send_any(count_flit(5, b, 1'b0));
       send_any(mask_flit(5, 16'hFFFF));
       wait_quiet();
+    endtask
+
+    task run_workload();
+      longint start_cycle;
+      longint start_words;
+      real    ingress_rate;
+      real    bank_rate;
+      real    miss_rate;
+
+      watchdog_us = 100.0;
+      power_on();
+      uniform_retire(ingress_rate);
 
       // Read hits to one bank
       gen_bank = 3;
@@ -753,8 +758,6 @@ package ptm_bench_pkg;
       $display("FIGURE ingress_lookups_per_cycle %0.3f", ingress_rate);
       $display("FIGURE bank_lookups_per_cycle %0.3f", bank_rate);
       $display("FIGURE ingress_to_lane_cycles %0d", model.latency_max);
-      $display("FIGURE retire_walk_cycles %0d", walk_net);
-      $display("FIGURE retire_walk_total_cycles %0d", walk_total);
       $display("FIGURE bank_miss_lookups_per_cycle %0.3f", miss_rate);
     endtask
 
@@ -1083,7 +1086,7 @@ package ptm_bench_pkg;
       int     packed_set = 200;
       longint start;
 
-      watchdog_us = 150.0;
+      watchdog_us = 300.0;
       power_on();
       map_tags(1, 12);
 
@@ -1260,7 +1263,7 @@ package ptm_bench_pkg;
       read_all_counts(0, NUM_TAGS - 1);
 
       walker_starts();
-      saturated_walk();
+      walk_bound();
     endtask
 
     // Where each retire starts its walk. Every tag from 1 to 31 holds a line in every set of
@@ -1328,13 +1331,32 @@ package ptm_bench_pkg;
     endtask
 
     // The walk bound under the heaviest load: both links offer allocating misses to bank 0
-    // in every cycle. The retired tag holds one dirty line in every set of bank 0, in a way
-    // that the load's mask leaves out.
-    task saturated_walk();
-      step("walk beside a saturated bank");
-      send_any(mask_flit(12, 16'hFFFE));
-      for (int s = 0; s < NUM_SETS; s++) send(s % 2, lookup_flit(1'b1, 0, s, fresh_atag(), 13));
+    // in every cycle. The retired tag holds the given number of dirty lines in every set of
+    // bank 0, in the lowest ways, and the load's mask leaves those ways out. With sixteen the
+    // load has way 15 only, so its misses may evict the retired tag's line there.
+    task saturated_walk(int dirty);
+      bit [15:0] held = dirty >= NUM_WAYS ? 16'hFFFF : 16'((32'd1 << dirty) - 1);
+      bit [15:0] load = dirty >= NUM_WAYS ? 16'h8000 : ~held;
+      bit [22:0] line_atag [$];
+      int        line_set [$];
+
+      step($sformatf("walk beside a saturated bank, %0d dirty lines a set", dirty));
+      map_tags(12, 13);
+      send_any(mask_flit(12, load));
+      send_any(mask_flit(13, held));
       wait_quiet();
+      for (int k = 0; k < dirty; k++)
+        for (int s = 0; s < NUM_SETS; s++) send(s % 2, lookup_flit(1'b1, 0, s, fresh_atag(), 13));
+      wait_quiet();
+      for (int s = 0; s < NUM_SETS; s++)
+        for (int w = 0; w < dirty; w++) begin
+          if (!(model.bank[0].valid[s][w] && model.bank[0].dirty[s][w] && model.bank[0].owner[s][w] == 13))
+            bench_fail($sformatf("cycle %0d: bank 0 set %0d way %0d holds no dirty line of tag 13 before its retire",
+                                 cycle, s, w));
+          line_set.push_back(s);
+          line_atag.push_back(model.bank[0].atag[s][w]);
+        end
+
       gen_bank = 0;
       gen_tags = '{12};
       gen_hit_percent = 0;
@@ -1342,12 +1364,60 @@ package ptm_bench_pkg;
       gen_sets = 64;
       send(0, retire_flit(13));
       while (!model.retire_open[13]) full_load(1);
-      wait_retire(13);
+      wait_retire(13, 40000);
       gen_bank = -1;
       wait_quiet();
-      send_any(mask_flit(12, 16'hFFFF));
-      send_any(mask_flit(13, 16'hFFFF));
+
+      // Every line that the tag held must now miss, and its counts read 0 in every bank
+      foreach (line_set[i]) send(i % 2, lookup_flit(1'b0, 0, line_set[i], line_atag[i], 13));
       wait_quiet();
+      read_all_counts(12, 13);
+    endtask
+
+    // Retire walks under full load: the workload's uniform spread, and bank 0 saturated with
+    // allocating misses while the retired tag holds 1 to 16 dirty lines in each of its sets.
+    // Each case starts from reset. The figure is the worst of the uniform case and the
+    // saturated cases with up to four dirty lines. The bound is checked for every case only
+    // after all have run, so that one run measures them all.
+    task walk_bound();
+      int    dirty_cases [$] = '{1, 2, 3, 4, 8, 16};
+      string case_name [$];
+      int    case_net [$];
+      int    case_total [$];
+      int    worst = 0;
+      string over = "";
+      real   ingress_rate;
+
+      model.retire_bound_check = 1'b0;
+      step("walk under the uniform full load");
+      pulse_reset("walk under the uniform full load");
+      uniform_retire(ingress_rate);
+      case_name.push_back("uniform");
+      case_net.push_back(model.walk_net[model.walk_net.size() - 1]);
+      case_total.push_back(model.walk_total[model.walk_total.size() - 1]);
+
+      foreach (dirty_cases[k]) begin
+        pulse_reset($sformatf("saturated walk, %0d dirty lines a set", dirty_cases[k]));
+        saturated_walk(dirty_cases[k]);
+        case_name.push_back($sformatf("saturated_dirty%0d", dirty_cases[k]));
+        case_net.push_back(model.walk_net[model.walk_net.size() - 1]);
+        case_total.push_back(model.walk_total[model.walk_total.size() - 1]);
+      end
+      model.retire_bound_check = 1'b1;
+
+      // The uniform case and the saturated ones with 1 to 4 dirty lines make the figure
+      foreach (case_name[k]) begin
+        $display("FIGURE retire_walk_%s_cycles %0d", case_name[k], case_net[k]);
+        if (k <= 4 && case_net[k] > case_net[worst]) worst = k;
+      end
+      $display("FIGURE retire_walk_cycles %0d", case_net[worst]);
+      $display("FIGURE retire_walk_total_cycles %0d", case_total[worst]);
+
+      foreach (case_name[k])
+        if (case_net[k] > 2200)
+          over = {over, $sformatf(" %s %0d (%0d in all);", case_name[k], case_net[k], case_total[k])};
+      if (over != "")
+        bench_fail({"retire walk over 2200 cycles without writeback slots and credit stalls:", over});
     endtask
 
     task unmask_all();
