@@ -359,6 +359,10 @@ package ptm_ref_pkg;
     longint      retire_accepted  [NUM_TAGS];
     int unsigned retire_writebacks[NUM_TAGS][NUM_BANKS];
     int unsigned retire_no_credit [NUM_TAGS][NUM_BANKS];
+    // Sets with a writeback of the tag: every further writeback in such a set came from a
+    // re-issue, whose two cycles the walk figure leaves out
+    bit          retire_set_written [NUM_TAGS][NUM_BANKS][NUM_SETS];
+    int unsigned retire_reissues  [NUM_TAGS][NUM_BANKS];
     bit          retire_bound_check;
     int          walk_net[$];
     int          walk_total[$];
@@ -394,6 +398,8 @@ package ptm_ref_pkg;
         for (int b = 0; b < NUM_BANKS; b++) begin
           retire_writebacks[t][b] = 0;
           retire_no_credit[t][b] = 0;
+          retire_reissues[t][b] = 0;
+          for (int s = 0; s < NUM_SETS; s++) retire_set_written[t][b][s] = 1'b0;
         end
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -509,6 +515,8 @@ package ptm_ref_pkg;
             for (int b = 0; b < NUM_BANKS; b++) begin
               retire_writebacks[tag_field][b] = 0;
               retire_no_credit[tag_field][b] = 0;
+              retire_reissues[tag_field][b] = 0;
+              for (int s = 0; s < NUM_SETS; s++) retire_set_written[tag_field][b][s] = 1'b0;
             end
             item.kind = IT_RETIRE_START;
             for (int b = 0; b < NUM_BANKS; b++) bank[b].stream.push_back(item);
@@ -588,6 +596,8 @@ package ptm_ref_pkg;
                                b, cycle, seen[38:34], lane_text(seen)));
         bank[b].writeback(seen, cycle);
         retire_writebacks[seen[38:34]][b]++;
+        if (retire_set_written[seen[38:34]][b][seen[46:39]]) retire_reissues[seen[38:34]][b]++;
+        retire_set_written[seen[38:34]][b][seen[46:39]] = 1'b1;
         settle(b);
         return;
       end
@@ -644,8 +654,8 @@ package ptm_ref_pkg;
       for (int b = 0; b < NUM_BANKS; b++) begin
         bank[b].stream.push_back(item);
         settle(b);
-        if (int'(retire_writebacks[tag][b] + retire_no_credit[tag][b]) > excluded)
-          excluded = retire_writebacks[tag][b] + retire_no_credit[tag][b];
+        if (int'(2 * retire_reissues[tag][b] + retire_no_credit[tag][b]) > excluded)
+          excluded = 2 * retire_reissues[tag][b] + retire_no_credit[tag][b];
       end
       total = int'(cycle - retire_accepted[tag]);
       walk_total.push_back(total);
