@@ -1340,7 +1340,7 @@ package ptm_bench_pkg;
       bit [22:0] line_atag [$];
       int        line_set [$];
 
-      step($sformatf("walk beside a saturated bank, %0d dirty lines a set", dirty));
+      step($sformatf("walk beside a saturated bank, dirty lines a set: %0d", dirty));
       map_tags(12, 13);
       send_any(mask_flit(12, load));
       send_any(mask_flit(13, held));
@@ -1397,7 +1397,7 @@ package ptm_bench_pkg;
       case_total.push_back(model.walk_total[model.walk_total.size() - 1]);
 
       foreach (dirty_cases[k]) begin
-        pulse_reset($sformatf("saturated walk, %0d dirty lines a set", dirty_cases[k]));
+        pulse_reset($sformatf("saturated walk, dirty lines a set: %0d", dirty_cases[k]));
         saturated_walk(dirty_cases[k]);
         case_name.push_back($sformatf("saturated_dirty%0d", dirty_cases[k]));
         case_net.push_back(model.walk_net[model.walk_net.size() - 1]);
@@ -1408,6 +1408,7 @@ package ptm_bench_pkg;
       // The uniform case and the saturated ones with 1 to 4 dirty lines make the figure
       foreach (case_name[k]) begin
         $display("FIGURE retire_walk_%s_cycles %0d", case_name[k], case_net[k]);
+        $display("FIGURE retire_walk_%s_total_cycles %0d", case_name[k], case_total[k]);
         if (k <= 4 && case_net[k] > case_net[worst]) worst = k;
       end
       $display("FIGURE retire_walk_cycles %0d", case_net[worst]);
@@ -1415,7 +1416,7 @@ package ptm_bench_pkg;
 
       foreach (case_name[k])
         if (case_net[k] > 2200)
-          over = {over, $sformatf(" %s %0d (%0d in all);", case_name[k], case_net[k], case_total[k])};
+          over = {over, over == "" ? "" : ",", $sformatf(" %s %0d (%0d in all)", case_name[k], case_net[k], case_total[k])};
       if (over != "")
         bench_fail({"retire walk over 2200 cycles without writeback slots and credit stalls:", over});
     endtask
