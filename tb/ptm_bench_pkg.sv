@@ -349,6 +349,13 @@ package ptm_bench_pkg;
                        lookup_src_next, 17'(random32()));
     endfunction
 
+    // Lookup of a new line with the given VMID and security state, whatever they map to
+    function bit [FLIT_W-1:0] vmid_lookup_flit(bit write, int bank, int set, bit [15:0] vmid, bit [1:0] sec);
+      lookup_src_next++;
+      return make_flit(line_addr(bank, set, fresh_atag()), vmid, sec, write ? OP_WRITE : OP_READ, lookup_src_next,
+                       17'(random32()));
+    endfunction
+
     function bit [10:0] packet_src(bit [4:0] opcode);
       do packet_src_next++;
       while (model.key_busy(opcode, packet_src_next) || packet_src_next == 0);
@@ -1222,6 +1229,8 @@ package ptm_bench_pkg;
       wait_quiet();
       read_all_counts(5, 5);
 
+      map_writes_while_retiring();
+
       // Retires that join the walk at one set finish at one edge in every bank, so that their
       // completions meet in each bank's response path. Two retires at one edge into an idle
       // walker always join at one set, because the walk pointer has not moved yet: tag 1 with
@@ -1264,6 +1273,37 @@ package ptm_bench_pkg;
 
       walker_starts();
       walk_bound();
+    endtask
+
+    // Map writes that name a retiring tag. Only a write that makes its entry valid is refused
+    // with BUSY. A write that makes the entry invalid is accepted, also on link 1 at the edge
+    // of the RETIRE on link 0, and lookups of its VMID then get tag 0.
+    task map_writes_while_retiring();
+      bit [15:0] vmid [3] = '{16'h7A01, 16'h7A02, 16'h7A03};
+
+      step("map writes naming a retiring tag");
+      for (int k = 0; k < 3; k++) send_any(map_flit(24 + k, vmid[k], 2'(k), 6, 1'b1));
+      wait_quiet();
+      for (int k = 0; k < 3; k++)
+        send_any(vmid_lookup_flit(1'b1, k, 9, vmid[k], 2'(k)));
+      wait_quiet();
+
+      send_pair(retire_flit(6), map_flit(24, vmid[0], 2'd0, 6, 1'b0));
+      send(0, map_flit(25, vmid[1], 2'd1, 6, 1'b0));
+      send(1, map_flit(26, vmid[2], 2'd2, 6, 1'b1));
+      send(1, map_flit(27, 16'h7A04, 2'd3, 6, 1'b1));
+      send(0, map_flit(28, 16'h7A05, 2'd0, 6, 1'b0));
+      wait_links_empty();
+      if (!model.retire_open[6]) bench_fail($sformatf("cycle %0d: retire of tag 6 not running", cycle));
+      for (int k = 0; k < 3; k++)
+        send(k % 2, vmid_lookup_flit(1'b0, k, 9, vmid[k], 2'(k)));
+      wait_retire(6);
+      wait_quiet();
+      read_all_counts(0, 0);
+      read_all_counts(6, 6);
+      send_any(map_flit(26, vmid[2], 2'd2, 6, 1'b0));
+      send_any(mask_flit(6, 16'hFFFF));
+      wait_quiet();
     endtask
 
     // Where each retire starts its walk. Every tag from 1 to 31 holds a line in every set of

@@ -487,7 +487,7 @@ package ptm_ref_pkg;
         OP_MAP_WRITE: begin
           tag_field = operand[4:0];
           if (operand[5] && (operand[4:0] == 0 || int'(operand[4:0]) >= NUM_TAGS)) status = ST_BAD_TAG;
-          else if (retiring[operand[4:0]]) status = ST_BUSY;
+          else if (operand[5] && retiring[operand[4:0]]) status = ST_BUSY;
           else begin
             map_valid[addr[4:0]] = operand[5];
             map_vmid[addr[4:0]] = vmid;
