@@ -357,12 +357,16 @@ package ptm_ref_pkg;
     // Retire walk records, by tag
     bit          retire_open      [NUM_TAGS];
     longint      retire_accepted  [NUM_TAGS];
+    longint      retire_answered_at [NUM_TAGS];
     int unsigned retire_writebacks[NUM_TAGS][NUM_BANKS];
     int unsigned retire_no_credit [NUM_TAGS][NUM_BANKS];
-    // Sets with a writeback of the tag: every further writeback in such a set came from a
-    // re-issue, whose two cycles the walk figure leaves out
-    bit          retire_set_written [NUM_TAGS][NUM_BANKS][NUM_SETS];
-    int unsigned retire_reissues  [NUM_TAGS][NUM_BANKS];
+    // Writeback slots, two cycles each, left out of the walk figure of every retire open at
+    // the time. A walker writeback is a slot when it leaves at most 8 cycles after the
+    // previous walker writeback of its set, cycles without lane credit not counted.
+    int unsigned retire_slots     [NUM_TAGS][NUM_BANKS];
+    longint      set_writeback_cycle [NUM_BANKS][NUM_SETS];
+    longint      set_writeback_stall [NUM_BANKS][NUM_SETS];
+    longint      no_credit_cycles [NUM_BANKS];
     bit          retire_bound_check;
     int          walk_net[$];
     int          walk_total[$];
@@ -395,14 +399,19 @@ package ptm_ref_pkg;
         retiring[t] = 1'b0;
         retire_open[t] = 1'b0;
         retire_accepted[t] = 0;
+        retire_answered_at[t] = 0;
         for (int b = 0; b < NUM_BANKS; b++) begin
           retire_writebacks[t][b] = 0;
           retire_no_credit[t][b] = 0;
-          retire_reissues[t][b] = 0;
-          for (int s = 0; s < NUM_SETS; s++) retire_set_written[t][b][s] = 1'b0;
+          retire_slots[t][b] = 0;
         end
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int s = 0; s < NUM_SETS; s++) begin
+          set_writeback_cycle[b][s] = -1;
+          set_writeback_stall[b][s] = 0;
+        end
+        no_credit_cycles[b] = 0;
         bank[b].reset();
         lane_words_of[b] = 0;
       end
@@ -515,8 +524,7 @@ package ptm_ref_pkg;
             for (int b = 0; b < NUM_BANKS; b++) begin
               retire_writebacks[tag_field][b] = 0;
               retire_no_credit[tag_field][b] = 0;
-              retire_reissues[tag_field][b] = 0;
-              for (int s = 0; s < NUM_SETS; s++) retire_set_written[tag_field][b][s] = 1'b0;
+              retire_slots[tag_field][b] = 0;
             end
             item.kind = IT_RETIRE_START;
             for (int b = 0; b < NUM_BANKS; b++) bank[b].stream.push_back(item);
@@ -596,8 +604,7 @@ package ptm_ref_pkg;
                                b, cycle, seen[38:34], lane_text(seen)));
         bank[b].writeback(seen, cycle);
         retire_writebacks[seen[38:34]][b]++;
-        if (retire_set_written[seen[38:34]][b][seen[46:39]]) retire_reissues[seen[38:34]][b]++;
-        retire_set_written[seen[38:34]][b][seen[46:39]] = 1'b1;
+        note_walker_writeback(b, seen[46:39], cycle);
         settle(b);
         return;
       end
@@ -618,8 +625,20 @@ package ptm_ref_pkg;
       settle(b);
     endfunction
 
+    function void note_walker_writeback(int b, int s, longint cycle);
+      longint gap;
+      if (set_writeback_cycle[b][s] >= 0) begin
+        gap = cycle - set_writeback_cycle[b][s] - (no_credit_cycles[b] - set_writeback_stall[b][s]);
+        if (gap <= 8)
+          for (int t = 0; t < NUM_TAGS; t++) if (retire_open[t]) retire_slots[t][b]++;
+      end
+      set_writeback_cycle[b][s] = cycle;
+      set_writeback_stall[b][s] = no_credit_cycles[b];
+    endfunction
+
     function void note_credit(int b, bit has_credit);
       if (has_credit) return;
+      no_credit_cycles[b]++;
       for (int t = 0; t < NUM_TAGS; t++)
         if (retire_open[t]) retire_no_credit[t][b]++;
     endfunction
@@ -654,9 +673,10 @@ package ptm_ref_pkg;
       for (int b = 0; b < NUM_BANKS; b++) begin
         bank[b].stream.push_back(item);
         settle(b);
-        if (int'(2 * retire_reissues[tag][b] + retire_no_credit[tag][b]) > excluded)
-          excluded = 2 * retire_reissues[tag][b] + retire_no_credit[tag][b];
+        if (int'(2 * retire_slots[tag][b] + retire_no_credit[tag][b]) > excluded)
+          excluded = 2 * retire_slots[tag][b] + retire_no_credit[tag][b];
       end
+      retire_answered_at[tag] = cycle;
       total = int'(cycle - retire_accepted[tag]);
       walk_total.push_back(total);
       walk_net.push_back(total - excluded);
