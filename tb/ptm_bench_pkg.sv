@@ -64,6 +64,11 @@ package ptm_bench_pkg;
     bit [FLIT_W-1:0] offered_flit [2];
     bit        ready_seen [2];
 
+    // Lane words of a case, kept while recording
+    bit        lane_recording = 1'b0;
+    longint    lane_log_cycle [NUM_BANKS][$];
+    bit [55:0] lane_log_word [NUM_BANKS][$];
+
     bit        eg_ready_driven = 1'b0;
     bit        eg_valid_seen = 1'b0;
     bit [63:0] eg_data_seen = '0;
@@ -125,6 +130,10 @@ package ptm_bench_pkg;
           credits[b]--;
           credit_due[b].push_back(cycle + random_in(credit_delay_min[b], credit_delay_max[b]));
           if (trace) $display("%0d: lane %0d %s", cycle, b, lane_text(from_dut.lane_data[b]));
+          if (lane_recording) begin
+            lane_log_cycle[b].push_back(cycle);
+            lane_log_word[b].push_back(from_dut.lane_data[b]);
+          end
           model.lane(b, from_dut.lane_data[b], cycle);
         end else if (operating && from_dut.lane_valid[b] !== 1'b0) begin
           bench_fail($sformatf("cycle %0d: lane %0d valid is %b", cycle, b, from_dut.lane_valid[b]));
@@ -323,6 +332,14 @@ package ptm_bench_pkg;
       in_reset_known = 1'b0;
       wait_links_open();
     endtask
+
+    function void start_lane_log();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        lane_log_cycle[b].delete();
+        lane_log_word[b].delete();
+      end
+      lane_recording = 1'b1;
+    endfunction
 
     // ---------------------------------------------------------------------------
     // Flits
@@ -918,6 +935,101 @@ package ptm_bench_pkg;
       step("ages after an ageing miss");
       aged_sweep();
       read_all_counts(16, 23);
+
+      reissue_hazards();
+    endtask
+
+    // Re-issues of one set with lookups in flight. After a reset the walk of tag 1 starts at
+    // set 0, where tag 1 holds dirty lines in ways 4, 5 and 6 of every bank and way 7, in the
+    // same SRAM word, is invalid. Behind the retire come an allocating miss of tag 2, which may
+    // take only way 7, and one of tag 3, which may take only way 6 and so evicts tag 1's line
+    // there. Their delay differs by bank and by pass, so that in some banks they issue between
+    // the set op and the re-issues. The fill of way 7 must outlive the re-issues' writes of its
+    // word, the evicted line leaves only in the lookup's lane word, and tag 1's lines must miss.
+    task reissue_hazards();
+      string     summary;
+      int        fill_between [$];
+      int        evict_claimed [$];
+      bit [22:0] own [NUM_BANKS][3];
+      bit [22:0] fill_line [NUM_BANKS];
+      bit [22:0] evict_line [NUM_BANKS];
+      int        first_writeback;
+      int        last_writeback;
+      int        fill_word;
+      int        evict_word;
+      bit [55:0] word;
+
+      for (int pass = 0; pass < 6; pass++) begin
+        step($sformatf("lookups in flight between re-issues, pass %0d", pass));
+        pulse_reset($sformatf("re-issue hazards, pass %0d", pass));
+        map_tags(1, 3);
+        send_any(mask_flit(1, 16'h0070));
+        send_any(mask_flit(2, 16'h0080));
+        send_any(mask_flit(3, 16'h0040));
+        wait_quiet();
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(1'b1, b, 0, fresh_atag(), 1));
+        wait_quiet();
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          for (int i = 0; i < 3; i++) begin
+            if (!(model.bank[b].valid[0][4 + i] && model.bank[b].dirty[0][4 + i] && model.bank[b].owner[0][4 + i] == 1))
+              bench_fail($sformatf("bench: bank %0d set 0 way %0d holds no dirty line of tag 1", b, 4 + i));
+            own[b][i] = model.bank[b].atag[0][4 + i];
+          end
+          fill_line[b] = fresh_atag();
+          evict_line[b] = fresh_atag();
+        end
+
+        start_lane_log();
+        wait_links_empty();
+        send(0, retire_flit(1));
+        tick(pass + 1);
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          send(b % 2, lookup_flit(1'b1, b, 0, fill_line[b], 2));
+          send(b % 2, lookup_flit(1'b0, b, 0, evict_line[b], 3));
+        end
+        wait_retire_idle(1);
+        wait_quiet();
+        lane_recording = 1'b0;
+
+        // Order on each lane: the set op's writeback, then the lookups, then the re-issues'
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          first_writeback = -1;
+          last_writeback = -1;
+          fill_word = -1;
+          evict_word = -1;
+          foreach (lane_log_word[b][i]) begin
+            word = lane_log_word[b][i];
+            if (word[55:54] == LANE_WRITEBACK && word[46:39] == 0) begin
+              if (first_writeback < 0) first_writeback = i;
+              last_writeback = i;
+            end else if (word[55:54] != LANE_WRITEBACK && word[46:39] == 0 && word[38:34] == 2) begin
+              fill_word = i;
+            end else if (word[55:54] != LANE_WRITEBACK && word[46:39] == 0 && word[38:34] == 3) begin
+              evict_word = i;
+              if (first_writeback >= 0 && word[53] && word[51] && word[50:47] == 6 && word[33:11] == own[b][2])
+                evict_claimed.push_back(b);
+            end
+          end
+          if (first_writeback >= 0 && first_writeback < fill_word && fill_word < last_writeback)
+            fill_between.push_back(b);
+          $display("  bank %0d: lane order set op writeback %0d, fill of way 7 %0d, miss to way 6 %0d, last writeback %0d",
+                   b, first_writeback, fill_word, evict_word, last_writeback);
+        end
+
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          send(b % 2, lookup_flit(1'b0, b, 0, fill_line[b], 2));
+          send(b % 2, lookup_flit(1'b0, b, 0, evict_line[b], 3));
+          for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(1'b0, b, 0, own[b][i], 1));
+        end
+        wait_quiet();
+        read_all_counts(1, 3);
+      end
+
+      summary = $sformatf("fill of the same word between re-issues in %0d banks, claimed line evicted in %0d",
+                          fill_between.size(), evict_claimed.size());
+      $display("re-issue hazards: %s", summary);
+      if (fill_between.size() == 0 || evict_claimed.size() == 0) bench_fail({"re-issue hazards not reached: ", summary});
     endtask
 
     // Victim by age in one full set of every bank. Way w is brought to age a alone: a hit
@@ -1086,6 +1198,18 @@ package ptm_bench_pkg;
       for (int i = 0; model.retire_open[tag]; i++) begin
         if (i > limit) bench_fail($sformatf("cycle %0d: retire of tag %0d not answered in %0d cycles", cycle, tag, limit));
         full_load(1);
+      end
+    endtask
+
+    // A retire with no traffic offered
+    task wait_retire_idle(int tag, int limit = 4000);
+      for (int i = 0; !model.retire_open[tag] || link_queue0.size() + link_queue1.size() != 0; i++) begin
+        if (i > 100) bench_fail($sformatf("cycle %0d: retire of tag %0d not accepted", cycle, tag));
+        tick();
+      end
+      for (int i = 0; model.retire_open[tag]; i++) begin
+        if (i > limit) bench_fail($sformatf("cycle %0d: retire of tag %0d not answered in %0d cycles", cycle, tag, limit));
+        tick();
       end
     endtask
 
@@ -1271,8 +1395,89 @@ package ptm_bench_pkg;
       unmask_all();
       read_all_counts(0, NUM_TAGS - 1);
 
+      credits_in_burst();
       walker_starts();
       walk_bound();
+    endtask
+
+    function int response_key_of(bit [FLIT_W-1:0] flit);
+      return model.response_key(flit[32:28], flit[27:17]);
+    endfunction
+
+    // Lane credits run out in the middle of a burst of re-issues. After a reset the walk starts
+    // at set 0, and in bank 2 it meets 10 dirty lines of tag 7 in set 98 and 16 in set 99. The
+    // lane's credits are held from its first writeback, so they end after six writebacks of
+    // set 99. Count reads, error reads and an injection to bank 2 need no lane credit and must
+    // be answered while the lane is held. The walk then completes once credits return.
+    task credits_in_burst();
+      bit [FLIT_W-1:0] reads [$];
+      bit [22:0]       line_atag [$];
+      int              line_set [$];
+      int              left = 0;
+
+      step("lane credits out in a burst of re-issues");
+      pulse_reset("lane credits out in a burst");
+      map_tags(7, 8);
+      for (int i = 0; i < 10; i++) send(i % 2, lookup_flit(1'b1, 2, 98, fresh_atag(), 7));
+      for (int i = 0; i < NUM_WAYS; i++) send(i % 2, lookup_flit(1'b1, 2, 99, fresh_atag(), 7));
+      wait_quiet();
+      for (int s = 98; s <= 99; s++)
+        for (int w = 0; w < NUM_WAYS; w++)
+          if (model.bank[2].valid[s][w] && model.bank[2].owner[s][w] == 7) begin
+            line_set.push_back(s);
+            line_atag.push_back(model.bank[2].atag[s][w]);
+          end
+
+      // credits come back three cycles after each word, so none returns once the hold is set
+      credit_delay_min[2] = 3;
+      credit_delay_max[2] = 3;
+      start_lane_log();
+      send_any(retire_flit(7));
+      for (int i = 0; lane_log_word[2].size() == 0; i++) begin
+        if (i > 2000) bench_fail($sformatf("cycle %0d: no writeback on lane 2 in the walk of tag 7", cycle));
+        tick();
+      end
+      credit_hold[2] = 1'b1;
+      for (int quiet = 0, i = 0; quiet < 30; i++) begin
+        int words = lane_log_word[2].size();
+        if (i > 400) bench_fail($sformatf("cycle %0d: lane 2 still busy %0d cycles after its credits were held", cycle, i));
+        tick();
+        quiet = lane_log_word[2].size() == words ? quiet + 1 : 0;
+      end
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (model.bank[2].valid[99][w] && model.bank[2].dirty[99][w] && model.bank[2].owner[99][w] == 7) left++;
+      if (lane_log_word[2].size() != LANE_CREDITS || left != 10)
+        bench_fail($sformatf("cycle %0d: lane 2 carried %0d writebacks on its %0d credits, and set 99 keeps %0d dirty lines (expected 10)",
+                             cycle, lane_log_word[2].size(), LANE_CREDITS, left));
+
+      reads.push_back(count_flit(7, 2, 1'b0));
+      reads.push_back(count_flit(7, 2, 1'b1));
+      reads.push_back(error_read_flit(2));
+      reads.push_back(inject_flit(2, 12));
+      reads.push_back(count_flit(8, 2, 1'b0));
+      reads.push_back(error_read_flit(2));
+      foreach (reads[i]) send(i % 2, reads[i]);
+      tick(60);
+      foreach (reads[i])
+        if (model.expect_rsp.exists(response_key_of(reads[i])))
+          bench_fail($sformatf("cycle %0d: no response to opcode 0x%02h for bank 2 while its lane has no credit",
+                               cycle, reads[i][32:28]));
+      if (lane_log_word[2].size() != LANE_CREDITS || !model.retire_open[7])
+        bench_fail($sformatf("cycle %0d: lane 2 went on without credit", cycle));
+
+      credit_hold[2] = 1'b0;
+      wait_retire_idle(7);
+      wait_quiet();
+      lane_recording = 1'b0;
+      default_policies();
+      foreach (line_set[i]) send(i % 2, lookup_flit(1'b0, 2, line_set[i], line_atag[i], 7));
+      // the armed injection goes to the next fill
+      send_any(lookup_flit(1'b0, 2, 98, fresh_atag(), 8));
+      send_any(lookup_flit(1'b0, 2, 98, fresh_atag(), 8));
+      wait_quiet();
+      read_all_counts(7, 8);
+      read_error_logs();
+      unmask_all();
     endtask
 
     // Map writes that name a retiring tag. Only a write that makes its entry valid is refused
@@ -1868,6 +2073,68 @@ package ptm_bench_pkg;
       check_eight_credits();
     endtask
 
+    // rst_n falls in the middle of a walk, once the given number of writebacks has left on
+    // lane 0: tag 7 holds four dirty lines in each of sets 0 to 15 of every bank, so the walk
+    // is in a burst of re-issues. The block must then work as after power-on, and a new
+    // retire of tag 7 must complete with its new lines gone.
+    task reset_in_walk(int writebacks, real phase);
+      bit [22:0] line_atag [$];
+      int        line_set [$];
+      int        line_bank [$];
+
+      step($sformatf("rst_n low after %0d writebacks of a walk", writebacks));
+      map_tags(7, 8);
+      for (int s = 0; s < 16; s++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int i = 0; i < 4; i++) send(b % 2, lookup_flit(1'b1, b, s, fresh_atag(), 7));
+      wait_quiet();
+      start_lane_log();
+      send_any(retire_flit(7));
+      for (int i = 0; lane_log_word[0].size() < writebacks; i++) begin
+        if (i > 2000) bench_fail($sformatf("cycle %0d: walk of tag 7 sent no writebacks", cycle));
+        tick();
+      end
+      lane_recording = 1'b0;
+      #(phase);
+      to_dut.rst_n = 1'b0;
+      -> inputs_changed;
+      reset_entered();
+      #0.1;
+      check_reset_outputs("rst_n low in a walk");
+      tick(6);
+      @(cycle_done);
+      #0.2;
+      to_dut.rst_n = 1'b1;
+      -> inputs_changed;
+      in_reset_known = 1'b0;
+      for (int t = 1; t < NUM_TAGS; t++) tag_vmid[t] = UNMAPPED_VMID;
+      audit_after_reset();
+
+      // Tag 7 is free again: map, fill, retire
+      map_tags(7, 8);
+      send_any(mask_flit(7, 16'hFFFF));
+      for (int s = 0; s < 8; s++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(i != 1, b, 254 + s, fresh_atag(), i == 2 ? 8 : 7));
+      wait_quiet();
+      for (int s = 0; s < 8; s++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (model.bank[b].valid[8'(254 + s)][w] && model.bank[b].owner[8'(254 + s)][w] == 7) begin
+              line_bank.push_back(b);
+              line_set.push_back(8'(254 + s));
+              line_atag.push_back(model.bank[b].atag[8'(254 + s)][w]);
+            end
+      send_any(retire_flit(7));
+      wait_retire_idle(7);
+      wait_quiet();
+      foreach (line_bank[i]) send(i % 2, lookup_flit(1'b0, line_bank[i], line_set[i], line_atag[i], 7));
+      wait_quiet();
+      read_all_counts(7, 8);
+      send_any(mask_flit(7, 16'hFFFF));
+      wait_quiet();
+    endtask
+
     task run_reset();
       real phase;
 
@@ -1899,6 +2166,9 @@ package ptm_bench_pkg;
         in_reset_known = 1'b0;
         audit_after_reset();
       end
+
+      reset_in_walk(2, 0.5 * core_ns + 0.05);
+      reset_in_walk(7, 0.5 * core_ns - 0.3);
 
       // Lock lost in mid-traffic: the reference stops
       step("lock lost: reference stopped");
