@@ -2362,6 +2362,57 @@ package ptm_bench_pkg;
         wait_quiet();
         read_error_logs();
       end
+
+      walk_error_count();
+    endtask
+
+    // A walk counts a set with a bad way once for each visit, however many dirty lines of the
+    // retired tag its re-issues take. After a reset the walk starts at set 0 and visits set 7
+    // once. In set 7 of bank b, way 9 has bad parity and tag 1 holds b % 4 dirty lines in ways
+    // 2, 5 and 6. Set 8 holds two more dirty lines of tag 1 and no bad way. In banks 4 to 7 a
+    // lookup has already logged the bad way, so the walk only adds to the count.
+    task walk_error_count();
+      int        line_bank [$];
+      int        line_set [$];
+      bit [22:0] line_atag [$];
+
+      step("bad way in a walked set");
+      pulse_reset("walk over a bad way");
+      map_tags(1, 3);
+      send_any(mask_flit(1, 16'h0064));
+      send_any(mask_flit(2, 16'h0200));
+      send_any(mask_flit(3, 16'h0000));
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < b % 4; i++) send(b % 2, lookup_flit(1'b1, b, 7, fresh_atag(), 1));
+        for (int i = 0; i < 2; i++) send(b % 2, lookup_flit(1'b1, b, 8, fresh_atag(), 1));
+        send(b % 2, inject_flit(b, random_in(0, 31)));
+        send(b % 2, lookup_flit(1'b0, b, 7, fresh_atag(), 2));
+      end
+      wait_quiet();
+      for (int b = 4; b < NUM_BANKS; b++) send(b % 2, lookup_flit(1'b0, b, 7, fresh_atag(), 3));
+      wait_quiet();
+      read_error_logs();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (!model.bank[b].bad[7][9])
+          bench_fail($sformatf("bench: bank %0d set 7 way 9 not bad as planned", b));
+        for (int s = 7; s <= 8; s++)
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (model.bank[b].valid[s][w] && model.bank[b].owner[s][w] == 1) begin
+              line_bank.push_back(b);
+              line_set.push_back(s);
+              line_atag.push_back(model.bank[b].atag[s][w]);
+            end
+      end
+
+      send_any(retire_flit(1));
+      wait_retire_idle(1);
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) model.bank[b].walk_visits(7, 1);
+      read_error_logs();
+      foreach (line_bank[i]) send(i % 2, lookup_flit(1'b0, line_bank[i], line_set[i], line_atag[i], 1));
+      wait_quiet();
+      read_all_counts(1, 3);
     endtask
 
     // ---------------------------------------------------------------------------

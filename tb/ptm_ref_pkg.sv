@@ -336,6 +336,21 @@ package ptm_ref_pkg;
       bad_lines[tag] = 0;
     endfunction
 
+    // The walk visited set s, which holds a bad way, the given number of times. Each visit
+    // counts as a lookup would, and the log is exact again.
+    function void walk_visits(int s, int visits);
+      int first_bad = -1;
+      for (int w = NUM_WAYS - 1; w >= 0; w--) if (bad[s][w]) first_bad = w;
+      if (first_bad < 0) bench_fail($sformatf("bench: bank %0d set %0d holds no bad way", id, s));
+      if (visits > 0 && !log_seen) begin
+        log_seen = 1'b1;
+        log_way = first_bad[3:0];
+        log_set = s;
+      end
+      log_count = log_count + visits > 16'hFFFF ? 16'hFFFF : log_count + visits;
+      walk_saw_bad = 1'b0;
+    endfunction
+
     function bit [31:0] error_log();
       return {log_seen, log_way, log_set, 3'b000, 16'(log_count)};
     endfunction
