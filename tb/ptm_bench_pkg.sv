@@ -1396,8 +1396,208 @@ package ptm_bench_pkg;
       read_all_counts(0, NUM_TAGS - 1);
 
       credits_in_burst();
+      join_sweep();
       walker_starts();
       walk_bound();
+    endtask
+
+    // Lines of the join sweep: tag 3 holds dirty lines in ways 2, 5 and 9 of set 255, one in
+    // set 0 and b of them in set 128 of bank b, which spreads the banks' timing. Tag 5 holds
+    // a dirty line in way 12 of set 255 and a clean one in way 13, and dirty lines in sets 0
+    // and 64.
+    task join_setup(ref int line_bank [$], ref int line_set [$], ref bit [22:0] line_atag [$], ref int line_tag [$]);
+      map_tags(3, 5);
+      send_any(mask_flit(3, 16'h0224));
+      send_any(mask_flit(5, 16'h3000));
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(1'b1, b, 255, fresh_atag(), 3));
+        send(b % 2, lookup_flit(1'b1, b, 255, fresh_atag(), 5));
+        send(b % 2, lookup_flit(1'b0, b, 255, fresh_atag(), 5));
+        send(b % 2, lookup_flit(1'b1, b, 0, fresh_atag(), 5));
+        send(b % 2, lookup_flit(1'b1, b, 64, fresh_atag(), 5));
+      end
+      wait_quiet();
+      send_any(mask_flit(3, 16'hFFFF));
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        send(b % 2, lookup_flit(1'b1, b, 0, fresh_atag(), 3));
+        for (int i = 0; i < b; i++) send(b % 2, lookup_flit(1'b1, b, 128, fresh_atag(), 3));
+      end
+      wait_quiet();
+      line_bank.delete();
+      line_set.delete();
+      line_atag.delete();
+      line_tag.delete();
+      for (int b = 0; b < NUM_BANKS; b++)
+        foreach (join_sets[k])
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (model.bank[b].valid[join_sets[k]][w] && model.bank[b].owner[join_sets[k]][w] inside {3, 5}) begin
+              line_bank.push_back(b);
+              line_set.push_back(join_sets[k]);
+              line_atag.push_back(model.bank[b].atag[join_sets[k]][w]);
+              line_tag.push_back(model.bank[b].owner[join_sets[k]][w]);
+            end
+      if (!(model.bank[7].dirty[255][9] && model.bank[7].owner[255][9] == 3 && model.bank[7].dirty[255][12]
+            && model.bank[7].owner[255][12] == 5 && model.bank[7].valid[128][6]))
+        bench_fail("bench: lines of the join sweep not where planned");
+    endtask
+
+    int join_sets [4] = '{0, 64, 128, 255};
+
+    // Cycle of bank b's first walker writeback of the set since the lane log started, or -1
+    function longint first_writeback_of(int b, int set);
+      foreach (lane_log_word[b][i])
+        if (lane_log_word[b][i][55:54] == LANE_WRITEBACK && lane_log_word[b][i][46:39] == set)
+          return lane_log_cycle[b][i];
+      return -1;
+    endfunction
+
+    // Writeback slots of a retire as the specification's visits give them: every walker
+    // writeback in the retire's window that is not the first of its set's visit. Writebacks
+    // of one set more than 100 cycles apart belong to different visits.
+    function int visit_slots(int b, int tag);
+      longint last [int];
+      int     slots = 0;
+      int     s;
+      foreach (lane_log_word[b][i]) begin
+        if (lane_log_word[b][i][55:54] != LANE_WRITEBACK) continue;
+        s = lane_log_word[b][i][46:39];
+        if (last.exists(s) && lane_log_cycle[b][i] - last[s] <= 100 && lane_log_cycle[b][i] >= model.retire_accepted[tag]
+            && lane_log_cycle[b][i] <= model.retire_answered_at[tag])
+          slots++;
+        last[s] = lane_log_cycle[b][i];
+      end
+      return slots;
+    endfunction
+
+    // Retires that join a walk around the re-issues of set 255, the last set of a walk that
+    // starts at set 0 after a reset. A calibration walk of tag 3 alone gives each bank's first
+    // writeback of set 255. Each pass then accepts tag 5's retire at an offset from it, and
+    // the offsets are chosen so that every offset from 14 cycles before to 8 after is met in
+    // some bank: before the set op's test, during the re-issues, and after the pointer's move.
+    // Tag 5 retires either for the first time after the reset, with the reset value as its
+    // start, or for the second time after a retire of its own from set 0. Every retire must
+    // complete with no line of its tag left, and each figure must leave out the writebacks that
+    // are not the first of their set's visit.
+    task join_sweep();
+      int        line_bank [$];
+      int        line_set [$];
+      bit [22:0] line_atag [$];
+      int        line_tag [$];
+      longint    first [NUM_BANKS];
+      longint    accepted;
+      longint    low;
+      longint    high;
+      bit        covered [int];
+      int        best;
+      int        best_new;
+      int        joins [$];
+      int        offset;
+      int        early [$];
+      int        late [$];
+      longint    wb255;
+      longint    own255;
+      string     text;
+
+      step("retires joining around the re-issues of the last set: calibration");
+      pulse_reset("join sweep calibration");
+      join_setup(line_bank, line_set, line_atag, line_tag);
+      start_lane_log();
+      send(0, retire_flit(3));
+      wait_retire_idle(3);
+      wait_quiet();
+      lane_recording = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        first[b] = first_writeback_of(b, 255) - model.retire_accepted[3];
+        if (first_writeback_of(b, 255) < 0) bench_fail($sformatf("bench: no writeback of set 255 in bank %0d", b));
+      end
+
+      // Offsets of the joining retire, fewest passes first
+      low = first[0];
+      high = first[0];
+      for (int b = 1; b < NUM_BANKS; b++) begin
+        if (first[b] < low) low = first[b];
+        if (first[b] > high) high = first[b];
+      end
+      for (int o = -14; o <= 8; o++) covered[o] = 1'b0;
+      forever begin
+        best_new = 0;
+        for (longint j = low - 14; j <= high + 8; j++) begin
+          int fresh = 0;
+          for (int b = 0; b < NUM_BANKS; b++)
+            if (covered.exists(int'(j - first[b])) && !covered[int'(j - first[b])]) fresh++;
+          if (fresh > best_new) begin
+            best_new = fresh;
+            best = int'(j);
+          end
+        end
+        if (best_new == 0) break;
+        joins.push_back(best);
+        for (int b = 0; b < NUM_BANKS; b++)
+          if (covered.exists(int'(best - first[b]))) covered[int'(best - first[b])] = 1'b1;
+      end
+
+      for (int again = 0; again < 2; again++) begin
+        early.delete();
+        late.delete();
+        foreach (joins[k]) begin
+          step($sformatf("tag 5 %s joins %0d cycles after tag 3's retire", again ? "retired again" : "retired first",
+                         joins[k]));
+          pulse_reset("join sweep");
+          if (again) begin
+            map_tags(5, 5);
+            send_any(retire_flit(5));
+            wait_retire_idle(5);
+          end
+          join_setup(line_bank, line_set, line_atag, line_tag);
+          start_lane_log();
+          wait_links_empty();
+          send(0, retire_flit(3));
+          for (int i = 0; !model.retire_open[3]; i++) begin
+            if (i > 100) bench_fail($sformatf("cycle %0d: retire of tag 3 not accepted", cycle));
+            tick();
+          end
+          accepted = model.retire_accepted[3];
+          while (cycle < accepted + joins[k] - 2) tick();
+          send(1, retire_flit(5));
+          for (int i = 0; model.retire_open[3] || model.retire_open[5] || !model.retire_accepted[5]; i++) begin
+            if (i > 6000) bench_fail($sformatf("cycle %0d: retires of tags 3 and 5 not answered", cycle));
+            tick();
+          end
+          wait_quiet();
+          lane_recording = 1'b0;
+
+          text = "";
+          for (int b = 0; b < NUM_BANKS; b++) begin
+            offset = int'(model.retire_accepted[5] - accepted - first[b]);
+            wb255 = first_writeback_of(b, 255);
+            own255 = -1;
+            foreach (lane_log_word[b][i])
+              if (lane_log_word[b][i][55:54] == LANE_WRITEBACK && lane_log_word[b][i][46:39] == 255
+                  && lane_log_word[b][i][38:34] == 5)
+                own255 = lane_log_cycle[b][i];
+            if (own255 < 0) bench_fail($sformatf("bench: bank %0d wrote back no line of tag 5 in set 255", b));
+            if (own255 - wb255 <= 100) early.push_back(offset);
+            else late.push_back(offset);
+            text = {text, $sformatf(" %0d%s", offset, own255 - wb255 <= 100 ? "e" : "l")};
+            for (int t = 3; t <= 5; t += 2)
+              if (model.retire_slots[t][b] != visit_slots(b, t))
+                bench_fail($sformatf("cycle %0d: bank %0d: the walk figure of tag %0d left out %0d writeback slots, its set visits give %0d",
+                                     cycle, b, t, model.retire_slots[t][b], visit_slots(b, t)));
+          end
+          $display("  offsets from the first writeback of set 255 (e: tag 5's line there in that visit, l: at the end of the lap):%s",
+                   text);
+
+          foreach (line_bank[i]) send(i % 2, lookup_flit(1'b0, line_bank[i], line_set[i], line_atag[i], line_tag[i]));
+          wait_quiet();
+          read_all_counts(3, 5);
+        end
+        if (early.size() == 0 || late.size() == 0)
+          bench_fail($sformatf("joins around set 255 not reached: %0d joins saw the set's first visit, %0d did not",
+                               early.size(), late.size()));
+      end
+      unmask_all();
     endtask
 
     function int response_key_of(bit [FLIT_W-1:0] flit);
