@@ -274,71 +274,101 @@ bank queue behind the lookups already accepted. ``MASK_WRITE``,
 ``BUSY``.
 
 Each bank has one walker with a set pointer and, per tag, a retiring bit and
-a start set. The retire request sets T's bit, and one edge later the walker
-records as T's start the set that the pointer then holds. The walker runs
-while any retiring bit is set and keeps one walk op in flight. A walk op
-reads its set through the normal pipeline and sees all earlier writes. At
-edge 7 it looks for valid ways with good parity whose owner is retiring. It
-invalidates the clean ones and the lowest dirty one in one tag write, and it
-sends the dirty one's writeback on the lane. If more dirty lines of
-retiring tags remain in the set, the walker issues the same set again, and
-otherwise it moves to the next set. When the pointer moves into set s,
-each retiring tag whose start is s is done, its bit clears and the bank
-sends a completion word to the head. One edge after that last step the bank
-clears the tag's line count (see Counters). The head answers the ``RETIRE``
-when all eight banks have reported.
+a start set. The retire request sets T's bit. The walker runs while any
+retiring bit is set. For each set it issues one set op, which reads the set
+through the normal pipeline and sees all earlier writes. At edge 7 the set op
+looks for valid ways with good parity whose owner is retiring. It invalidates
+the clean ones and the lowest dirty one in one tag write, and it sends the
+dirty one's writeback on the lane. The other dirty ways of retiring tags that
+it saw are registered as the walker's claims, a 16-bit way mask.
 
-The start is recorded one edge late because a walk op tests the retiring
-bits at edge 6, one edge after its issue. An op issued in the cycle before
-the retire therefore does not look for the new tag, and it decides one edge
-after the retire. From then on every walk op in flight was issued after the
-retire. Say the walker, retiring tag 3, issues an op for set 40 one cycle
-before tag 5 joins. If that op leaves no dirty line behind, the pointer moves
-to 41, tag 5's start is 41, and set 40 is walked again at the end of the lap.
-If it issues set 40 again, tag 5's start is 40 and the re-issue looks for
-both tags. Either way tag 5 completes only after ops issued after the join
-have read all 256 sets, set 40 included. Lookups that were ahead of the
-retire in the bank queue issued before it, so these ops also see every line
-of tag 5 that such a lookup filled.
+The walker then issues one re-issue for each claimed way, lowest first, and
+clears that way's claim at the issue. A re-issue names its way. At its edge 7
+it invalidates that way and sends its writeback if the way still holds a
+valid dirty line with good parity whose owner is retiring, and otherwise it
+writes nothing and gives its lane credit back. Re-issues follow one another
+without waiting for a decision: each sees the writes of the ops ahead of it
+through forwarding, like any other op, and a tag write still rebuilds the
+whole 4-way word from the forwarded copy. A re-issue touches only its own
+way, so a tag that joins the walk in the middle of a burst cannot take a
+claimed way's slot.
+
+The pointer moves to the next set at the set op's edge 7 when it claimed
+nothing, and otherwise at the issue of the last re-issue. The next set op
+may issue while re-issues of the previous set are still in flight, since it
+reads another set.
+
+A joining tag's start is the set of the first set op that tests the tag's
+retiring bit at edge 6. Every set op issued after that one also sees the
+tag, and a set op with its re-issues leaves no dirty line of the tags it saw
+in its set. The tag is done when the pointer moves into its start set again,
+after ops that saw the tag have walked all 256 sets. Say the walker, retiring
+tag 3, is in a burst of re-issues for set 40 when tag 5 joins. The re-issues
+go on with the ways that tag 3's set op claimed, the pointer moves to 41,
+the set op for 41 is the first to see tag 5, and tag 5's start is 41. Set 40
+is walked for tag 5 at the end of the lap. Lookups that were ahead of the
+retire in the bank queue issued before that set op, so the walk also sees
+every line of tag 5 that such a lookup filled.
+
+The completion of a tag leaves with the writes of the last op of the set
+before its start, that is at the edge 8 of the set op that claimed nothing
+or of the last re-issue. The bank then sends a completion word to the head,
+and one edge after that last step it clears the tag's line count (see
+Counters). The head answers the ``RETIRE`` when all eight banks have
+reported.
 
 Every walk op is a full read-modify-write, one dirty line at a time. A walker
 that read a set once and then wrote it several times would erase, with its
 stale copy, a lookup's fill of another way of the same SRAM word in between.
 
-The walker takes any cycle that the queue head cannot use. With its one op
-in flight, it can issue again three cycles after its last issue, once that
-op has decided at edge 7. While a walk is active the walker goes first
-when three head issues have passed since it last moved to a new set. A
-re-issue for a further dirty line goes first as soon as the walker can
-issue, and it leaves that count alone. Re-issues therefore come on top of
-the walker's one issue in four, and a set with many dirty lines does not let
-three more lookups in for each of them. A walk op reserves a lane credit at
-issue and gives it back if it sends no writeback. Lane words leave in
-pipeline order. A writeback therefore reaches the data arrays before the
-word of any later fill of its way.
+The walker takes any cycle that the queue head cannot use. A set op can
+issue three cycles after the previous set op, once that op has decided at
+edge 7 and the pointer has moved. While a walk is active the walker goes
+first with a set op when three head issues have passed since its last set
+op. A re-issue goes first whenever the walker holds a claim and the issue is
+free (no tag write at that edge and a lane credit), and it leaves that count
+alone. Re-issues therefore come on top of the walker's one issue in four, and
+no lookup issues between the first and the last re-issue of a set. A walk op
+reserves a lane credit at issue and gives it back if it sends no writeback.
+Lane words leave in pipeline order. A writeback therefore reaches the data
+arrays before the word of any later fill of its way.
+
+Only the two lookups issued between a set op and its decision can change a
+claimed way before its re-issue. If one of them evicts a claimed line, its
+lane word carries that line's writeback, and the re-issue finds the way
+taken and writes nothing.
 
 Walk time
 ~~~~~~~~~
 
-Under full load one set costs one walker issue and three lookups. Each of
-the four may write a tag and then takes two cycles, so a set costs at most 8
-cycles. The walker's op in flight adds nothing to this, because the walker
-can issue again three cycles after its last issue and the three lookups take
-at least those three cycles. 256 sets take 2,048 cycles. A retire that
-joins just after a walk op's issue gains nothing from that op, whose set is
-walked again at the end of the lap, so a walk takes at most 257 sets, or
+Under full load one set costs one set op and three lookups. Each of the four
+may write a tag and then takes two cycles, so a set costs at most 8 cycles.
+The order within a set is the set op, two lookups while it is in flight, the
+re-issues, the third lookup and then the next set op. The re-issues take
+every free issue slot from the set op's decision on, so no cycle between
+them is idle, and the pointer has moved by the last re-issue's issue, so the
+next set op waits only for the third lookup. 256 sets take 2,048 cycles
+beyond the re-issues, whatever the number of dirty lines in a set. A retire
+that joins just after a set op's test gains nothing from that op, whose set
+is walked again at the end of the lap, so a walk takes at most 257 sets, or
 2,056 cycles. To this come the retire's wait in the bank queue behind at
 most 7 entries (14 cycles), the pipeline to the last decision and the
 completion path to the egress port (about 10 cycles), about 2,080 cycles in
 all against the 2,200 allowed.
 
-The walk figure leaves out the writeback slots (each re-issue of a set, two
-cycles with its tag write) and the cycles in which the lane had no credit.
-While a re-issue is in flight, the head may issue in the two cycles before
-its tag write, beyond the three lookups of the set. Under a stream of
-allocating misses each dirty line beyond the first in a set can therefore
-add up to four cycles that the figure keeps, and about 30 such lines in one
-bank use up the 120 cycles of margin.
+The walk figure leaves out the writeback slots and the cycles in which the
+lane had no credit. A writeback slot is a re-issue's issue cycle and the
+cycle of its tag write. A set with one to sixteen dirty lines of a retiring
+tag adds none of its cycles to the figure, so the 120 cycles of margin cover
+the estimates above and not the dirty lines. The bench sees only lane words,
+so it leaves out two cycles for every walker writeback after the first of
+its set and keeps the cycle of a re-issue that found its way taken. Its
+figure can therefore only be larger than the specified one.
+
+Under a saturated bank with allocating misses and D dirty lines of the
+retired tag in every set, a set takes 8 + 2(D - 1) cycles in all. The walk
+takes about 256 (8 + 2(D - 1)) cycles in total, for example 3,072 cycles with
+three dirty lines a set, which the bench prints as the total figure.
 
 Counters
 ~~~~~~~~
