@@ -219,8 +219,8 @@ the walker's RTL is written.
    * - T1
      - Tag 3 retires alone with start 41. Set 40, its last set, holds dirty
        lines of tag 3 in ways 2, 5 and 9. The set op issues at 0, and at 2
-       it invalidates way 2 and claims ways 5 and 9. Lookups issue at 1 and
-       2, and edges 3 to 5 are tag-write slots. The re-issues issue at 6 and
+       it invalidates way 2 and claims ways 5 and 9. Allocating misses
+       issue at 1 and 2, and edges 3 to 5 are tag-write slots. The re-issues issue at 6 and
        7, and at 7 the pointer moves into 41, so tag 3 is done. The
        specification no longer says when the bank's retiring bit clears. If
        it clears when the tag is done, as in the previous rule, the re-issue
@@ -307,10 +307,12 @@ the walker's RTL is written.
        first of its set, and the specification says its figure can only be
        larger than the specified one. A set is walked twice in one walk when
        a retire joins during its visit. Tag 3 has dirty lines in ways 2 and
-       5 of set 40, and tag 5 joins during the re-issue of way 5. Tag 5's
-       only dirty line is way 12 of set 40, and the lap has no other walker
+       5 of set 40. Tag 5's retire is accepted two cycles before the set op
+       of set 40 issues and joins just after that set op's test, so both
+       writebacks of tag 3 in set 40 fall in tag 5's walk. Tag 5's only
+       dirty line is way 12 of set 40, and the lap has no other walker
        writeback. At the end of the lap the set op of set 40 writes back way
-       12, the bench takes it for a second writeback of the set and leaves
+       12, the bench takes it for a third writeback of the set and leaves
        out two cycles that the specified figure keeps. The interface, which
        the bench is written from, uses "writeback slots" without saying
        what they are.
