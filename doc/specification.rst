@@ -273,9 +273,9 @@ bank queue behind the lookups already accepted. ``MASK_WRITE``,
 ``MAP_WRITE`` and ``RETIRE`` naming a retiring tag are refused with
 ``BUSY``.
 
-Each bank has one walker with a set pointer and, per tag, a retiring bit and
-a start set. The retire request sets T's bit. The walker runs while any
-retiring bit is set. For each set it issues one set op, which reads the set
+Each bank has one walker with a set pointer and, per tag, a retiring bit, a
+started bit and a start set. The retire request sets T's retiring bit. The
+walker runs while any retiring bit is set. For each set it issues one set op, which reads the set
 through the normal pipeline and sees all earlier writes. At edge 7 the set op
 looks for valid ways with good parity whose owner is retiring. It invalidates
 the clean ones and the lowest dirty one in one tag write, and it sends the
@@ -286,7 +286,9 @@ The walker then issues one re-issue for each claimed way, lowest first, and
 clears that way's claim at the issue. A re-issue names its way. At its edge 7
 it invalidates that way and sends its writeback if the way still holds a
 valid dirty line with good parity whose owner is retiring, and otherwise it
-writes nothing and gives its lane credit back. Re-issues follow one another
+writes nothing and gives its lane credit back. A re-issue checks the parity
+of its own way only and does not count in the error log, because its set op
+has already counted the set. Re-issues follow one another
 without waiting for a decision: each sees the writes of the ops ahead of it
 through forwarding, like any other op, and a tag write still rebuilds the
 whole 4-way word from the forwarded copy. A re-issue touches only its own
@@ -298,11 +300,15 @@ nothing, and otherwise at the issue of the last re-issue. The next set op
 may issue while re-issues of the previous set are still in flight, since it
 reads another set.
 
-A joining tag's start is the set of the first set op that tests the tag's
-retiring bit at edge 6. Every set op issued after that one also sees the
-tag, and a set op with its re-issues leaves no dirty line of the tags it saw
-in its set. The tag is done when the pointer moves into its start set again,
-after ops that saw the tag have walked all 256 sets. Say the walker, retiring
+The first set op whose edge-6 test finds T retiring and not started records
+its set as T's start and sets the started bit. Every set op issued after
+that one also sees the tag, and a set op with its re-issues leaves no dirty
+line of the tags it saw in its set. When the pointer moves into a set s, each
+started tag whose start is s is done, after ops that saw the tag have walked
+all 256 sets. A tag that is retiring but not yet started can't be done, so a
+start left from an earlier retire of the same tag, or the reset value 0,
+never ends a walk. A set op issued between the pointer's move and the
+completion still sees the tag, finds no line of it and records no start. Say the walker, retiring
 tag 3, is in a burst of re-issues for set 40 when tag 5 joins. The re-issues
 go on with the ways that tag 3's set op claimed, the pointer moves to 41,
 the set op for 41 is the first to see tag 5, and tag 5's start is 41. Set 40
@@ -312,7 +318,9 @@ every line of tag 5 that such a lookup filled.
 
 The completion of a tag leaves with the writes of the last op of the set
 before its start, that is at the edge 8 of the set op that claimed nothing
-or of the last re-issue. The bank then sends a completion word to the head,
+or of the last re-issue. At that edge the tag's retiring and started bits
+clear, so every op issued before then, the last re-issue included, still
+sees the tag as retiring. The bank then sends a completion word to the head,
 and one edge after that last step it clears the tag's line count (see
 Counters). The head answers the ``RETIRE`` when all eight banks have
 reported.
@@ -333,40 +341,49 @@ reserves a lane credit at issue and gives it back if it sends no writeback.
 Lane words leave in pipeline order. A writeback therefore reaches the data
 arrays before the word of any later fill of its way.
 
-Only the two lookups issued between a set op and its decision can change a
-claimed way before its re-issue. If one of them evicts a claimed line, its
+Only the lookups issued between a set op and its decision, at most two, can
+change a claimed way before its re-issue. If one of them evicts a claimed line, its
 lane word carries that line's writeback, and the re-issue finds the way
 taken and writes nothing.
 
 Walk time
 ~~~~~~~~~
 
-Under full load one set costs one set op and three lookups. Each of the four
-may write a tag and then takes two cycles, so a set costs at most 8 cycles.
-The order within a set is the set op, two lookups while it is in flight, the
-re-issues, the third lookup and then the next set op. The re-issues take
-every free issue slot from the set op's decision on, so no cycle between
-them is idle, and the pointer has moved by the last re-issue's issue, so the
-next set op waits only for the third lookup. 256 sets take 2,048 cycles
-beyond the re-issues, whatever the number of dirty lines in a set. A retire
+Under full load a set has one set op, exactly three lookups and one
+re-issue for each claimed way. Every op takes its issue cycle and, with a
+tag write, the blocked cycle three edges later, and no cycle is idle: the
+re-issues take every free issue slot from the set op's decision on, and the
+pointer has moved by the last re-issue's issue, so the next set op waits
+only for the head's third issue. The order varies from set to set, so a set
+op has zero to two lookups in flight. Without the re-issues a set costs at
+most 8 cycles, and over a lap 256 sets take 2,048 cycles beyond the
+re-issues, whatever the number of dirty lines in a set. A retire
 that joins just after a set op's test gains nothing from that op, whose set
 is walked again at the end of the lap, so a walk takes at most 257 sets, or
-2,056 cycles. To this come the retire's wait in the bank queue behind at
-most 7 entries (14 cycles), the pipeline to the last decision and the
-completion path to the egress port (about 10 cycles), about 2,080 cycles in
-all against the 2,200 allowed.
+2,056 cycles. To this come the retire's wait at the head for a free
+entry in all eight bank queues (a bank in a burst of 15 re-issues frees no
+entry for about 33 cycles), its wait in the bank queue behind at most 7
+entries (14 cycles) and up to two set ops of a running walk (4 cycles), and
+the pipeline to the last decision and the completion path to the egress
+port (about 10 cycles), about 2,117 cycles in all against the 2,200 allowed.
 
 The walk figure leaves out the writeback slots and the cycles in which the
 lane had no credit. A writeback slot is a re-issue's issue cycle and the
 cycle of its tag write. A set with one to sixteen dirty lines of a retiring
-tag adds none of its cycles to the figure, so the 120 cycles of margin cover
-the estimates above and not the dirty lines. The bench sees only lane words,
-so it leaves out two cycles for every walker writeback after the first of
-its set and keeps the cycle of a re-issue that found its way taken. Its
-figure can therefore only be larger than the specified one.
+tag adds none of its cycles to the figure, so the 83 cycles of margin cover
+the estimates above and not the dirty lines. The cycles left out are those
+of the bank with the most, since the banks walk side by side. The bench sees
+only lane words, so it counts a writeback slot for each walker writeback
+that leaves at most 8 cycles after the previous walker writeback of its set
+(the widest gap within one visit of a set, when two re-issues find their
+ways taken), with cycles without credit not counted in the gap. It keeps
+the cycle of a re-issue that found its way taken, and a set visited twice
+in one walk counts its first writeback of each visit. Its figure can
+therefore only be larger than the specified one.
 
 Under a saturated bank with allocating misses and D dirty lines of the
-retired tag in every set, a set takes 8 + 2(D - 1) cycles in all. The walk
+retired tag in every set, a set takes 8 + 2(D - 1) cycles in all on
+average. The walk
 takes about 256 (8 + 2(D - 1)) cycles in total, for example 3,072 cycles with
 three dirty lines a set, which the bench prints as the total figure.
 
@@ -770,9 +787,9 @@ SLVT cells may make up at most 25% of all cells.
 Size and ``NUM_TAGS``
 ---------------------
 
-The tag count moves the size most. Each tag costs about 490 register bits:
-55 in each bank (line and miss counts, retiring bit, start set, pending
-completion) and 52 at the head (mask, limit, retiring bit, the retire's
+The tag count moves the size most. Each tag costs about 500 register bits:
+56 in each bank (line and miss counts, retiring and started bits, start set,
+pending completion) and 52 at the head (mask, limit, retiring bit, the retire's
 source ID and bank field, and its banks-done mask), with their read and
 update logic. We planned 32 tags, and the design accepts 16 to 32.
 ``NUM_TAGS`` is set once, at the first full synthesis, to the value that
