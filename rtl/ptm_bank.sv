@@ -51,15 +51,20 @@ module ptm_bank
   logic [NUM_TAGS-1:0]             retiring;
   logic                            walk_active;
   logic [SET_W-1:0]                walk_set;
-  logic                            walk_again;
+  logic                            claim_held;
+  logic [NUM_WAYS-1:0]             claim_way;
+  logic                            claim_last;
+  logic                            reissue;
   logic [NUM_TAGS-1:0]             walk_done;
-  logic                            step;
-  logic                            step_more;
+  logic                            walk_decide;
+  logic [NUM_WAYS-1:0]             walk_found;
 
   logic                            issue_valid;
   logic                            issue_lookup;
   logic                            issue_write;
   logic                            issue_walk;
+  logic                            issue_reissue;
+  logic                            issue_last;
   logic                            issue_count;
   logic                            issue_error_read;
   logic                            issue_inject;
@@ -87,6 +92,8 @@ module ptm_bank
   logic                            compare_lookup;
   logic                            compare_write;
   logic                            compare_walk;
+  logic                            compare_reissue;
+  logic                            compare_last;
   logic                            compare_count;
   logic                            compare_error_read;
   logic                            compare_inject;
@@ -114,6 +121,7 @@ module ptm_bank
   logic                            select_lookup;
   logic                            select_write;
   logic                            select_walk;
+  logic                            select_last;
   logic                            select_count;
   logic                            select_misses;
   logic                            select_error_read;
@@ -199,9 +207,12 @@ module ptm_bank
     .init_busy        (init_busy),
     .tag_write        (select_tag_write),
     .compare_walk     (compare_walk),
+    .compare_reissue  (compare_reissue),
     .walk_active      (walk_active),
     .walk_set         (walk_set),
-    .walk_again       (walk_again),
+    .claim_held       (claim_held),
+    .claim_way        (claim_way),
+    .claim_last       (claim_last),
     .walk_refund      (select_walk & ~(|select_writeback)),
     .lane_credit      (lane_credit),
     .response_free    (response_free),
@@ -210,10 +221,13 @@ module ptm_bank
     .retire_tag       (retire_tag),
     .read_enable      (read_enable),
     .read_set         (read_set),
+    .reissue          (reissue),
     .issue_valid      (issue_valid),
     .issue_lookup     (issue_lookup),
     .issue_write      (issue_write),
     .issue_walk       (issue_walk),
+    .issue_reissue    (issue_reissue),
+    .issue_last       (issue_last),
     .issue_count      (issue_count),
     .issue_error_read (issue_error_read),
     .issue_inject     (issue_inject),
@@ -225,17 +239,24 @@ module ptm_bank
     .issue_limit      (issue_limit)
   );
 
+  // A set op in the issue register meets its edge-6 test at the next edge, and
+  // the op in the edge-7 register that ends its set writes at the next edge.
   ptm_bank_walker u_walker (
     .clk        (clk),
     .reset_n    (reset_n),
     .retire     (retire),
     .retire_tag (retire_tag),
-    .step       (step),
-    .step_more  (step_more),
+    .test       (issue_walk & ~issue_reissue),
+    .decide     (walk_decide),
+    .found      (walk_found),
+    .reissue    (reissue),
+    .set_end    (select_last),
     .retiring   (retiring),
     .active     (walk_active),
     .set        (walk_set),
-    .again      (walk_again),
+    .claim_held (claim_held),
+    .claim_way  (claim_way),
+    .claim_last (claim_last),
     .done       (walk_done)
   );
 
@@ -331,6 +352,8 @@ module ptm_bank
     .issue_lookup         (issue_lookup),
     .issue_write          (issue_write),
     .issue_walk           (issue_walk),
+    .issue_reissue        (issue_reissue),
+    .issue_last           (issue_last),
     .issue_count          (issue_count),
     .issue_error_read     (issue_error_read),
     .issue_inject         (issue_inject),
@@ -361,6 +384,8 @@ module ptm_bank
     .compare_lookup       (compare_lookup),
     .compare_write        (compare_write),
     .compare_walk         (compare_walk),
+    .compare_reissue      (compare_reissue),
+    .compare_last         (compare_last),
     .compare_count        (compare_count),
     .compare_error_read   (compare_error_read),
     .compare_inject       (compare_inject),
@@ -397,6 +422,8 @@ module ptm_bank
     .compare_lookup       (compare_lookup),
     .compare_write        (compare_write),
     .compare_walk         (compare_walk),
+    .compare_reissue      (compare_reissue),
+    .compare_last         (compare_last),
     .compare_count        (compare_count),
     .compare_error_read   (compare_error_read),
     .compare_inject       (compare_inject),
@@ -421,11 +448,12 @@ module ptm_bank
     .compare_limit_same         (compare_limit_same),
     .compare_limit_more    (compare_limit_more),
     .write_entry          (write_entry),
-    .step                 (step),
-    .step_more            (step_more),
+    .walk_decide          (walk_decide),
+    .walk_found           (walk_found),
     .select_lookup        (select_lookup),
     .select_write         (select_write),
     .select_walk          (select_walk),
+    .select_last          (select_last),
     .select_count         (select_count),
     .select_misses        (select_misses),
     .select_error_read    (select_error_read),

@@ -18,6 +18,8 @@ module ptm_bank_compare
   input  logic                            issue_lookup,
   input  logic                            issue_write,
   input  logic                            issue_walk,
+  input  logic                            issue_reissue,
+  input  logic                            issue_last,
   input  logic                            issue_count,
   input  logic                            issue_error_read,
   input  logic                            issue_inject,
@@ -55,6 +57,8 @@ module ptm_bank_compare
   output logic                            compare_lookup,
   output logic                            compare_write,
   output logic                            compare_walk,
+  output logic                            compare_reissue,
+  output logic                            compare_last,
   output logic                            compare_count,
   output logic                            compare_error_read,
   output logic                            compare_inject,
@@ -177,6 +181,8 @@ module ptm_bank_compare
       compare_lookup <= 1'b0;
       compare_write <= 1'b0;
       compare_walk <= 1'b0;
+      compare_reissue <= 1'b0;
+      compare_last <= 1'b0;
       compare_count <= 1'b0;
       compare_error_read <= 1'b0;
       compare_inject <= 1'b0;
@@ -185,6 +191,8 @@ module ptm_bank_compare
       compare_lookup <= issue_lookup;
       compare_write <= issue_write;
       compare_walk <= issue_walk;
+      compare_reissue <= issue_reissue;
+      compare_last <= issue_last;
       compare_count <= issue_count;
       compare_error_read <= issue_error_read;
       compare_inject <= issue_inject;

@@ -1,8 +1,10 @@
 // Issue: one op per cycle enters the pipeline from the queue head or the retire
 // walker, and its set goes to the SRAM read ports at this edge, except at the edge
-// of a tag write. The walker takes every cycle the head cannot use, goes first
-// after three head issues, and goes first at once to re-issue a set for a
-// writeback. Retires leave the queue at the head without taking a slot.
+// of a tag write. A set op takes any cycle the head cannot use and goes first after
+// three head issues since the last set op, once the set op before it has decided
+// and the pointer has moved. Re-issues of claimed ways go first whenever the issue
+// is free, carry their way in the mask field and leave the head count alone.
+// Retires leave the queue at the head without taking a slot.
 module ptm_bank_issue
   import ptm_pkg::*;
 (
@@ -18,9 +20,12 @@ module ptm_bank_issue
   input  logic                init_busy,
   input  logic                tag_write,
   input  logic                compare_walk,
+  input  logic                compare_reissue,
   input  logic                walk_active,
   input  logic [SET_W-1:0]    walk_set,
-  input  logic                walk_again,
+  input  logic                claim_held,
+  input  logic [NUM_WAYS-1:0] claim_way,
+  input  logic                claim_last,
   input  logic                walk_refund,
   input  logic                lane_credit,
   input  logic                response_free,
@@ -30,11 +35,14 @@ module ptm_bank_issue
 
   output logic                read_enable,
   output logic [SET_W-1:0]    read_set,
+  output logic                reissue,
 
   output logic                issue_valid,
   output logic                issue_lookup,
   output logic                issue_write,
   output logic                issue_walk,
+  output logic                issue_reissue,
+  output logic                issue_last,
   output logic                issue_count,
   output logic                issue_error_read,
   output logic                issue_inject,
@@ -59,9 +67,10 @@ module ptm_bank_issue
   logic                    head_drop;
   logic                    open;
   logic                    lane_free;
-  logic                    walk_ready;
+  logic                    set_op_busy;
+  logic                    set_op_ready;
+  logic                    set_op_issue;
   logic                    walk_issue;
-  logic                    walk_due;
   logic [1:0]              head_streak;
   logic [LANE_COUNT_W-1:0] lane_credits;
   logic                    issue_clk;
@@ -78,9 +87,11 @@ module ptm_bank_issue
   assign open = ~init_busy & ~tag_write;
   assign lane_free = lane_credits != '0;
   assign head_ready = head_valid & open & ((head_lookup & lane_free) | (head_read & response_free) | head_inject);
-  assign walk_ready = walk_active & ~issue_walk & ~compare_walk & open & lane_free;
-  assign walk_due = walk_again | (head_streak == 2'd3);
-  assign walk_issue = walk_ready & (walk_due | ~head_ready);
+  assign set_op_busy = (issue_walk & ~issue_reissue) | (compare_walk & ~compare_reissue);
+  assign set_op_ready = walk_active & ~set_op_busy & ~claim_held & open & lane_free;
+  assign set_op_issue = set_op_ready & ((head_streak == 2'd3) | ~head_ready);
+  assign reissue = claim_held & open & lane_free;
+  assign walk_issue = set_op_issue | reissue;
   assign head_issue = head_ready & ~walk_issue;
   assign head_drop = head_valid & ~init_busy & ~head_lookup & ~head_read & ~head_inject;
   assign pop = head_issue | head_drop;
@@ -92,12 +103,12 @@ module ptm_bank_issue
   assign read_enable = walk_issue | (head_issue & head_lookup);
   assign read_set = walk_issue ? walk_set : head_set;
 
-  // Head issues since the walker last moved to a new set. Writeback re-issues
-  // leave the count alone, so they come on top of the walker's one slot in four.
+  // Head issues since the last set op. Re-issues leave the count alone, so they
+  // come on top of the walker's one slot in four.
   always_ff @(posedge clk) begin
     if (!reset_n)
       head_streak <= '0;
-    else if (walk_issue && !walk_again)
+    else if (set_op_issue)
       head_streak <= '0;
     else if (head_issue && head_streak != 2'd3)
       head_streak <= head_streak + 1'b1;
@@ -125,6 +136,8 @@ module ptm_bank_issue
       issue_lookup <= 1'b0;
       issue_write <= 1'b0;
       issue_walk <= 1'b0;
+      issue_reissue <= 1'b0;
+      issue_last <= 1'b0;
       issue_count <= 1'b0;
       issue_error_read <= 1'b0;
       issue_inject <= 1'b0;
@@ -133,6 +146,8 @@ module ptm_bank_issue
       issue_lookup <= head_issue & head_lookup;
       issue_write <= head_issue & (head_op == RQ_WRITE);
       issue_walk <= walk_issue;
+      issue_reissue <= reissue;
+      issue_last <= reissue & claim_last;
       issue_count <= head_issue & (head_op == RQ_COUNT_READ);
       issue_error_read <= head_issue & (head_op == RQ_ERROR_READ);
       issue_inject <= head_issue & head_inject;
@@ -151,7 +166,7 @@ module ptm_bank_issue
     issue_atag <= head_data[RQ_ATAG_LSB +: ATAG_W];
     issue_src <= head_data[RQ_SRC_LSB +: SRC_W];
     issue_tag <= head_data[RQ_PTAG_LSB +: TAG_W];
-    issue_mask <= head_data[RQ_MASK_LSB +: NUM_WAYS];
+    issue_mask <= reissue ? claim_way : head_data[RQ_MASK_LSB +: NUM_WAYS];
     issue_limit <= head_data[RQ_LIMIT_LSB +: LIMIT_W];
   end
 

@@ -1,4 +1,4 @@
-// Edge 7: hit and victim choice, the walker's invalidations, new ages.
+// Edge 7: hit and victim choice, the walker's invalidations and claims, new ages.
 // The op one ahead sits in our own output register. When it is in our set, our
 // edge-6 view is the set as it was before that op, so we patch in what it
 // changed: the way it filled or invalidated, its dirty bits and its whole age
@@ -18,6 +18,8 @@ module ptm_bank_select
   input  logic                            compare_lookup,
   input  logic                            compare_write,
   input  logic                            compare_walk,
+  input  logic                            compare_reissue,
+  input  logic                            compare_last,
   input  logic                            compare_count,
   input  logic                            compare_error_read,
   input  logic                            compare_inject,
@@ -45,12 +47,13 @@ module ptm_bank_select
   // result of the op one ahead, built from our own register
   input  logic [NUM_WAYS-1:0][WAY_W-1:0]  write_entry,
 
-  output logic                            step,
-  output logic                            step_more,
+  output logic                            walk_decide,
+  output logic [NUM_WAYS-1:0]             walk_found,
 
   output logic                            select_lookup,
   output logic                            select_write,
   output logic                            select_walk,
+  output logic                            select_last,
   output logic                            select_count,
   output logic                            select_misses,
   output logic                            select_error_read,
@@ -121,11 +124,15 @@ module ptm_bank_select
   logic [NUM_WAYS-1:0][LEVELS-1:0] aged;
   logic [NUM_WAYS-1:0][LEVELS-1:0] age_next;
 
+  logic                            set_op;
   logic [NUM_WAYS-1:0]             dirty_lines;
   logic [NUM_WAYS-1:0]             first_dirty;
+  logic [NUM_WAYS-1:0]             remaining;
+  logic [NUM_WAYS-1:0]             named;
   logic [NUM_WAYS-1:0]             writeback;
   logic [NUM_WAYS-1:0]             clear;
-  logic                            more;
+  logic                            walk_write;
+  logic                            last;
 
   logic [NUM_WAYS-1:0]             bad;
   logic [NUM_WAYS-1:0]             first_bad;
@@ -280,7 +287,10 @@ module ptm_bank_select
     end
   end
 
-  // walker: every clean retiring line and the lowest dirty one
+  // Walker. A set op takes every clean retiring line and the lowest dirty one,
+  // and hands the other dirty ones to the walker as claims. A re-issue takes only
+  // the way it names, and only if that still holds a dirty retiring line.
+  assign set_op = compare_walk & ~compare_reissue;
   assign dirty_lines = retired_now & dirty_now;
 
   ptm_bank_first #(
@@ -290,14 +300,21 @@ module ptm_bank_select
     .grant   (first_dirty)
   );
 
-  assign writeback = compare_walk ? first_dirty : '0;
-  assign clear = compare_walk ? ((retired_now & ~dirty_now) | first_dirty) : '0;
-  assign more = compare_walk & |(dirty_lines & ~first_dirty);
-  assign step = compare_walk;
-  assign step_more = more;
+  assign remaining = dirty_lines & ~first_dirty;
+  assign named = compare_reissue ? (dirty_lines & compare_mask) : '0;
+  assign writeback = (set_op ? first_dirty : '0) | named;
+  assign clear = (set_op ? ((retired_now & ~dirty_now) | first_dirty) : '0) | named;
+  assign last = compare_reissue ? compare_last : ~(|remaining);
+  assign walk_decide = set_op;
+  assign walk_found = remaining;
 
-  // bad parity seen by a lookup or walk op
-  assign bad = (compare_lookup | compare_walk) ? ~good_now : '0;
+  // A set op clears some way exactly when it sees any retiring line, so its
+  // tag write need not wait for the lowest dirty way.
+  assign walk_write = set_op ? |retired_now : |named;
+
+  // Bad parity seen by a lookup or set op. A re-issue checks only its own way,
+  // and its set op has already logged the set.
+  assign bad = (compare_lookup | set_op) ? ~good_now : '0;
 
   ptm_bank_first #(
     .WIDTH (NUM_WAYS)
@@ -331,7 +348,7 @@ module ptm_bank_select
     end
   end
 
-  assign tag_write = alloc | (compare_write & hit_any & ~hit_dirty) | (|clear);
+  assign tag_write = alloc | (compare_write & hit_any & ~hit_dirty) | walk_write;
 
   // edge-7 register
   always_ff @(posedge clk) begin
@@ -339,6 +356,7 @@ module ptm_bank_select
       select_lookup <= 1'b0;
       select_write <= 1'b0;
       select_walk <= 1'b0;
+      select_last <= 1'b0;
       select_count <= 1'b0;
       select_error_read <= 1'b0;
       select_hit <= '0;
@@ -357,6 +375,7 @@ module ptm_bank_select
       select_lookup <= compare_lookup;
       select_write <= compare_lookup & compare_write;
       select_walk <= compare_walk;
+      select_last <= compare_walk & last;
       select_count <= compare_count;
       select_error_read <= compare_error_read;
       select_hit <= hit_seen;

@@ -1,11 +1,11 @@
-// Retire walker: one retiring bit per tag and a set pointer that walks all 256
-// sets while any bit is set. A tag's start is the set that the pointer holds one
-// edge after its retire, once every walk op issued before the retire has stepped,
-// and the tag is done when the pointer next moves onto that set. Walk ops test
-// the retiring bits at edge 6, so an op issued just before the retire misses the
-// new tag, and its set is then walked again at the end of the lap. The pointer
-// moves when a walk op passes edge 7 with no dirty retiring line left in its set,
-// and completions leave one edge later, with the walk op's own writes.
+// Retire walker: per tag a retiring bit, a started bit and a start set, and a set
+// pointer that walks all 256 sets while any tag is retiring. Each set gets one set
+// op, and the first set op whose edge-6 test finds a tag retiring and not started
+// records its set as that tag's start. The other dirty retiring ways that a set op
+// finds become claims, which are re-issued lowest first, and the pointer moves at
+// the set op's decision when it claimed nothing or else at the last re-issue. A
+// started tag is done when the pointer moves onto its start, but its bits clear and
+// its completion leaves only at the edge 8 of that last op, with its writes.
 module ptm_bank_walker
   import ptm_pkg::*;
 (
@@ -15,65 +15,110 @@ module ptm_bank_walker
   input  logic                retire,
   input  logic [TAG_W-1:0]    retire_tag,
 
-  input  logic                step,
-  input  logic                step_more,
+  input  logic                test,
+  input  logic                decide,
+  input  logic [NUM_WAYS-1:0] found,
+  input  logic                reissue,
+  input  logic                set_end,
 
   output logic [NUM_TAGS-1:0] retiring,
   output logic                active,
   output logic [SET_W-1:0]    set,
-  output logic                again,
+  output logic                claim_held,
+  output logic [NUM_WAYS-1:0] claim_way,
+  output logic                claim_last,
   output logic [NUM_TAGS-1:0] done
 );
 
-  logic                advance;
-  logic [SET_W-1:0]    set_next;
-  logic [SET_W-1:0]    set_after;
+  logic [NUM_WAYS-1:0] claims;
+  logic [NUM_TAGS-1:0] started;
   logic [SET_W-1:0]    start [NUM_TAGS];
+  logic [NUM_TAGS-1:0] ending;
   logic [NUM_TAGS-1:0] joins;
-  logic                joined;
-  logic [TAG_W-1:0]    joined_tag;
   logic [NUM_TAGS-1:0] recording;
   logic [NUM_TAGS-1:0] finish;
+  logic [NUM_TAGS-1:0] clearing;
+  logic                advance;
+  logic [SET_W-1:0]    set_next;
 
-  assign advance = step & ~step_more;
-  assign set_next = set + 1'b1;
-  assign set_after = advance ? set_next : set;
   assign active = |retiring;
+
+  // claims, lowest first
+  ptm_bank_first #(
+    .WIDTH (NUM_WAYS)
+  ) u_first_claim (
+    .request (claims),
+    .grant   (claim_way)
+  );
+
+  assign claim_held = |claims;
+  assign claim_last = ~(|(claims & ~claim_way));
+
+  // pointer
+  assign advance = (decide & ~(|found)) | (reissue & claim_last);
+  assign set_next = set + 1'b1;
+
+  // Tags are done at the pointer's move but held in ending until the edge 8 of
+  // the set's last op, so that every op issued before then still sees them.
+  assign clearing = set_end ? ending : '0;
 
   always_comb begin
     for (int t = 0; t < NUM_TAGS; t++) begin
       joins[t] = retire & (retire_tag == TAG_W'(t));
-      recording[t] = joined & (joined_tag == TAG_W'(t));
-      // a start being recorded is not valid yet
-      finish[t] = advance & retiring[t] & ~recording[t] & (start[t] == set_next);
+      recording[t] = test & retiring[t] & ~started[t];
+      finish[t] = advance & started[t] & (start[t] == set_next);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       retiring <= '0;
-      joined <= 1'b0;
-      set <= '0;
-      again <= 1'b0;
+      started <= '0;
+      ending <= '0;
       done <= '0;
+      claims <= '0;
+      set <= '0;
     end else begin
-      retiring <= (retiring & ~finish) | joins;
-      joined <= retire;
-      done <= finish;
-      set <= set_after;
-      if (step)
-        again <= step_more;
+      retiring <= (retiring & ~clearing) | joins;
+      started <= (started & ~clearing) | recording;
+      ending <= (ending & ~clearing) | finish;
+      done <= clearing;
+      if (decide)
+        claims <= found;
+      else if (reissue)
+        claims <= claims & ~claim_way;
+      if (advance)
+        set <= set_next;
     end
   end
 
-  // start sets and the joined tag are read only under their valid bits
+  // Start sets are read only under their started bits. The set op under test
+  // read the pointer's set, since the pointer moves only at its decision.
   always_ff @(posedge clk) begin
-    if (retire)
-      joined_tag <= retire_tag;
     for (int t = 0; t < NUM_TAGS; t++) begin
       if (recording[t])
-        start[t] <= set_after;
+        start[t] <= set;
     end
   end
+
+  // Checks. They judge only once a reset has acted, because from a random
+  // power-up the reset synchronizer can start released.
+`ifndef SYNTHESIS
+  bit reset_acted;
+
+  initial reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      reset_acted <= 1'b1;
+  end
+
+  // a set op decides only once the claims of the set before are all re-issued
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_acted && decide) begin
+      assert (!claim_held && !reissue);
+    end
+  end
+`endif
 
 endmodule
