@@ -39,6 +39,7 @@ module ptm_bank_walker
   logic [NUM_TAGS-1:0] finish;
   logic [NUM_TAGS-1:0] clearing;
   logic                advance;
+  logic                moved;
   logic [SET_W-1:0]    set_next;
 
   assign active = |retiring;
@@ -58,15 +59,17 @@ module ptm_bank_walker
   assign advance = (decide & ~(|found)) | (reissue & claim_last);
   assign set_next = set + 1'b1;
 
-  // Tags are done at the pointer's move but held in ending until the edge 8 of
+  // Tags whose start the pointer has just moved onto are done. We test them one
+  // edge after the move, to keep the test off the set op's edge-7 path, and no
+  // start can be recorded at that edge. They stay in ending until the edge 8 of
   // the set's last op, so that every op issued before then still sees them.
-  assign clearing = set_end ? ending : '0;
+  assign clearing = set_end ? (ending | finish) : '0;
 
   always_comb begin
     for (int t = 0; t < NUM_TAGS; t++) begin
       joins[t] = retire & (retire_tag == TAG_W'(t));
       recording[t] = test & retiring[t] & ~started[t];
-      finish[t] = advance & started[t] & (start[t] == set_next);
+      finish[t] = moved & started[t] & (start[t] == set);
     end
   end
 
@@ -77,16 +80,18 @@ module ptm_bank_walker
       ending <= '0;
       done <= '0;
       claims <= '0;
+      moved <= 1'b0;
       set <= '0;
     end else begin
       retiring <= (retiring & ~clearing) | joins;
       started <= (started & ~clearing) | recording;
-      ending <= (ending & ~clearing) | finish;
+      ending <= (ending | finish) & ~clearing;
       done <= clearing;
       if (decide)
         claims <= found;
       else if (reissue)
         claims <= claims & ~claim_way;
+      moved <= advance;
       if (advance)
         set <= set_next;
     end
@@ -117,6 +122,13 @@ module ptm_bank_walker
   always_ff @(posedge clk) begin
     if (reset_n && reset_acted && decide) begin
       assert (!claim_held && !reissue);
+    end
+  end
+
+  // no start is recorded at the edge of the done test
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_acted && moved) begin
+      assert (recording == '0);
     end
   end
 `endif
