@@ -787,9 +787,9 @@ SLVT cells may make up at most 25% of all cells.
 Size and ``NUM_TAGS``
 ---------------------
 
-The tag count moves the size most. Each tag costs about 500 register bits:
-56 in each bank (line and miss counts, retiring and started bits, start set,
-pending completion) and 52 at the head (mask, limit, retiring bit, the retire's
+The tag count moves the size most. Each tag costs about 520 register bits:
+58 in each bank (line and miss counts, retiring and started bits, start set,
+the ending, done and pending completion bits) and 52 at the head (mask, limit, retiring bit, the retire's
 source ID and bank field, and its banks-done mask), with their read and
 update logic. We planned 32 tags, and the design accepts 16 to 32.
 ``NUM_TAGS`` is set once, at the first full synthesis, to the value that
