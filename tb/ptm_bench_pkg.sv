@@ -1472,8 +1472,8 @@ package ptm_bench_pkg;
     endfunction
 
     // Retires that join a walk around the re-issues of set 255, the last set of a walk that
-    // starts at set 0 after a reset. A calibration walk of tag 3 alone gives each bank's first
-    // writeback of set 255. Each pass then accepts tag 5's retire at an offset from it, and
+    // starts at set 0 after a reset. A walk of tag 3 alone, set up as the passes are, gives each
+    // bank's first writeback of set 255. Each pass then accepts tag 5's retire at an offset from it, and
     // the offsets are chosen so that every offset from 14 cycles before to 8 after is met in
     // some bank: before the set op's test, during the re-issues, and after the pointer's move.
     // Tag 5 retires either for the first time after the reset, with the reset value as its
@@ -1500,45 +1500,52 @@ package ptm_bench_pkg;
       longint    own255;
       string     text;
 
-      step("retires joining around the re-issues of the last set: calibration");
-      pulse_reset("join sweep calibration");
-      join_setup(line_bank, line_set, line_atag, line_tag);
-      start_lane_log();
-      send(0, retire_flit(3));
-      wait_retire_idle(3);
-      wait_quiet();
-      lane_recording = 1'b0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        first[b] = first_writeback_of(b, 255) - model.retire_accepted[3];
-        if (first_writeback_of(b, 255) < 0) bench_fail($sformatf("bench: no writeback of set 255 in bank %0d", b));
-      end
-
-      // Offsets of the joining retire, fewest passes first
-      low = first[0];
-      high = first[0];
-      for (int b = 1; b < NUM_BANKS; b++) begin
-        if (first[b] < low) low = first[b];
-        if (first[b] > high) high = first[b];
-      end
-      for (int o = -14; o <= 8; o++) covered[o] = 1'b0;
-      forever begin
-        best_new = 0;
-        for (longint j = low - 14; j <= high + 8; j++) begin
-          int fresh = 0;
-          for (int b = 0; b < NUM_BANKS; b++)
-            if (covered.exists(int'(j - first[b])) && !covered[int'(j - first[b])]) fresh++;
-          if (fresh > best_new) begin
-            best_new = fresh;
-            best = int'(j);
-          end
-        end
-        if (best_new == 0) break;
-        joins.push_back(best);
-        for (int b = 0; b < NUM_BANKS; b++)
-          if (covered.exists(int'(best - first[b]))) covered[int'(best - first[b])] = 1'b1;
-      end
-
       for (int again = 0; again < 2; again++) begin
+        step($sformatf("retires joining around the re-issues of the last set: calibration %0d", again));
+        pulse_reset("join sweep calibration");
+        if (again) begin
+          map_tags(5, 5);
+          send_any(retire_flit(5));
+          wait_retire_idle(5);
+        end
+        join_setup(line_bank, line_set, line_atag, line_tag);
+        start_lane_log();
+        send(0, retire_flit(3));
+        wait_retire_idle(3);
+        wait_quiet();
+        lane_recording = 1'b0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          first[b] = first_writeback_of(b, 255) - model.retire_accepted[3];
+          if (first_writeback_of(b, 255) < 0) bench_fail($sformatf("bench: no writeback of set 255 in bank %0d", b));
+        end
+
+        // Offsets of the joining retire, fewest passes first
+        low = first[0];
+        high = first[0];
+        for (int b = 1; b < NUM_BANKS; b++) begin
+          if (first[b] < low) low = first[b];
+          if (first[b] > high) high = first[b];
+        end
+        joins.delete();
+        covered.delete();
+        for (int o = -14; o <= 8; o++) covered[o] = 1'b0;
+        forever begin
+          best_new = 0;
+          for (longint j = low - 14; j <= high + 8; j++) begin
+            int fresh = 0;
+            for (int b = 0; b < NUM_BANKS; b++)
+              if (covered.exists(int'(j - first[b])) && !covered[int'(j - first[b])]) fresh++;
+            if (fresh > best_new) begin
+              best_new = fresh;
+              best = int'(j);
+            end
+          end
+          if (best_new == 0) break;
+          joins.push_back(best);
+          for (int b = 0; b < NUM_BANKS; b++)
+            if (covered.exists(int'(best - first[b]))) covered[int'(best - first[b])] = 1'b1;
+        end
+
         early.delete();
         late.delete();
         foreach (joins[k]) begin
