@@ -1472,10 +1472,11 @@ package ptm_bench_pkg;
     endfunction
 
     // Retires that join a walk around the re-issues of set 255, the last set of a walk that
-    // starts at set 0 after a reset. A walk of tag 3 alone, set up as the passes are, gives each
-    // bank's first writeback of set 255. Each pass then accepts tag 5's retire at an offset from it, and
-    // the offsets are chosen so that every offset from 14 cycles before to 8 after is met in
-    // some bank: before the set op's test, during the re-issues, and after the pointer's move.
+    // starts at set 0 after a reset. A walk of tag 3 alone, set up as the passes are, gives
+    // each bank's first writeback of set 255. Each pass then accepts tag 5's retire at an
+    // offset from it, and the offsets are chosen so that every offset from 14 cycles before to
+    // 8 after is met in some bank: before the set op's test, during the re-issues, and after
+    // the pointer's move.
     // Tag 5 retires either for the first time after the reset, with the reset value as its
     // start, or for the second time after a retire of its own from set 0. Every retire must
     // complete with no line of its tag left, and each figure must leave out the writebacks that
