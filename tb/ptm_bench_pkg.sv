@@ -954,7 +954,9 @@ package ptm_bench_pkg;
       bit [22:0] fill_line [NUM_BANKS];
       bit [22:0] evict_line [NUM_BANKS];
       int        first_writeback;
+      int        second_writeback;
       int        last_writeback;
+      int        writebacks;
       int        fill_word;
       int        evict_word;
       bit [55:0] word;
@@ -992,17 +994,22 @@ package ptm_bench_pkg;
         wait_quiet();
         lane_recording = 1'b0;
 
-        // Order on each lane: the set op's writeback, then the lookups, then the re-issues'
+        // Order on each lane: the set op's writeback, the lookups in flight, then the
+        // re-issues' writebacks back to back
         for (int b = 0; b < NUM_BANKS; b++) begin
           first_writeback = -1;
+          second_writeback = -1;
           last_writeback = -1;
+          writebacks = 0;
           fill_word = -1;
           evict_word = -1;
           foreach (lane_log_word[b][i]) begin
             word = lane_log_word[b][i];
             if (word[55:54] == LANE_WRITEBACK && word[46:39] == 0) begin
               if (first_writeback < 0) first_writeback = i;
+              else if (second_writeback < 0) second_writeback = i;
               last_writeback = i;
+              writebacks++;
             end else if (word[55:54] != LANE_WRITEBACK && word[46:39] == 0 && word[38:34] == 2) begin
               fill_word = i;
             end else if (word[55:54] != LANE_WRITEBACK && word[46:39] == 0 && word[38:34] == 3) begin
@@ -1015,6 +1022,8 @@ package ptm_bench_pkg;
             fill_between.push_back(b);
           $display("  bank %0d: lane order set op writeback %0d, fill of way 7 %0d, miss to way 6 %0d, last writeback %0d",
                    b, first_writeback, fill_word, evict_word, last_writeback);
+          if (second_writeback >= 0 && last_writeback - second_writeback != writebacks - 2)
+            bench_fail($sformatf("cycle %0d: lane %0d: a lookup's word between the re-issue writebacks of set 0", cycle, b));
         end
 
         for (int b = 0; b < NUM_BANKS; b++) begin
