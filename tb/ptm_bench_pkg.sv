@@ -64,6 +64,11 @@ package ptm_bench_pkg;
     bit [FLIT_W-1:0] offered_flit [2];
     bit        ready_seen [2];
 
+    // Lane words of a case, kept while recording
+    bit        lane_recording = 1'b0;
+    longint    lane_log_cycle [NUM_BANKS][$];
+    bit [55:0] lane_log_word [NUM_BANKS][$];
+
     bit        eg_ready_driven = 1'b0;
     bit        eg_valid_seen = 1'b0;
     bit [63:0] eg_data_seen = '0;
@@ -125,6 +130,10 @@ package ptm_bench_pkg;
           credits[b]--;
           credit_due[b].push_back(cycle + random_in(credit_delay_min[b], credit_delay_max[b]));
           if (trace) $display("%0d: lane %0d %s", cycle, b, lane_text(from_dut.lane_data[b]));
+          if (lane_recording) begin
+            lane_log_cycle[b].push_back(cycle);
+            lane_log_word[b].push_back(from_dut.lane_data[b]);
+          end
           model.lane(b, from_dut.lane_data[b], cycle);
         end else if (operating && from_dut.lane_valid[b] !== 1'b0) begin
           bench_fail($sformatf("cycle %0d: lane %0d valid is %b", cycle, b, from_dut.lane_valid[b]));
@@ -324,6 +333,14 @@ package ptm_bench_pkg;
       wait_links_open();
     endtask
 
+    function void start_lane_log();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        lane_log_cycle[b].delete();
+        lane_log_word[b].delete();
+      end
+      lane_recording = 1'b1;
+    endfunction
+
     // ---------------------------------------------------------------------------
     // Flits
 
@@ -347,6 +364,13 @@ package ptm_bench_pkg;
       lookup_src_next++;
       return make_flit(line_addr(bank, set, atag), tag_vmid[tag], tag_sec[tag], write ? OP_WRITE : OP_READ,
                        lookup_src_next, 17'(random32()));
+    endfunction
+
+    // Lookup of a new line with the given VMID and security state, whatever they map to
+    function bit [FLIT_W-1:0] vmid_lookup_flit(bit write, int bank, int set, bit [15:0] vmid, bit [1:0] sec);
+      lookup_src_next++;
+      return make_flit(line_addr(bank, set, fresh_atag()), vmid, sec, write ? OP_WRITE : OP_READ, lookup_src_next,
+                       17'(random32()));
     endfunction
 
     function bit [10:0] packet_src(bit [4:0] opcode);
@@ -644,18 +668,13 @@ package ptm_bench_pkg;
     // ---------------------------------------------------------------------------
     // Run: workload, with the figures
 
-    task run_workload();
+    // Warm-up of the workload, then a retire of tag 5 under the uniform full load. The
+    // ingress rate is measured in the first 2,000 cycles of the walk.
+    task uniform_retire(output real ingress_rate);
       longint start_cycle;
       longint start_lookups;
-      longint start_words;
-      real    ingress_rate;
-      real    bank_rate;
-      real    miss_rate;
-      int     walk_net;
-      int     walk_total;
 
-      watchdog_us = 100.0;
-      power_on();
+      gen_bank = -1;
       map_tags(1, 12);
       send_any(mask_flit(1, 16'h00FF));
       send_any(mask_flit(2, 16'hFF00));
@@ -696,12 +715,22 @@ package ptm_bench_pkg;
         if (i > 8000) bench_fail("retire of tag 5 never answered");
         full_load(1);
       end
-      walk_net = model.walk_net[model.walk_net.size() - 1];
-      walk_total = model.walk_total[model.walk_total.size() - 1];
       wait_quiet();
       for (int b = 0; b < NUM_BANKS; b++) send_any(count_flit(5, b, 1'b0));
       send_any(mask_flit(5, 16'hFFFF));
       wait_quiet();
+    endtask
+
+    task run_workload();
+      longint start_cycle;
+      longint start_words;
+      real    ingress_rate;
+      real    bank_rate;
+      real    miss_rate;
+
+      watchdog_us = 100.0;
+      power_on();
+      uniform_retire(ingress_rate);
 
       // Read hits to one bank
       gen_bank = 3;
@@ -753,8 +782,6 @@ package ptm_bench_pkg;
       $display("FIGURE ingress_lookups_per_cycle %0.3f", ingress_rate);
       $display("FIGURE bank_lookups_per_cycle %0.3f", bank_rate);
       $display("FIGURE ingress_to_lane_cycles %0d", model.latency_max);
-      $display("FIGURE retire_walk_cycles %0d", walk_net);
-      $display("FIGURE retire_walk_total_cycles %0d", walk_total);
       $display("FIGURE bank_miss_lookups_per_cycle %0.3f", miss_rate);
     endtask
 
@@ -908,6 +935,110 @@ package ptm_bench_pkg;
       step("ages after an ageing miss");
       aged_sweep();
       read_all_counts(16, 23);
+
+      reissue_hazards();
+    endtask
+
+    // Re-issues of one set with lookups in flight. After a reset the walk of tag 1 starts at
+    // set 0, where tag 1 holds dirty lines in ways 4, 5 and 6 of every bank and way 7, in the
+    // same SRAM word, is invalid. Behind the retire come an allocating miss of tag 2, which may
+    // take only way 7, and one of tag 3, which may take only way 6 and so evicts tag 1's line
+    // there. Their delay differs by bank and by pass, so that in some banks they issue between
+    // the set op and the re-issues. The fill of way 7 must outlive the re-issues' writes of its
+    // word, the evicted line leaves only in the lookup's lane word, and tag 1's lines must miss.
+    task reissue_hazards();
+      string     summary;
+      int        fill_between [$];
+      int        evict_claimed [$];
+      bit [22:0] own [NUM_BANKS][3];
+      bit [22:0] fill_line [NUM_BANKS];
+      bit [22:0] evict_line [NUM_BANKS];
+      int        first_writeback;
+      int        second_writeback;
+      int        last_writeback;
+      int        writebacks;
+      int        fill_word;
+      int        evict_word;
+      bit [55:0] word;
+
+      for (int pass = 0; pass < 6; pass++) begin
+        step($sformatf("lookups in flight between re-issues, pass %0d", pass));
+        pulse_reset($sformatf("re-issue hazards, pass %0d", pass));
+        map_tags(1, 3);
+        send_any(mask_flit(1, 16'h0070));
+        send_any(mask_flit(2, 16'h0080));
+        send_any(mask_flit(3, 16'h0040));
+        wait_quiet();
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(1'b1, b, 0, fresh_atag(), 1));
+        wait_quiet();
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          for (int i = 0; i < 3; i++) begin
+            if (!(model.bank[b].valid[0][4 + i] && model.bank[b].dirty[0][4 + i] && model.bank[b].owner[0][4 + i] == 1))
+              bench_fail($sformatf("bench: bank %0d set 0 way %0d holds no dirty line of tag 1", b, 4 + i));
+            own[b][i] = model.bank[b].atag[0][4 + i];
+          end
+          fill_line[b] = fresh_atag();
+          evict_line[b] = fresh_atag();
+        end
+
+        start_lane_log();
+        wait_links_empty();
+        send(0, retire_flit(1));
+        tick(pass + 1);
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          send(b % 2, lookup_flit(1'b1, b, 0, fill_line[b], 2));
+          send(b % 2, lookup_flit(1'b0, b, 0, evict_line[b], 3));
+        end
+        wait_retire_idle(1);
+        wait_quiet();
+        lane_recording = 1'b0;
+
+        // Order on each lane: the set op's writeback, the lookups in flight, then the
+        // re-issues' writebacks back to back
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          first_writeback = -1;
+          second_writeback = -1;
+          last_writeback = -1;
+          writebacks = 0;
+          fill_word = -1;
+          evict_word = -1;
+          foreach (lane_log_word[b][i]) begin
+            word = lane_log_word[b][i];
+            if (word[55:54] == LANE_WRITEBACK && word[46:39] == 0) begin
+              if (first_writeback < 0) first_writeback = i;
+              else if (second_writeback < 0) second_writeback = i;
+              last_writeback = i;
+              writebacks++;
+            end else if (word[55:54] != LANE_WRITEBACK && word[46:39] == 0 && word[38:34] == 2) begin
+              fill_word = i;
+            end else if (word[55:54] != LANE_WRITEBACK && word[46:39] == 0 && word[38:34] == 3) begin
+              evict_word = i;
+              if (first_writeback >= 0 && word[53] && word[51] && word[50:47] == 6 && word[33:11] == own[b][2])
+                evict_claimed.push_back(b);
+            end
+          end
+          if (first_writeback >= 0 && first_writeback < fill_word && fill_word < last_writeback)
+            fill_between.push_back(b);
+          $display("  bank %0d: lane order set op writeback %0d, fill of way 7 %0d, miss to way 6 %0d, last writeback %0d",
+                   b, first_writeback, fill_word, evict_word, last_writeback);
+          if (second_writeback >= 0 && last_writeback - second_writeback != writebacks - 2)
+            bench_fail($sformatf("cycle %0d: lane %0d: a lookup's word between the re-issue writebacks of set 0", cycle, b));
+        end
+
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          send(b % 2, lookup_flit(1'b0, b, 0, fill_line[b], 2));
+          send(b % 2, lookup_flit(1'b0, b, 0, evict_line[b], 3));
+          for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(1'b0, b, 0, own[b][i], 1));
+        end
+        wait_quiet();
+        read_all_counts(1, 3);
+      end
+
+      summary = $sformatf("fill of the same word between re-issues in %0d banks, claimed line evicted in %0d",
+                          fill_between.size(), evict_claimed.size());
+      $display("re-issue hazards: %s", summary);
+      if (fill_between.size() == 0 || evict_claimed.size() == 0) bench_fail({"re-issue hazards not reached: ", summary});
     endtask
 
     // Victim by age in one full set of every bank. Way w is brought to age a alone: a hit
@@ -1079,11 +1210,23 @@ package ptm_bench_pkg;
       end
     endtask
 
+    // A retire with no traffic offered
+    task wait_retire_idle(int tag, int limit = 4000);
+      for (int i = 0; !model.retire_open[tag] || link_queue0.size() + link_queue1.size() != 0; i++) begin
+        if (i > 100) bench_fail($sformatf("cycle %0d: retire of tag %0d not accepted", cycle, tag));
+        tick();
+      end
+      for (int i = 0; model.retire_open[tag]; i++) begin
+        if (i > limit) bench_fail($sformatf("cycle %0d: retire of tag %0d not answered in %0d cycles", cycle, tag, limit));
+        tick();
+      end
+    endtask
+
     task run_retire();
       int     packed_set = 200;
       longint start;
 
-      watchdog_us = 150.0;
+      watchdog_us = 300.0;
       power_on();
       map_tags(1, 12);
 
@@ -1219,6 +1362,8 @@ package ptm_bench_pkg;
       wait_quiet();
       read_all_counts(5, 5);
 
+      map_writes_while_retiring();
+
       // Retires that join the walk at one set finish at one edge in every bank, so that their
       // completions meet in each bank's response path. Two retires at one edge into an idle
       // walker always join at one set, because the walk pointer has not moved yet: tag 1 with
@@ -1259,8 +1404,328 @@ package ptm_bench_pkg;
       unmask_all();
       read_all_counts(0, NUM_TAGS - 1);
 
+      credits_in_burst();
+      join_sweep();
       walker_starts();
-      saturated_walk();
+      walk_bound();
+    endtask
+
+    // Lines of the join sweep: tag 3 holds dirty lines in ways 2, 5 and 9 of set 255, one in
+    // set 0 and b of them in set 128 of bank b, which spreads the banks' timing. Tag 5 holds
+    // a dirty line in way 12 of set 255 and a clean one in way 13, and dirty lines in sets 0
+    // and 64.
+    task join_setup(ref int line_bank [$], ref int line_set [$], ref bit [22:0] line_atag [$], ref int line_tag [$]);
+      map_tags(3, 5);
+      send_any(mask_flit(3, 16'h0224));
+      send_any(mask_flit(5, 16'h3000));
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(1'b1, b, 255, fresh_atag(), 3));
+        send(b % 2, lookup_flit(1'b1, b, 255, fresh_atag(), 5));
+        send(b % 2, lookup_flit(1'b0, b, 255, fresh_atag(), 5));
+        send(b % 2, lookup_flit(1'b1, b, 0, fresh_atag(), 5));
+        send(b % 2, lookup_flit(1'b1, b, 64, fresh_atag(), 5));
+      end
+      wait_quiet();
+      send_any(mask_flit(3, 16'hFFFF));
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        send(b % 2, lookup_flit(1'b1, b, 0, fresh_atag(), 3));
+        for (int i = 0; i < b; i++) send(b % 2, lookup_flit(1'b1, b, 128, fresh_atag(), 3));
+      end
+      wait_quiet();
+      line_bank.delete();
+      line_set.delete();
+      line_atag.delete();
+      line_tag.delete();
+      for (int b = 0; b < NUM_BANKS; b++)
+        foreach (join_sets[k])
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (model.bank[b].valid[join_sets[k]][w] && model.bank[b].owner[join_sets[k]][w] inside {3, 5}) begin
+              line_bank.push_back(b);
+              line_set.push_back(join_sets[k]);
+              line_atag.push_back(model.bank[b].atag[join_sets[k]][w]);
+              line_tag.push_back(model.bank[b].owner[join_sets[k]][w]);
+            end
+      if (!(model.bank[7].dirty[255][9] && model.bank[7].owner[255][9] == 3 && model.bank[7].dirty[255][12]
+            && model.bank[7].owner[255][12] == 5 && model.bank[7].valid[128][6]))
+        bench_fail("bench: lines of the join sweep not where planned");
+    endtask
+
+    int join_sets [4] = '{0, 64, 128, 255};
+
+    // Cycle of bank b's first walker writeback of the set since the lane log started, or -1
+    function longint first_writeback_of(int b, int set);
+      foreach (lane_log_word[b][i])
+        if (lane_log_word[b][i][55:54] == LANE_WRITEBACK && lane_log_word[b][i][46:39] == set)
+          return lane_log_cycle[b][i];
+      return -1;
+    endfunction
+
+    // Writeback slots of a retire as the specification's visits give them: every walker
+    // writeback in the retire's window that is not the first of its set's visit. Writebacks
+    // of one set more than 100 cycles apart belong to different visits.
+    function int visit_slots(int b, int tag);
+      longint last [int];
+      int     slots = 0;
+      int     s;
+      foreach (lane_log_word[b][i]) begin
+        if (lane_log_word[b][i][55:54] != LANE_WRITEBACK) continue;
+        s = lane_log_word[b][i][46:39];
+        if (last.exists(s) && lane_log_cycle[b][i] - last[s] <= 100 && lane_log_cycle[b][i] >= model.retire_accepted[tag]
+            && lane_log_cycle[b][i] <= model.retire_answered_at[tag])
+          slots++;
+        last[s] = lane_log_cycle[b][i];
+      end
+      return slots;
+    endfunction
+
+    // Retires that join a walk around the re-issues of set 255, the last set of a walk that
+    // starts at set 0 after a reset. A walk of tag 3 alone, set up as the passes are, gives
+    // each bank's first writeback of set 255. Each pass then accepts tag 5's retire at an
+    // offset from it, and the offsets are chosen so that every offset from 14 cycles before to
+    // 8 after is met in some bank: before the set op's test, during the re-issues, and after
+    // the pointer's move.
+    // Tag 5 retires either for the first time after the reset, with the reset value as its
+    // start, or for the second time after a retire of its own from set 0. Every retire must
+    // complete with no line of its tag left, and each figure must leave out the writebacks that
+    // are not the first of their set's visit.
+    task join_sweep();
+      int        line_bank [$];
+      int        line_set [$];
+      bit [22:0] line_atag [$];
+      int        line_tag [$];
+      longint    first [NUM_BANKS];
+      longint    accepted;
+      longint    low;
+      longint    high;
+      bit        covered [int];
+      int        best;
+      int        best_new;
+      int        joins [$];
+      int        offset;
+      int        early [$];
+      int        late [$];
+      longint    wb255;
+      longint    own255;
+      string     text;
+
+      for (int again = 0; again < 2; again++) begin
+        step($sformatf("retires joining around the re-issues of the last set: calibration %0d", again));
+        pulse_reset("join sweep calibration");
+        if (again) begin
+          map_tags(5, 5);
+          send_any(retire_flit(5));
+          wait_retire_idle(5);
+        end
+        join_setup(line_bank, line_set, line_atag, line_tag);
+        start_lane_log();
+        send(0, retire_flit(3));
+        wait_retire_idle(3);
+        wait_quiet();
+        lane_recording = 1'b0;
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          first[b] = first_writeback_of(b, 255) - model.retire_accepted[3];
+          if (first_writeback_of(b, 255) < 0) bench_fail($sformatf("bench: no writeback of set 255 in bank %0d", b));
+        end
+
+        // Offsets of the joining retire, fewest passes first
+        low = first[0];
+        high = first[0];
+        for (int b = 1; b < NUM_BANKS; b++) begin
+          if (first[b] < low) low = first[b];
+          if (first[b] > high) high = first[b];
+        end
+        joins.delete();
+        covered.delete();
+        for (int o = -14; o <= 8; o++) covered[o] = 1'b0;
+        forever begin
+          best_new = 0;
+          for (longint j = low - 14; j <= high + 8; j++) begin
+            int fresh = 0;
+            for (int b = 0; b < NUM_BANKS; b++)
+              if (covered.exists(int'(j - first[b])) && !covered[int'(j - first[b])]) fresh++;
+            if (fresh > best_new) begin
+              best_new = fresh;
+              best = int'(j);
+            end
+          end
+          if (best_new == 0) break;
+          joins.push_back(best);
+          for (int b = 0; b < NUM_BANKS; b++)
+            if (covered.exists(int'(best - first[b]))) covered[int'(best - first[b])] = 1'b1;
+        end
+
+        early.delete();
+        late.delete();
+        foreach (joins[k]) begin
+          step($sformatf("tag 5 %s joins %0d cycles after tag 3's retire", again ? "retired again" : "retired first",
+                         joins[k]));
+          pulse_reset("join sweep");
+          if (again) begin
+            map_tags(5, 5);
+            send_any(retire_flit(5));
+            wait_retire_idle(5);
+          end
+          join_setup(line_bank, line_set, line_atag, line_tag);
+          start_lane_log();
+          wait_links_empty();
+          send(0, retire_flit(3));
+          for (int i = 0; !model.retire_open[3]; i++) begin
+            if (i > 100) bench_fail($sformatf("cycle %0d: retire of tag 3 not accepted", cycle));
+            tick();
+          end
+          accepted = model.retire_accepted[3];
+          while (cycle < accepted + joins[k] - 2) tick();
+          send(1, retire_flit(5));
+          for (int i = 0; model.retire_open[3] || model.retire_open[5] || !model.retire_accepted[5]; i++) begin
+            if (i > 6000) bench_fail($sformatf("cycle %0d: retires of tags 3 and 5 not answered", cycle));
+            tick();
+          end
+          wait_quiet();
+          lane_recording = 1'b0;
+
+          text = "";
+          for (int b = 0; b < NUM_BANKS; b++) begin
+            offset = int'(model.retire_accepted[5] - accepted - first[b]);
+            wb255 = first_writeback_of(b, 255);
+            own255 = -1;
+            foreach (lane_log_word[b][i])
+              if (lane_log_word[b][i][55:54] == LANE_WRITEBACK && lane_log_word[b][i][46:39] == 255
+                  && lane_log_word[b][i][38:34] == 5)
+                own255 = lane_log_cycle[b][i];
+            if (own255 < 0) bench_fail($sformatf("bench: bank %0d wrote back no line of tag 5 in set 255", b));
+            if (own255 - wb255 <= 100) early.push_back(offset);
+            else late.push_back(offset);
+            text = {text, $sformatf(" %0d%s", offset, own255 - wb255 <= 100 ? "e" : "l")};
+            for (int t = 3; t <= 5; t += 2)
+              if (model.retire_slots[t][b] != visit_slots(b, t))
+                bench_fail($sformatf("cycle %0d: bank %0d: the walk figure of tag %0d left out %0d writeback slots, its set visits give %0d",
+                                     cycle, b, t, model.retire_slots[t][b], visit_slots(b, t)));
+          end
+          $display("  offsets from the first writeback of set 255 (e: tag 5's line there in that visit, l: at the end of the lap):%s",
+                   text);
+
+          foreach (line_bank[i]) send(i % 2, lookup_flit(1'b0, line_bank[i], line_set[i], line_atag[i], line_tag[i]));
+          wait_quiet();
+          read_all_counts(3, 5);
+        end
+        if (early.size() == 0 || late.size() == 0)
+          bench_fail($sformatf("joins around set 255 not reached: %0d joins saw the set's first visit, %0d did not",
+                               early.size(), late.size()));
+      end
+      unmask_all();
+    endtask
+
+    function int response_key_of(bit [FLIT_W-1:0] flit);
+      return model.response_key(flit[32:28], flit[27:17]);
+    endfunction
+
+    // Lane credits run out in the middle of a burst of re-issues. After a reset the walk starts
+    // at set 0, and in bank 2 it meets 10 dirty lines of tag 7 in set 98 and 16 in set 99. The
+    // lane's credits are held from its first writeback, so they end after six writebacks of
+    // set 99. Count reads, error reads and an injection to bank 2 need no lane credit and must
+    // be answered while the lane is held. The walk then completes once credits return.
+    task credits_in_burst();
+      bit [FLIT_W-1:0] reads [$];
+      bit [22:0]       line_atag [$];
+      int              line_set [$];
+      int              left = 0;
+
+      step("lane credits out in a burst of re-issues");
+      pulse_reset("lane credits out in a burst");
+      map_tags(7, 8);
+      for (int i = 0; i < 10; i++) send(i % 2, lookup_flit(1'b1, 2, 98, fresh_atag(), 7));
+      for (int i = 0; i < NUM_WAYS; i++) send(i % 2, lookup_flit(1'b1, 2, 99, fresh_atag(), 7));
+      wait_quiet();
+      for (int s = 98; s <= 99; s++)
+        for (int w = 0; w < NUM_WAYS; w++)
+          if (model.bank[2].valid[s][w] && model.bank[2].owner[s][w] == 7) begin
+            line_set.push_back(s);
+            line_atag.push_back(model.bank[2].atag[s][w]);
+          end
+
+      // credits come back three cycles after each word, so none returns once the hold is set
+      credit_delay_min[2] = 3;
+      credit_delay_max[2] = 3;
+      start_lane_log();
+      send_any(retire_flit(7));
+      for (int i = 0; lane_log_word[2].size() == 0; i++) begin
+        if (i > 2000) bench_fail($sformatf("cycle %0d: no writeback on lane 2 in the walk of tag 7", cycle));
+        tick();
+      end
+      credit_hold[2] = 1'b1;
+      for (int quiet = 0, i = 0; quiet < 30; i++) begin
+        int words = lane_log_word[2].size();
+        if (i > 400) bench_fail($sformatf("cycle %0d: lane 2 still busy %0d cycles after its credits were held", cycle, i));
+        tick();
+        quiet = lane_log_word[2].size() == words ? quiet + 1 : 0;
+      end
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (model.bank[2].valid[99][w] && model.bank[2].dirty[99][w] && model.bank[2].owner[99][w] == 7) left++;
+      if (lane_log_word[2].size() != LANE_CREDITS || left != 10)
+        bench_fail($sformatf("cycle %0d: lane 2 carried %0d writebacks on its %0d credits, and set 99 keeps %0d dirty lines (expected 10)",
+                             cycle, lane_log_word[2].size(), LANE_CREDITS, left));
+
+      reads.push_back(count_flit(7, 2, 1'b0));
+      reads.push_back(count_flit(7, 2, 1'b1));
+      reads.push_back(error_read_flit(2));
+      reads.push_back(inject_flit(2, 12));
+      reads.push_back(count_flit(8, 2, 1'b0));
+      reads.push_back(error_read_flit(2));
+      foreach (reads[i]) send(i % 2, reads[i]);
+      tick(60);
+      foreach (reads[i])
+        if (model.expect_rsp.exists(response_key_of(reads[i])))
+          bench_fail($sformatf("cycle %0d: no response to opcode 0x%02h for bank 2 while its lane has no credit",
+                               cycle, reads[i][32:28]));
+      if (lane_log_word[2].size() != LANE_CREDITS || !model.retire_open[7])
+        bench_fail($sformatf("cycle %0d: lane 2 went on without credit", cycle));
+
+      credit_hold[2] = 1'b0;
+      wait_retire_idle(7);
+      wait_quiet();
+      lane_recording = 1'b0;
+      default_policies();
+      foreach (line_set[i]) send(i % 2, lookup_flit(1'b0, 2, line_set[i], line_atag[i], 7));
+      // the armed injection goes to the next fill
+      send_any(lookup_flit(1'b0, 2, 98, fresh_atag(), 8));
+      send_any(lookup_flit(1'b0, 2, 98, fresh_atag(), 8));
+      wait_quiet();
+      read_all_counts(7, 8);
+      read_error_logs();
+      unmask_all();
+    endtask
+
+    // Map writes that name a retiring tag. Only a write that makes its entry valid is refused
+    // with BUSY. A write that makes the entry invalid is accepted, also on link 1 at the edge
+    // of the RETIRE on link 0, and lookups of its VMID then get tag 0.
+    task map_writes_while_retiring();
+      bit [15:0] vmid [3] = '{16'h7A01, 16'h7A02, 16'h7A03};
+
+      step("map writes naming a retiring tag");
+      for (int k = 0; k < 3; k++) send_any(map_flit(24 + k, vmid[k], 2'(k), 6, 1'b1));
+      wait_quiet();
+      for (int k = 0; k < 3; k++)
+        send_any(vmid_lookup_flit(1'b1, k, 9, vmid[k], 2'(k)));
+      wait_quiet();
+
+      send_pair(retire_flit(6), map_flit(24, vmid[0], 2'd0, 6, 1'b0));
+      send(0, map_flit(25, vmid[1], 2'd1, 6, 1'b0));
+      send(1, map_flit(26, vmid[2], 2'd2, 6, 1'b1));
+      send(1, map_flit(27, 16'h7A04, 2'd3, 6, 1'b1));
+      send(0, map_flit(28, 16'h7A05, 2'd0, 6, 1'b0));
+      wait_links_empty();
+      if (!model.retire_open[6]) bench_fail($sformatf("cycle %0d: retire of tag 6 not running", cycle));
+      for (int k = 0; k < 3; k++)
+        send(k % 2, vmid_lookup_flit(1'b0, k, 9, vmid[k], 2'(k)));
+      wait_retire(6);
+      wait_quiet();
+      read_all_counts(0, 0);
+      read_all_counts(6, 6);
+      send_any(map_flit(26, vmid[2], 2'd2, 6, 1'b0));
+      send_any(mask_flit(6, 16'hFFFF));
+      wait_quiet();
     endtask
 
     // Where each retire starts its walk. Every tag from 1 to 31 holds a line in every set of
@@ -1328,13 +1793,32 @@ package ptm_bench_pkg;
     endtask
 
     // The walk bound under the heaviest load: both links offer allocating misses to bank 0
-    // in every cycle. The retired tag holds one dirty line in every set of bank 0, in a way
-    // that the load's mask leaves out.
-    task saturated_walk();
-      step("walk beside a saturated bank");
-      send_any(mask_flit(12, 16'hFFFE));
-      for (int s = 0; s < NUM_SETS; s++) send(s % 2, lookup_flit(1'b1, 0, s, fresh_atag(), 13));
+    // in every cycle. The retired tag holds the given number of dirty lines in every set of
+    // bank 0, in the lowest ways, and the load's mask leaves those ways out. With sixteen the
+    // load has way 15 only, so its misses may evict the retired tag's line there.
+    task saturated_walk(int dirty);
+      bit [15:0] held = dirty >= NUM_WAYS ? 16'hFFFF : 16'((32'd1 << dirty) - 1);
+      bit [15:0] load = dirty >= NUM_WAYS ? 16'h8000 : ~held;
+      bit [22:0] line_atag [$];
+      int        line_set [$];
+
+      step($sformatf("walk beside a saturated bank, dirty lines a set: %0d", dirty));
+      map_tags(12, 13);
+      send_any(mask_flit(12, load));
+      send_any(mask_flit(13, held));
       wait_quiet();
+      for (int k = 0; k < dirty; k++)
+        for (int s = 0; s < NUM_SETS; s++) send(s % 2, lookup_flit(1'b1, 0, s, fresh_atag(), 13));
+      wait_quiet();
+      for (int s = 0; s < NUM_SETS; s++)
+        for (int w = 0; w < dirty; w++) begin
+          if (!(model.bank[0].valid[s][w] && model.bank[0].dirty[s][w] && model.bank[0].owner[s][w] == 13))
+            bench_fail($sformatf("cycle %0d: bank 0 set %0d way %0d holds no dirty line of tag 13 before its retire",
+                                 cycle, s, w));
+          line_set.push_back(s);
+          line_atag.push_back(model.bank[0].atag[s][w]);
+        end
+
       gen_bank = 0;
       gen_tags = '{12};
       gen_hit_percent = 0;
@@ -1342,12 +1826,61 @@ package ptm_bench_pkg;
       gen_sets = 64;
       send(0, retire_flit(13));
       while (!model.retire_open[13]) full_load(1);
-      wait_retire(13);
+      wait_retire(13, 40000);
       gen_bank = -1;
       wait_quiet();
-      send_any(mask_flit(12, 16'hFFFF));
-      send_any(mask_flit(13, 16'hFFFF));
+
+      // Every line that the tag held must now miss, and its counts read 0 in every bank
+      foreach (line_set[i]) send(i % 2, lookup_flit(1'b0, 0, line_set[i], line_atag[i], 13));
       wait_quiet();
+      read_all_counts(12, 13);
+    endtask
+
+    // Retire walks under full load: the workload's uniform spread, and bank 0 saturated with
+    // allocating misses while the retired tag holds 1 to 16 dirty lines in each of its sets.
+    // Each case starts from reset. The figure is the worst of the uniform case and the
+    // saturated cases with up to four dirty lines. The bound is checked for every case only
+    // after all have run, so that one run measures them all.
+    task walk_bound();
+      int    dirty_cases [$] = '{1, 2, 3, 4, 8, 16};
+      string case_name [$];
+      int    case_net [$];
+      int    case_total [$];
+      int    worst = 0;
+      string over = "";
+      real   ingress_rate;
+
+      model.retire_bound_check = 1'b0;
+      step("walk under the uniform full load");
+      pulse_reset("walk under the uniform full load");
+      uniform_retire(ingress_rate);
+      case_name.push_back("uniform");
+      case_net.push_back(model.walk_net[model.walk_net.size() - 1]);
+      case_total.push_back(model.walk_total[model.walk_total.size() - 1]);
+
+      foreach (dirty_cases[k]) begin
+        pulse_reset($sformatf("saturated walk, dirty lines a set: %0d", dirty_cases[k]));
+        saturated_walk(dirty_cases[k]);
+        case_name.push_back($sformatf("saturated_dirty%0d", dirty_cases[k]));
+        case_net.push_back(model.walk_net[model.walk_net.size() - 1]);
+        case_total.push_back(model.walk_total[model.walk_total.size() - 1]);
+      end
+      model.retire_bound_check = 1'b1;
+
+      // The uniform case and the saturated ones with 1 to 4 dirty lines make the figure
+      foreach (case_name[k]) begin
+        $display("FIGURE retire_walk_%s_cycles %0d", case_name[k], case_net[k]);
+        $display("FIGURE retire_walk_%s_total_cycles %0d", case_name[k], case_total[k]);
+        if (k <= 4 && case_net[k] > case_net[worst]) worst = k;
+      end
+      $display("FIGURE retire_walk_cycles %0d", case_net[worst]);
+      $display("FIGURE retire_walk_total_cycles %0d", case_total[worst]);
+
+      foreach (case_name[k])
+        if (case_net[k] > 2200)
+          over = {over, over == "" ? "" : ",", $sformatf(" %s %0d (%0d in all)", case_name[k], case_net[k], case_total[k])};
+      if (over != "")
+        bench_fail({"retire walk over 2200 cycles without writeback slots and credit stalls:", over});
     endtask
 
     task unmask_all();
@@ -1757,6 +2290,68 @@ package ptm_bench_pkg;
       check_eight_credits();
     endtask
 
+    // rst_n falls in the middle of a walk, once the given number of writebacks has left on
+    // lane 0: tag 7 holds four dirty lines in each of sets 0 to 15 of every bank, so the walk
+    // is in a burst of re-issues. The block must then work as after power-on, and a new
+    // retire of tag 7 must complete with its new lines gone.
+    task reset_in_walk(int writebacks, real phase);
+      bit [22:0] line_atag [$];
+      int        line_set [$];
+      int        line_bank [$];
+
+      step($sformatf("rst_n low after %0d writebacks of a walk", writebacks));
+      map_tags(7, 8);
+      for (int s = 0; s < 16; s++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int i = 0; i < 4; i++) send(b % 2, lookup_flit(1'b1, b, s, fresh_atag(), 7));
+      wait_quiet();
+      start_lane_log();
+      send_any(retire_flit(7));
+      for (int i = 0; lane_log_word[0].size() < writebacks; i++) begin
+        if (i > 2000) bench_fail($sformatf("cycle %0d: walk of tag 7 sent no writebacks", cycle));
+        tick();
+      end
+      lane_recording = 1'b0;
+      #(phase);
+      to_dut.rst_n = 1'b0;
+      -> inputs_changed;
+      reset_entered();
+      #0.1;
+      check_reset_outputs("rst_n low in a walk");
+      tick(6);
+      @(cycle_done);
+      #0.2;
+      to_dut.rst_n = 1'b1;
+      -> inputs_changed;
+      in_reset_known = 1'b0;
+      for (int t = 1; t < NUM_TAGS; t++) tag_vmid[t] = UNMAPPED_VMID;
+      audit_after_reset();
+
+      // Tag 7 is free again: map, fill, retire
+      map_tags(7, 8);
+      send_any(mask_flit(7, 16'hFFFF));
+      for (int s = 0; s < 8; s++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int i = 0; i < 3; i++) send(b % 2, lookup_flit(i != 1, b, 254 + s, fresh_atag(), i == 2 ? 8 : 7));
+      wait_quiet();
+      for (int s = 0; s < 8; s++)
+        for (int b = 0; b < NUM_BANKS; b++)
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (model.bank[b].valid[8'(254 + s)][w] && model.bank[b].owner[8'(254 + s)][w] == 7) begin
+              line_bank.push_back(b);
+              line_set.push_back(8'(254 + s));
+              line_atag.push_back(model.bank[b].atag[8'(254 + s)][w]);
+            end
+      send_any(retire_flit(7));
+      wait_retire_idle(7);
+      wait_quiet();
+      foreach (line_bank[i]) send(i % 2, lookup_flit(1'b0, line_bank[i], line_set[i], line_atag[i], 7));
+      wait_quiet();
+      read_all_counts(7, 8);
+      send_any(mask_flit(7, 16'hFFFF));
+      wait_quiet();
+    endtask
+
     task run_reset();
       real phase;
 
@@ -1788,6 +2383,9 @@ package ptm_bench_pkg;
         in_reset_known = 1'b0;
         audit_after_reset();
       end
+
+      reset_in_walk(2, 0.5 * core_ns + 0.05);
+      reset_in_walk(7, 0.5 * core_ns - 0.3);
 
       // Lock lost in mid-traffic: the reference stops
       step("lock lost: reference stopped");
@@ -1981,6 +2579,57 @@ package ptm_bench_pkg;
         wait_quiet();
         read_error_logs();
       end
+
+      walk_error_count();
+    endtask
+
+    // A walk counts a set with a bad way once for each visit, however many dirty lines of the
+    // retired tag its re-issues take. After a reset the walk starts at set 0 and visits set 7
+    // once. In set 7 of bank b, way 9 has bad parity and tag 1 holds b % 4 dirty lines in ways
+    // 2, 5 and 6. Set 8 holds two more dirty lines of tag 1 and no bad way. In banks 4 to 7 a
+    // lookup has already logged the bad way, so the walk only adds to the count.
+    task walk_error_count();
+      int        line_bank [$];
+      int        line_set [$];
+      bit [22:0] line_atag [$];
+
+      step("bad way in a walked set");
+      pulse_reset("walk over a bad way");
+      map_tags(1, 3);
+      send_any(mask_flit(1, 16'h0064));
+      send_any(mask_flit(2, 16'h0200));
+      send_any(mask_flit(3, 16'h0000));
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < b % 4; i++) send(b % 2, lookup_flit(1'b1, b, 7, fresh_atag(), 1));
+        for (int i = 0; i < 2; i++) send(b % 2, lookup_flit(1'b1, b, 8, fresh_atag(), 1));
+        send(b % 2, inject_flit(b, random_in(0, 31)));
+        send(b % 2, lookup_flit(1'b0, b, 7, fresh_atag(), 2));
+      end
+      wait_quiet();
+      for (int b = 4; b < NUM_BANKS; b++) send(b % 2, lookup_flit(1'b0, b, 7, fresh_atag(), 3));
+      wait_quiet();
+      read_error_logs();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (!model.bank[b].bad[7][9])
+          bench_fail($sformatf("bench: bank %0d set 7 way 9 not bad as planned", b));
+        for (int s = 7; s <= 8; s++)
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (model.bank[b].valid[s][w] && model.bank[b].owner[s][w] == 1) begin
+              line_bank.push_back(b);
+              line_set.push_back(s);
+              line_atag.push_back(model.bank[b].atag[s][w]);
+            end
+      end
+
+      send_any(retire_flit(1));
+      wait_retire_idle(1);
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) model.bank[b].walk_visits(7, 1);
+      read_error_logs();
+      foreach (line_bank[i]) send(i % 2, lookup_flit(1'b0, line_bank[i], line_set[i], line_atag[i], 1));
+      wait_quiet();
+      read_all_counts(1, 3);
     endtask
 
     // ---------------------------------------------------------------------------

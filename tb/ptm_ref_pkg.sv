@@ -336,6 +336,21 @@ package ptm_ref_pkg;
       bad_lines[tag] = 0;
     endfunction
 
+    // The walk visited set s, which holds a bad way, the given number of times. Each visit
+    // counts as a lookup would, and the log is exact again.
+    function void walk_visits(int s, int visits);
+      int first_bad = -1;
+      for (int w = NUM_WAYS - 1; w >= 0; w--) if (bad[s][w]) first_bad = w;
+      if (first_bad < 0) bench_fail($sformatf("bench: bank %0d set %0d holds no bad way", id, s));
+      if (visits > 0 && !log_seen) begin
+        log_seen = 1'b1;
+        log_way = first_bad[3:0];
+        log_set = s;
+      end
+      log_count = log_count + visits > 16'hFFFF ? 16'hFFFF : log_count + visits;
+      walk_saw_bad = 1'b0;
+    endfunction
+
     function bit [31:0] error_log();
       return {log_seen, log_way, log_set, 3'b000, 16'(log_count)};
     endfunction
@@ -357,8 +372,16 @@ package ptm_ref_pkg;
     // Retire walk records, by tag
     bit          retire_open      [NUM_TAGS];
     longint      retire_accepted  [NUM_TAGS];
+    longint      retire_answered_at [NUM_TAGS];
     int unsigned retire_writebacks[NUM_TAGS][NUM_BANKS];
     int unsigned retire_no_credit [NUM_TAGS][NUM_BANKS];
+    // Writeback slots, two cycles each, left out of the walk figure of every retire open at
+    // the time. A walker writeback is a slot when it leaves at most 8 cycles after the
+    // previous walker writeback of its set, cycles without lane credit not counted.
+    int unsigned retire_slots     [NUM_TAGS][NUM_BANKS];
+    longint      set_writeback_cycle [NUM_BANKS][NUM_SETS];
+    longint      set_writeback_stall [NUM_BANKS][NUM_SETS];
+    longint      no_credit_cycles [NUM_BANKS];
     bit          retire_bound_check;
     int          walk_net[$];
     int          walk_total[$];
@@ -391,12 +414,19 @@ package ptm_ref_pkg;
         retiring[t] = 1'b0;
         retire_open[t] = 1'b0;
         retire_accepted[t] = 0;
+        retire_answered_at[t] = 0;
         for (int b = 0; b < NUM_BANKS; b++) begin
           retire_writebacks[t][b] = 0;
           retire_no_credit[t][b] = 0;
+          retire_slots[t][b] = 0;
         end
       end
       for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int s = 0; s < NUM_SETS; s++) begin
+          set_writeback_cycle[b][s] = -1;
+          set_writeback_stall[b][s] = 0;
+        end
+        no_credit_cycles[b] = 0;
         bank[b].reset();
         lane_words_of[b] = 0;
       end
@@ -481,7 +511,7 @@ package ptm_ref_pkg;
         OP_MAP_WRITE: begin
           tag_field = operand[4:0];
           if (operand[5] && (operand[4:0] == 0 || int'(operand[4:0]) >= NUM_TAGS)) status = ST_BAD_TAG;
-          else if (retiring[operand[4:0]]) status = ST_BUSY;
+          else if (operand[5] && retiring[operand[4:0]]) status = ST_BUSY;
           else begin
             map_valid[addr[4:0]] = operand[5];
             map_vmid[addr[4:0]] = vmid;
@@ -509,6 +539,7 @@ package ptm_ref_pkg;
             for (int b = 0; b < NUM_BANKS; b++) begin
               retire_writebacks[tag_field][b] = 0;
               retire_no_credit[tag_field][b] = 0;
+              retire_slots[tag_field][b] = 0;
             end
             item.kind = IT_RETIRE_START;
             for (int b = 0; b < NUM_BANKS; b++) bank[b].stream.push_back(item);
@@ -588,6 +619,7 @@ package ptm_ref_pkg;
                                b, cycle, seen[38:34], lane_text(seen)));
         bank[b].writeback(seen, cycle);
         retire_writebacks[seen[38:34]][b]++;
+        note_walker_writeback(b, seen[46:39], cycle);
         settle(b);
         return;
       end
@@ -608,8 +640,20 @@ package ptm_ref_pkg;
       settle(b);
     endfunction
 
+    function void note_walker_writeback(int b, int s, longint cycle);
+      longint gap;
+      if (set_writeback_cycle[b][s] >= 0) begin
+        gap = cycle - set_writeback_cycle[b][s] - (no_credit_cycles[b] - set_writeback_stall[b][s]);
+        if (gap <= 8)
+          for (int t = 0; t < NUM_TAGS; t++) if (retire_open[t]) retire_slots[t][b]++;
+      end
+      set_writeback_cycle[b][s] = cycle;
+      set_writeback_stall[b][s] = no_credit_cycles[b];
+    endfunction
+
     function void note_credit(int b, bit has_credit);
       if (has_credit) return;
+      no_credit_cycles[b]++;
       for (int t = 0; t < NUM_TAGS; t++)
         if (retire_open[t]) retire_no_credit[t][b]++;
     endfunction
@@ -644,9 +688,10 @@ package ptm_ref_pkg;
       for (int b = 0; b < NUM_BANKS; b++) begin
         bank[b].stream.push_back(item);
         settle(b);
-        if (int'(retire_writebacks[tag][b] + retire_no_credit[tag][b]) > excluded)
-          excluded = retire_writebacks[tag][b] + retire_no_credit[tag][b];
+        if (int'(2 * retire_slots[tag][b] + retire_no_credit[tag][b]) > excluded)
+          excluded = 2 * retire_slots[tag][b] + retire_no_credit[tag][b];
       end
+      retire_answered_at[tag] = cycle;
       total = int'(cycle - retire_accepted[tag]);
       walk_total.push_back(total);
       walk_net.push_back(total - excluded);
