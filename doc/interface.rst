@@ -326,8 +326,9 @@ word per cycle can be sustained. Every lane word, lookup or writeback,
 takes one credit, and each ``laneN_credit`` pulse returns one. The bank never
 sends without a credit, so at most 16 words of a lane are ever unreturned.
 The data array must never return more credits than it has received words. A
-bank whose lane has no credit stops, and its queue then fills and holds
-ingress.
+bank whose lane has no credit issues no lookup and no walker step, and its
+queue then fills and holds ingress. Count reads, error log reads and error
+injects at the head of its queue still issue, since they send no lane word.
 
 ``lane_reset`` rises with the core reset, without a clock edge, and falls at
 the core clock edge at which reset is left. While it is high no

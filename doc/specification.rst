@@ -269,9 +269,9 @@ Retire and the walker
 
 ``RETIRE`` of tag T clears T's way mask and sets its retiring bit at edge 3,
 so no later lookup can allocate for T, and sends a retire request into each
-bank queue behind the lookups already accepted. ``MASK_WRITE``,
-``MAP_WRITE`` and ``RETIRE`` naming a retiring tag are refused with
-``BUSY``.
+bank queue behind the lookups already accepted. ``MASK_WRITE`` and
+``RETIRE`` naming a retiring tag, and a ``MAP_WRITE`` that makes an entry
+valid with a retiring tag, are refused with ``BUSY``.
 
 Each bank has one walker with a set pointer and, per tag, a retiring bit, a
 started bit and a start set. The retire request sets T's retiring bit. The
@@ -308,7 +308,9 @@ started tag whose start is s is done, after ops that saw the tag have walked
 all 256 sets. A tag that is retiring but not yet started can't be done, so a
 start left from an earlier retire of the same tag, or the reset value 0,
 never ends a walk. A set op issued between the pointer's move and the
-completion still sees the tag, finds no line of it and records no start. Say the walker, retiring
+completion still sees the tag, finds no line of it and records no start.
+The pointer therefore rests one set past the start after a walk in an idle
+bank, and the next retire starts there. Say the walker, retiring
 tag 3, is in a burst of re-issues for set 40 when tag 5 joins. The re-issues
 go on with the ways that tag 3's set op claimed, the pointer moves to 41,
 the set op for 41 is the first to see tag 5, and tag 5's start is 41. Set 40
