@@ -21,7 +21,7 @@ lappend slow_libs $platform_dir/lib/NLDM/$tag_sram.lib $platform_dir/lib/NLDM/$a
 set dont_use {DFFHQx4_* DFFL* DHL* DLL* *xp*_ASAP7_* *x1p*_ASAP7_*}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
-set threads 8
+set threads $::env(THREADS)
 
 # Corners
 # Each corner reads RVT and LVT with the SRAM views, which are typical only

@@ -17,7 +17,7 @@ TOP_RTL := rtl/ptm_pkg.sv $(filter-out rtl/ptm_pkg.sv $(wildcard rtl/ptm_bank_*.
 PLL_LIB := views/ptm_pll_ss.lib
 
 BANK_FLOW := flow/bank_settings.tcl flow/bank_common.tcl
-BANK_ENV := BANK_BUILD=$(BANK_BUILD) BANK_NETLIST=$(BANK_BUILD)/synth.v
+BANK_ENV := BANK_BUILD=$(BANK_BUILD) BANK_NETLIST=$(BANK_BUILD)/synth.v THREADS=$(THREADS)
 
 .PHONY: bank-synth bank-floorplan bank-place bank-equivalence bank-image bank-early bank-ci top-synth stamp-check
 
