@@ -43,8 +43,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 report_cts -out_file $build_dir/reports/cts.rpt
 
 # SRAM branch
-# A root buffer beside the clock port drives one buffer at each SRAM's
-# clock pins, which load 25 fF each.
+# A root buffer beside the clock port drives, for each row of SRAMs, a chain
+# of repeaters to a row driver, and that drives one buffer at each SRAM's
+# clock pins, which load 25 fF each. An unbuffered star from the port was
+# wire-bound: at the fast corner the far SRAMs were clocked about 40 ps
+# after the registers that write them, and their inputs took most of the
+# hold buffers.
 proc clock_buffer {name master x y input_net} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -57,22 +61,60 @@ proc clock_buffer {name master x y input_net} {
 }
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set branch_net [clock_buffer clock_sram_root $sram_clock_root_buffer \
-    [expr {[microns [$port_box xMax]] + $sram_clock_buffer_offset}] [microns [$port_box yMin]] $clock_net]
+set root_x [expr {[microns [$port_box xMax]] + $sram_clock_buffer_offset}]
+set root_y [microns [$port_box yMin]]
+set root_net [clock_buffer clock_sram_root $sram_clock_root_buffer $root_x $root_y $clock_net]
+
+# Rows: SRAMs whose clock pins lie within sram_clock_row_span of each other in y
 set by_macro [dict create]
 foreach iterm $sram_clock_pins {
     dict lappend by_macro [$iterm getInst] $iterm
 }
+set rows {}
 dict for {macro iterms} $by_macro {
     lassign [[lindex $iterms 0] getAvgXY] found x y
-    set name "clock_sram_[string map {. _} [$macro getName]]"
-    set net [clock_buffer $name $sram_clock_buffer \
-        [expr {[microns $x] - $sram_clock_buffer_offset}] [microns $y] $branch_net]
-    foreach iterm $iterms {
-        $iterm connect $net
+    set x [expr {[microns $x] - $sram_clock_buffer_offset}]
+    set y [microns $y]
+    set placed 0
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        if {abs([lindex $rows $index 0 2] - $y) <= $sram_clock_row_span} {
+            lset rows $index [concat [lindex $rows $index] [list [list $macro $x $y]]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend rows [list [list $macro $x $y]]
     }
 }
-puts "clock: [llength $sram_clock_pins] SRAM clock pins on [dict size $by_macro] branch buffers"
+
+set row_index 0
+foreach row $rows {
+    # The row driver stands at the SRAM nearest the row's middle.
+    set middle [expr {[tcl::mathop::+ {*}[lmap item $row {lindex $item 1}]] / [llength $row]}]
+    set nearest [lindex [lsort -real -index 0 [lmap item $row {
+        list [expr {abs([lindex $item 1] - $middle)}] {*}[lrange $item 1 2]
+    }]] 0]
+    lassign $nearest -> row_x row_y
+    set length [expr {abs($row_x - $root_x) + abs($row_y - $root_y)}]
+    set steps [expr {max(1, int(ceil($length / $sram_clock_repeater_distance)))}]
+    set net $root_net
+    for {set step 1} {$step <= $steps} {incr step} {
+        set x [expr {$root_x + ($row_x - $root_x) * $step / $steps}]
+        set y [expr {$root_y + ($row_y - $root_y) * $step / $steps}]
+        set net [clock_buffer clock_sram_row${row_index}_$step $sram_clock_buffer $x $y $net]
+    }
+    foreach item $row {
+        lassign $item macro x y
+        set name "clock_sram_[string map {. _} [$macro getName]]"
+        set macro_net [clock_buffer $name $sram_clock_buffer $x $y $net]
+        foreach iterm [dict get $by_macro $macro] {
+            $iterm connect $macro_net
+        }
+    }
+    incr row_index
+}
+puts "clock: [llength $sram_clock_pins] SRAM clock pins on [dict size $by_macro] branch buffers in [llength $rows] rows"
 global_connect
 detailed_placement
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -114,6 +114,8 @@ set clock_max_slew 60
 set sram_clock_root_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer_offset 2.0
+set sram_clock_row_span 20
+set sram_clock_repeater_distance 200
 
 # Repair after the tree
 set cts_setup_margin 20
