@@ -162,6 +162,23 @@ proc check_supplies {} {
     puts "supplies: every supply pin connected"
 }
 
+# Centre of an instance in microns
+proc centre {inst} {
+    set box [[$inst getBBox] getBox]
+    return [list [microns [$box xCenter]] [microns [$box yCenter]]]
+}
+
+# The net on an output pin, made if the pin has none
+proc output_net {inst pin name} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
 # The scan twin of a flop (DFFHQNxN becomes SDFHxN), or nothing.
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {

@@ -115,6 +115,122 @@ foreach row $rows {
     incr row_index
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins on [dict size $by_macro] branch buffers in [llength $rows] rows"
+# Scan chains in clock order
+# The chains were stitched by location before the tree, so a link often
+# joined flops of two leaf nets and took their skew, which at the fast
+# corner cost two or three hold buffers a link. Each chain is now threaded
+# again through its own flops one clock net after another: the nets' centres
+# run east along the south half of the chain's band and back west along the
+# north half, where the chain's ports are, and the flops of a net follow in
+# the same direction.
+proc scan_input {iterm} {
+    return [expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] &&
+        [[$iterm getMTerm] getName] eq "SI"}]
+}
+
+# The next load along the chain from a net: a scan input, or the input of
+# the buffer at a scan output port, through any buffers and inverters that
+# repair put on the way. Chains may invert anywhere, since SDFH has only QN.
+proc scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[scan_input $iterm]} {
+                return $iterm
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            foreach bterm [$output getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return $iterm
+                }
+            }
+            lappend nets $output
+        }
+    }
+    error "scan: chain broken after net [$net getName]"
+}
+
+proc clock_net_of {inst} {
+    return [[$inst findITerm CLK] getNet]
+}
+
+set relinked 0
+set old_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set iterm [scan_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set head_net [$iterm getNet]
+    set flops {}
+    while {[scan_input $iterm]} {
+        set inst [$iterm getInst]
+        lappend flops $inst
+        set iterm [scan_successor [[$inst findITerm QN] getNet]]
+    }
+    set tail $iterm
+
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [clock_net_of $inst] [list $inst {*}[centre $inst]]
+    }
+    set ys [lmap inst $flops {lindex [centre $inst] 1}]
+    set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set keyed {}
+    dict for {net items} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+        set north [expr {$y > $middle}]
+        set order [lsort -real -index 1 [expr {$north ? "-decreasing" : "-increasing"}] $items]
+        lappend keyed [list $north [expr {$north ? -$x : $x}] $order]
+    }
+    set order {}
+    foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+        lappend order {*}[lmap item [lindex $entry 2] {lindex $item 0}]
+    }
+
+    foreach inst $flops {
+        lappend old_nets [[$inst findITerm SI] getNet]
+        [$inst findITerm SI] disconnect
+    }
+    lappend old_nets [$tail getNet]
+    $tail disconnect
+    set net $head_net
+    set index 0
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN "scan_order_${chain}_$index"]
+        incr index
+    }
+    $tail connect $net
+    incr relinked [llength $order]
+    puts "scan: chain $chain threaded again through [llength $order] flops on [dict size $groups] clock nets"
+}
+
+# Buffers and inverters left without loads by the new links go.
+set removed 0
+while {[llength $old_nets]} {
+    set old_nets [lassign $old_nets net]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loaded 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            set loaded 1
+        }
+    }
+    if {$loaded || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+    lappend old_nets [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "scan: $relinked flops threaded again, $removed buffers and inverters without loads removed"
+
 global_connect
 detailed_placement
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -9,11 +9,6 @@ read_constraints func
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-proc centre {inst} {
-    set box [[$inst getBBox] getBox]
-    return [list [microns [$box xCenter]] [microns [$box yCenter]]]
-}
-
 # Items {object x y} in snake order: strips of the given height from south
 # to north, east along the even strips and west along the odd ones, so a
 # list that fills an even number of strips ends near where it starts.
@@ -29,16 +24,6 @@ proc snake {items strip_height} {
         lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $item]
     }
     return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
-}
-
-proc output_net {inst pin name} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $iterm connect $net
-    }
-    return $net
 }
 
 proc new_buffer {master name x y} {
