@@ -23,7 +23,7 @@ proc snake {items strip_height} {
         set x [lindex $item 1]
         lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $item]
     }
-    return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
 proc new_buffer {master name x y} {
