@@ -109,7 +109,7 @@ set repair_setup_margin 0
 # stayed within 10 ps of the mean arrival either way.
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_slew 60
 set sram_clock_root_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
