@@ -39,7 +39,10 @@ if {![llength $sram_clock_pins]} {
 
 # Register tree
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew
+# Copies of the clock gates go to the leaves, so a gated flop sees a gate in
+# place of a leaf buffer and not both.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
+    -clone_clock_gates
 report_cts -out_file $build_dir/reports/cts.rpt
 
 # SRAM branch
