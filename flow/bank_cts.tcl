@@ -46,9 +46,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 report_cts -out_file $build_dir/reports/cts.rpt
 
 # SRAM branch
-# A root buffer beside the clock port drives, for each row of SRAMs, a chain
-# of repeaters to a row driver, and that drives one buffer at each SRAM's
-# clock pins, which load 25 fF each. An unbuffered star from the port was
+# A root buffer beside the clock port drives a row driver for each row of
+# SRAMs, through repeaters where the run is long, and the row driver drives
+# one buffer at each SRAM's clock pins, which load 25 fF each. An unbuffered star from the port was
 # wire-bound: at the fast corner the far SRAMs were clocked about 40 ps
 # after the registers that write them, and their inputs took most of the
 # hold buffers.
