@@ -468,10 +468,21 @@ margin                           45 ps
 total limit                      595 ps
 ================================ ==========
 
-Inside a bank the six SRAM clock pins hang on the first branch near the
-clock entry, and clock gates are sized for their loads. A trial tree at the
-slow corner checks the split before the floorplan is frozen, and the
-insertion check runs on each routed layout after it.
+Inside a bank the SRAM clock pins do not join the register tree. A buffer
+beside the clock pin drives one buffer for each row of SRAMs, placed at the
+SRAM nearest the row's middle, and that drives a buffer at each SRAM's
+clock pin. The
+SRAMs are then clocked as early as the wire from the pin allows, 25 to
+30 ps ahead of the registers' mean at the slow corner and 1 to 10 ps ahead
+at the fast one, where wire counts for more of the delay. The register
+tree is built from 8x and 12x buffers, and the tree builder may copy a
+clock gate out to its leaves, so that a gated flop sees a gate in place of
+a leaf buffer. The bank's scan chains are threaded again after its tree,
+one leaf clock net after another. A chain link between two leaves would
+take their skew, and the derates on the part of the tree that they do not
+share, as a hold miss in the shift path. A trial tree at the slow corner
+checks the split before the floorplan is frozen, and the insertion check
+runs on each routed layout after it.
 
 Top registers that exchange data with a bank (the request bus registers, the
 lane and credit spine registers, the response registers and the release and
@@ -601,6 +612,16 @@ over the core, so 53% needs (3,500 + 6,180) / 0.53 = 18,260 um2. We take 150
 by 122 um (18,300 um2, 52.9%). The bank flow sizes the core from the
 synthesized cell area at 53% with this aspect ratio, counting every flop as
 its scan twin, so the final outline follows the real cell count.
+
+The 53% is the floorplan's figure, and the outline in the limits is the
+floorplan's outline. It counts the synthesized cells with every flop as its
+scan twin, the taps and the six SRAMs, as the floorplan stage reports it.
+All that the flow adds later stands in the same core and raises the figure:
+port buffers and setup repair at legal placement, then the clock tree and
+the hold buffers. The floorplan check holds the legally placed bank to
+53 +- 2 points. At commit ``c91d265`` the floorplan reported 53.0%, the
+legally placed bank 53.8% and the routed bank 54.8% (record "Bank: clock
+tree, scan order and hold buffers").
 
 The four tag SRAMs stand upright side by side along the outer edge, with
 their pins facing the spine and a logic channel on the pin side of each for
