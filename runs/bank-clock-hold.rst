@@ -207,5 +207,7 @@ the own checks at the top were not run.
 
 The flow does not repair the scan enable nets, whose slew its wire estimate
 puts far below the routed figure, and the worst of them reads 294 ps at SS
-against 320 ps. The 170 buffers in front of flop inputs were not traced to
-their paths.
+against 320 ps. Of the 170 buffers in front of flop inputs, 149 end at the
+select entries' data inputs, behind an AO32 gate, where those registers'
+leaves are among the latest at FF (125 to 140 ps). Their launching
+registers were not traced.
