@@ -118,10 +118,11 @@ foreach row $rows {
     incr row_index
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins on [dict size $by_macro] branch buffers in [llength $rows] rows"
+
 # Scan chains in clock order
 # The chains were stitched by location before the tree, so a link often
-# joined flops of two leaf nets and took their skew, which at the fast
-# corner cost two or three hold buffers a link. Each chain is now threaded
+# joined flops of two leaf nets and took their skew as a hold miss at the
+# fast corner. Each chain is now threaded
 # again through its own flops one clock net after another: the nets' centres
 # run east along the south half of the chain's band and back west along the
 # north half, where the chain's ports are, and the flops of a net follow in
