@@ -30,10 +30,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The core is at least as tall as an age SRAM under a tag SRAM, on the macro
-# step, and as wide as 53% utilization then asks. Utilization counts as
-# report_design_area does, taps included, so the core is laid out twice:
-# once to count the taps and endcaps, and once more with their area.
+# The outline was frozen with the RTL, at the size that 53% utilization
+# asked of the netlist then, so that the top's floorplan keeps its bank
+# sites. Utilization counts as report_design_area does, taps included.
 set tag_master [$db findMaster $tag_sram]
 set age_master [$db findMaster $age_sram]
 set tag_width [microns [$tag_master getWidth]]
@@ -56,17 +55,20 @@ proc on_grid {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
-# Outline, rows, macros and taps for a core of the given area.
+# Outline, rows, macros and taps.
 # The tag SRAMs stand in a row along the east edge, way group 0 furthest
 # west, each with its compare logic in the channel on its pin side. The age
 # SRAMs stand below SRAMs 1 and 2, next to the victim logic.
-proc lay_out_core {area} {
-    global aspect stack_top core_margin row_height site_width site platform_dir
+proc lay_out_core {} {
+    global die_size stack_top core_margin row_height site_width site platform_dir
     global tag_sram age_sram tag_width tag_height age_y macro_step_y sram_channel
     global tap_distance tap_cell macro_halo core_width core_height core_top
-    set core_height [expr {max(sqrt($area * $aspect), $stack_top - $core_margin)}]
-    set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
-    set core_width [expr {round($area / $core_height / $site_width) * $site_width}]
+    lassign $die_size die_width die_height
+    set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+    set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+    if {$core_height < $stack_top - $core_margin} {
+        error "floorplan: a core $core_height um tall does not hold an age SRAM under a tag SRAM"
+    }
     set core_right [expr {$core_margin + $core_width}]
     set core_top [expr {$core_margin + $core_height}]
     initialize_floorplan -site $site \
@@ -113,12 +115,8 @@ proc lay_out_core {area} {
 
 set tap_master [$db findMaster $tap_cell]
 set tap_area [expr {[microns [$tap_master getWidth]] * [microns [$tap_master getHeight]]}]
-set taps [lay_out_core [expr {($cell_area + $macro_area) / $utilization}]]
+set taps [lay_out_core]
 set cell_area [expr {$cell_area + [llength $taps] * $tap_area}]
-foreach inst $taps {
-    odb::dbInst_destroy $inst
-}
-set taps [lay_out_core [expr {($cell_area + $macro_area) / $utilization}]]
 puts [format "floorplan: cells %.1f um2 with scan flops and %d taps, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
     $cell_area [llength $taps] $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -84,6 +84,16 @@ lassign [split $signal_layers -] route_bottom_layer route_top_layer
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
 set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed routing"
+# A further call goes on from the wires that are there, while the count falls.
+for {set call 2} {$violations > 0 && $call <= $route_calls} {incr call} {
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer $route_top_layer -verbose 1
+    set before $violations
+    set violations [detailed_route_num_drvs]
+    puts "route: $violations violations after detailed routing call $call"
+    if {$violations >= $before} break
+}
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $violations violations, $antennas antenna violations after detailed routing"
 report_wire_length -summary

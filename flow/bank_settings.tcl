@@ -41,10 +41,12 @@ foreach {corner kit_corner} {ss SS tt TT ff FF} {
 set repair_corners {ss ff}
 
 # Floorplan
-# The core is sized for the scan netlist and its taps: every flop counts as
-# its scan twin, so utilization is as planned once the flops are swapped.
+# The outline was sized for the scan netlist and its taps at 53% utilization
+# (every flop counted as its scan twin) and frozen with the RTL, and the
+# limits hold it as a goal on die area. The floorplan check holds the
+# utilization it now gives within its band.
 set utilization 0.53
-set aspect [expr {122.0 / 150.0}]
+set die_size {146.61 121.50}
 set core_margin 0.54
 set site_width 0.054
 set row_height 0.27
@@ -131,6 +133,9 @@ set hold_margin 15
 set global_route_adjustment 0.25
 set route_setup_margin 10
 set route_gate_setup_slack -20
+# Further detailed routing calls, each from the wires of the last, while the
+# count of violations falls
+set route_calls 5
 
 # Finish
 # Each threshold voltage has its own fillers, which continue its implant.
