@@ -9,9 +9,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Repair
-# Ports get buffers; the scan enable, held by case analysis, has its own.
+# Ports get buffers; the scan enable has its own tree from the stitching.
+# Under case analysis a constant net has no transition and no wire in the
+# estimate, so its slews read low or not at all while sign-off times them in
+# full: the case analysis is lifted for the repair, and the tree is then
+# kept, since setup repair would take a constant net's buffers out again.
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design
+proc enable_tree {} {
+    set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    set buffers {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $buffers $nets]
+}
+lassign [enable_tree] enable_buffers enable_nets
+set_dont_touch [get_cells [lmap inst $enable_buffers {$inst getName}]]
+set_dont_touch [get_nets [lmap net $enable_nets {$net getName}]]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $repair_setup_margin
 
 # Legalization
@@ -32,6 +56,27 @@ puts "timing func: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps,
     hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 report_worst_paths $reports/legalize_worst_paths.tsv 20
 report_design_area
+
+# Scan enable tree on the legal placement, with its case analysis lifted
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set worst_slew 0.0
+set worst_pin ""
+foreach net $enable_nets {
+    foreach iterm [$net getITerms] {
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+puts [format "scan enable: %d buffers, worst slew %.1f ps at %s (at most %.1f ps)" \
+    [llength $enable_buffers] $worst_slew $worst_pin $scan_en_slew_target]
+if {$worst_slew > $scan_en_slew_target} {
+    error [format "scan enable: worst slew %.1f ps at %s, over %.1f ps" $worst_slew $worst_pin $scan_en_slew_target]
+}
+set_case_analysis 0 [get_ports scan_en]
 
 # Threshold voltages
 # SLVT must stay under a quarter of the cells; the flow reads no SLVT library.

@@ -108,11 +108,12 @@ foreach item $flops {
 set enable_master [$db findMaster $scan_en_buffer]
 set level 0
 set strip $scan_strip_height
+set fanout $scan_en_fanout
 while {[llength $loads] > 1} {
     set groups {}
     set ordered [snake $loads $strip]
-    for {set first 0} {$first < [llength $ordered]} {incr first $scan_en_fanout} {
-        lappend groups [lrange $ordered $first [expr {$first + $scan_en_fanout - 1}]]
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+        lappend groups [lrange $ordered $first [expr {$first + $fanout - 1}]]
     }
     set loads {}
     set index 0
@@ -132,6 +133,7 @@ while {[llength $loads] > 1} {
     puts "scan: scan enable level $level has [llength $groups] buffers"
     incr level
     set strip [expr {$strip * 3}]
+    set fanout $scan_en_upper_fanout
 }
 [lindex $loads 0 0] connect $enable_net
 

@@ -92,6 +92,12 @@ set scan_chains 4
 set scan_strip_height 4.32
 set scan_en_fanout 24
 set scan_en_buffer BUFx4f_ASAP7_75t_R
+# Above the leaves a buffer drives buffers spread over the bank, whose wire
+# counts for more than their pins.
+set scan_en_upper_fanout 6
+# Worst scan enable slew on placement's wire estimate; sign-off allows 320 ps
+# at SS on routed wires.
+set scan_en_slew_target 240
 
 # Placement
 set place_density 0.55
