@@ -26,22 +26,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PLL
 
 # Core grid
 # M7 straps reach the top's rows and the banks' M6 pins; M8 and M9 carry the
-# current from the bumps. The M7 pattern puts one VDD and one VSS strap close
-# together on the spine's centre line, so that both nets feed the spine's
-# short rows from the middle and reach the strips and channels alike. Vias
-# from M2 and M6 to M7 and from M8 to M9 use wider cut pitches than
-# pdngen's own, which break the V6 and V8 spacing rules.
-set banks [instances_of $bank_master]
-set spine_x0 [dbu_to_um [[[lindex $banks 0] getBBox] xMax]]
-set spine_x1 [dbu_to_um [[[lindex $banks 1] getBBox] xMin]]
-set core_x0 [dbu_to_um [[[ord::get_db_block] getCoreArea] xMin]]
-set m7_offset [expr {fmod(($spine_x0 + $spine_x1 - $m7_pair_spacing) / 2 - $core_x0, $m7_strap_pitch)}]
-
+# current from the bumps. Vias from M2 and M6 to M7 and from M8 to M9 use
+# wider cut pitches than pdngen's own, which break the V6 and V8 spacing
+# rules.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
-  -offset $m7_offset -spacing [expr {$m7_pair_spacing - $m7_strap_width}] -nets {VDD VSS}
+  -offset [expr {$m7_strap_pitch / 4}] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
   -offset [expr {$m8_strap_pitch / 4}] -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
   -nets {VDD VSS}
@@ -59,6 +51,124 @@ define_pdn_grid -macro -cells $bank_master -name bank -voltage_domains CORE \
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 pdngen -dont_add_pins
+
+# Spine pair
+# The spine's short rows meet one VDD and one VSS strap of the die's pattern,
+# both in its east half, and their west ends drew the worst drop of the top.
+# A second pair, in the west half, is copied from those straps with their
+# via stacks and their vias to M8. It stops short of the die's north and
+# south edges, so that the pins, which keep off the straps that reach an
+# edge, and the placement stay as they were.
+set block [ord::get_db_block]
+set banks [instances_of $bank_master]
+set spine_x0 [[[lindex $banks 0] getBBox] xMax]
+set spine_x1 [[[lindex $banks 1] getBBox] xMin]
+set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
+set banks_y0 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMin}]] 0]
+set banks_y1 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMax}]] end]
+set pair_y0 [expr {$banks_y0 - [um_to_dbu [lindex $spine_pair_ends 0]]}]
+set pair_y1 [expr {$banks_y1 + [um_to_dbu [lindex $spine_pair_ends 1]]}]
+set pair_columns {}
+foreach {net offset} $spine_pair {
+  set net_object [$block findNet $net]
+  set template ""
+  foreach swire [$net_object getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre <= $spine_x0 || $centre >= $spine_x1} continue
+      if {$template eq "" || abs($centre - $spine_centre) < abs($template - $spine_centre)} {
+        set template $centre
+        set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+      }
+    }
+  }
+  if {$template eq ""} {
+    error "spine pair: no $net strap on M7 in the spine"
+  }
+  set target [expr {$spine_x0 + [um_to_dbu $offset]}]
+  set shift [expr {$target - $template}]
+  set copies {}
+  foreach swire [$net_object getSWires] {
+    foreach box [$swire getWires] {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {abs($centre - $template) > $half_width} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y < $pair_y0 || $y > $pair_y1} continue
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        if {$bottom ni {M2 M3 M4 M5 M6 M7}} continue
+        lappend copies [list via $via {*}[$box getViaXY]]
+      } elseif {[[$box getTechLayer] getName] in {M3 M4 M5 M6}} {
+        lappend copies [list wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create $net_object ROUTED]
+  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M7] [expr {$target - $half_width}] $pair_y0 \
+    [expr {$target + $half_width}] $pair_y1 STRIPE
+  foreach copy $copies {
+    if {[lindex $copy 0] eq "via"} {
+      lassign $copy kind via x y
+      odb::dbSBox_create $wire $via [expr {$x + $shift}] $y STRIPE
+    } else {
+      lassign $copy kind layer x0 y0 x1 y1
+      odb::dbSBox_create $wire $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 STRIPE
+    }
+  }
+  lappend pair_columns [expr {$target - $half_width}] [expr {$target + $half_width}]
+  puts "spine pair: $net strap at [format %.3f [dbu_to_um $target]] um with [llength $copies] vias and pads"
+}
+
+# Spine
+# pdngen joins every M2 rail to every M7 strap it crosses with a stack of
+# vias, whose pads on M3 to M6 shut the vertical tracks under the strap in
+# each row. Where the spine meets a channel or a strip, every wire into a
+# bank row's pins passes, so the stacks of the die's pattern in the channels
+# go; the rails there take their supply from the spine pair and from the
+# stacks further along the channel. In the strips above and below the banks
+# the rows within the stack clearance of the banks' edge lose them too. The
+# short rows in the spine keep theirs.
+set stack_layers {M3 M4 M5 M6}
+set clearance [um_to_dbu $stack_clearance]
+set wide_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $spine_x0 || [$box xMax] <= $spine_x1} continue
+  if {[$box yMin] >= $banks_y1 + $clearance || [$box yMax] <= $banks_y0 - $clearance} continue
+  lappend wide_rows [list [$box yMin] [$box yMax]]
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$centre < $spine_x0 || $centre > $spine_x1} continue
+      if {$centre >= [lindex $pair_columns 0] && $centre <= [lindex $pair_columns 1]} continue
+      if {$centre >= [lindex $pair_columns 2] && $centre <= [lindex $pair_columns 3]} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set in_wide_row 0
+      foreach span $wide_rows {
+        if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+          set in_wide_row 1
+          break
+        }
+      }
+      if {!$in_wide_row} continue
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if {[lindex $layers 0] eq "M1" || [lindex $layers 1] eq "M8"} continue
+      } elseif {[[$box getTechLayer] getName] ni $stack_layers} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "spine: $removed via stack shapes between M2 and M7 removed"
 
 # PLL ground
 # pdngen keeps every core strap off the PLL, so its VSS stripes on M9 are
