@@ -26,7 +26,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PLL
 
 # Core grid
 # M7 straps reach the top's rows and the banks' M6 pins; M8 and M9 carry the
-# current from the bumps. Vias from M2 and M6 to M7 and from M8 to M9 use
+# current from the bumps. The die's M7 pattern puts one VDD and one VSS strap
+# into the spine, both in its east half, and the west ends of the spine's
+# rows drew the worst drop of the top from them; a second pair in the west
+# half feeds those ends. Vias from M2 and M6 to M7 and from M8 to M9 use
 # wider cut pitches than pdngen's own, which break the V6 and V8 spacing
 # rules.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -40,6 +43,13 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitc
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
   -offset [expr {$m9_strap_pitch / 4}] -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \
   -nets {VDD VSS}
+set banks [instances_of $bank_master]
+set spine_x0 [dbu_to_um [[[lindex $banks 0] getBBox] xMax]]
+set spine_x1 [dbu_to_um [[[lindex $banks 1] getBBox] xMin]]
+foreach {net offset} $spine_pair {
+  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -offset [expr {$spine_x0 + $offset}] \
+    -number_of_straps 1 -pitch $m7_strap_pitch -nets $net
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -52,75 +62,6 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 pdngen -dont_add_pins
 
-# Spine pair
-# The spine's short rows meet one VDD and one VSS strap of the die's pattern,
-# both in its east half, and their west ends drew the worst drop of the top.
-# A second pair, in the west half, is copied from those straps with their
-# via stacks and their vias to M8. It stops short of the die's north and
-# south edges, so that the pins, which keep off the straps that reach an
-# edge, and the placement stay as they were.
-set block [ord::get_db_block]
-set banks [instances_of $bank_master]
-set spine_x0 [[[lindex $banks 0] getBBox] xMax]
-set spine_x1 [[[lindex $banks 1] getBBox] xMin]
-set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
-set banks_y0 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMin}]] 0]
-set banks_y1 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMax}]] end]
-set pair_y0 [expr {$banks_y0 - [um_to_dbu [lindex $spine_pair_ends 0]]}]
-set pair_y1 [expr {$banks_y1 + [um_to_dbu [lindex $spine_pair_ends 1]]}]
-set pair_columns {}
-foreach {net offset} $spine_pair {
-  set net_object [$block findNet $net]
-  set template ""
-  foreach swire [$net_object getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$centre <= $spine_x0 || $centre >= $spine_x1} continue
-      if {$template eq "" || abs($centre - $spine_centre) < abs($template - $spine_centre)} {
-        set template $centre
-        set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
-      }
-    }
-  }
-  if {$template eq ""} {
-    error "spine pair: no $net strap on M7 in the spine"
-  }
-  set target [expr {$spine_x0 + [um_to_dbu $offset]}]
-  set shift [expr {$target - $template}]
-  set copies {}
-  foreach swire [$net_object getSWires] {
-    foreach box [$swire getWires] {
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {abs($centre - $template) > $half_width} continue
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y < $pair_y0 || $y > $pair_y1} continue
-      if {[$box isVia]} {
-        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom ni {M2 M3 M4 M5 M6 M7}} continue
-        lappend copies [list via $via {*}[$box getViaXY]]
-      } elseif {[[$box getTechLayer] getName] in {M3 M4 M5 M6}} {
-        lappend copies [list wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set wire [odb::dbSWire_create $net_object ROUTED]
-  odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M7] [expr {$target - $half_width}] $pair_y0 \
-    [expr {$target + $half_width}] $pair_y1 STRIPE
-  foreach copy $copies {
-    if {[lindex $copy 0] eq "via"} {
-      lassign $copy kind via x y
-      odb::dbSBox_create $wire $via [expr {$x + $shift}] $y STRIPE
-    } else {
-      lassign $copy kind layer x0 y0 x1 y1
-      odb::dbSBox_create $wire $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 STRIPE
-    }
-  }
-  lappend pair_columns [expr {$target - $half_width}] [expr {$target + $half_width}]
-  puts "spine pair: $net strap at [format %.3f [dbu_to_um $target]] um with [llength $copies] vias and pads"
-}
-
 # Spine
 # pdngen joins every M2 rail to every M7 strap it crosses with a stack of
 # vias, whose pads on M3 to M6 shut the vertical tracks under the strap in
@@ -130,7 +71,14 @@ foreach {net offset} $spine_pair {
 # stacks further along the channel. In the strips above and below the banks
 # the rows within the stack clearance of the banks' edge lose them too. The
 # short rows in the spine keep theirs.
+set block [ord::get_db_block]
+set spine_x0 [um_to_dbu $spine_x0]
+set spine_x1 [um_to_dbu $spine_x1]
+set pair_columns [lmap {net offset} $spine_pair {um_to_dbu [expr {[dbu_to_um $spine_x0] + $offset}]}]
+set pair_half_width [um_to_dbu [expr {$m7_strap_width / 2}]]
 set stack_layers {M3 M4 M5 M6}
+set banks_y0 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMin}]] 0]
+set banks_y1 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMax}]] end]
 set clearance [um_to_dbu $stack_clearance]
 set wide_rows {}
 foreach row [$block getRows] {
@@ -145,8 +93,7 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
       if {$centre < $spine_x0 || $centre > $spine_x1} continue
-      if {$centre >= [lindex $pair_columns 0] && $centre <= [lindex $pair_columns 1]} continue
-      if {$centre >= [lindex $pair_columns 2] && $centre <= [lindex $pair_columns 3]} continue
+      if {[lsearch -exact [lmap column $pair_columns {expr {abs($centre - $column) <= $pair_half_width}}] 1] >= 0} continue
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set in_wide_row 0
       foreach span $wide_rows {

@@ -58,11 +58,9 @@ set m8_strap_width 1.6
 set m8_strap_pitch 6.0
 set m9_strap_width 1.6
 set m9_strap_pitch 6.0
-# The spine's second pair of M7 straps: each net's centre from the spine's
-# west edge, and how far the pair runs below the lowest bank row and above
-# the highest
+# The spine's second pair of M7 straps, each net's centre from the spine's
+# west edge; they keep their stacks at the spine's ends
 set spine_pair {VDD 2.2 VSS 4.0}
-set spine_pair_ends {4.0 10.0}
 # Rows of the spine's ends in the strips above and below the banks within
 # this distance of the banks' edge lose the via stacks of the die's pattern,
 # as do all in the channels. With the strips' stacks kept beyond 4 um,
