@@ -1,0 +1,153 @@
+Top: the grid's via cuts and the spine's supply
+===============================================
+
+The first whole sign-off of the top (top sign-off) failed three items in
+the supply grid or next to it::
+
+    fail rule/V6.S.1-2-3: 30757 of 'Min. spacing between V6 : 45nm' at
+        (154.10, 410.67) ...
+    fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along
+        the direction perpendicular to the M1 length' at (90.66, 546.35) ...
+    fail drop/VSS: 2.6316 % (at most 1.5), 18.4 mV at rebuffer19608 (147.825, 244.62)
+
+VDD read 1.33% and ``VDD_PLL`` 0.0009% in the same run. The grid changes
+below are in commits ``a73a098``, ``5b52adf`` and ``6c0924f``; the last one
+is the grid as it stands. Every layout run here used 4 threads a stage
+(commit ``b3b1220``). The old flow at 4 threads gave the layout of
+``a6bb7e9`` again, down to its global-route timing (setup WNS -49.4 ps, TNS
+-748.7 ps), so the thread count changes nothing.
+
+V6 spacing
+----------
+
+The stacks from the M2 rails to the M7 straps ended in a V6 array of 1 by 8
+cuts on a 66 nm pitch, 34 nm apart, where the rule asks for 45 nm. The
+stack now has a cut pitch of 0.078 um, as the banks' M6-to-M7 joins already
+had, which gives 1 by 7 cuts 46 nm apart. A count of our own over the whole
+die (KLayout, V6 cuts of the grid closer than 45 nm to each other) found
+55,993 pairs in the GDS of ``a6bb7e9`` and none with the new grid. The
+sign-off deck was not run on a layout of the new grid (see the route
+below).
+
+V0 against M1 in the head
+-------------------------
+
+Both markers are in the signal routing, not the grid. At (90.66, 546.35) the
+cell ``_22620_`` (OR2x2) has its pin B on a horizontal M1 stub, 18 nm high,
+whose top and bottom edges are flush with the V0 under it. The router
+joined net ``_07444_`` there with two V1 cuts stacked 36 nm apart and an
+M1 wire between them that runs across the stub, so the merged M1 around
+the V0 has no pair of opposite edges flush with it. The marker at (91.45,
+567.13) is the same, on pin A1 of ``_20986_`` (AO21x1), net ``_07669_``.
+The top routes signals from M1 upward, where the bank starts at M2, so the
+cure lies in the top's routing layers, which this change leaves alone. The
+deck checks a fifth of the die's windows, so there may be more of them.
+
+Static drop in the spine
+------------------------
+
+The spine's rows are 10 um long between the banks' halos, and their M1 and
+M2 rails are 18 nm wide. The die's M7 pattern put one VDD strap (153.9 um)
+and one VSS strap (157.5 um) into the spine, both in its east half, so a
+cell at the west end drew its ground along 9.9 um of rail. The flow's own
+estimate on the routed layout of ``a6bb7e9`` shows how the drop builds up
+along such a rail, from 3.7 mV at the stack to 18.1 mV at the west end
+(row at 244.62 um). Where the spine meets a channel or a strip, the stacks
+had been taken out for the route, and those rows drew on straps 10 um (VSS)
+and 3.5 um (VDD) outside the spine.
+
+We compared grids with the flow's estimate (banks at 25 mW, PLL at 4 mW,
+fed from the bumps' pads) on the placement of ``a6bb7e9``. Figures are the
+worst cell, in mV:
+
+==================================================== ====== ====== ================
+Grid                                                 VDD    VSS    Worst place
+==================================================== ====== ====== ================
+as in ``a6bb7e9``                                    12.2   23.6   spine at channel
+one pair centred on the spine, no stacks at mouths   12.9   14.7   spine at channel
+same, stacks kept everywhere, M8 and M9 at 6 um      8.5    8.5    spine at channel
+die's pattern, second pair in the spine's west half  12.3   23.8   spine at channel
+same, the pair keeping its stacks at the mouths      7.5    8.8    head, spine
+==================================================== ====== ====== ================
+
+The rails at the spine's ends carry more current than those beside the
+banks, since the repeaters gather there, so the ends need stacks of their
+own. The grid now keeps the die's M7 pattern and adds a VDD strap at 2.2 um
+and a VSS strap at 4.0 um from the spine's west edge, over the whole
+height. They keep their stacks where the spine meets a channel or a strip,
+while the pattern's own straps there still lose theirs. Every rail in the
+spine is then within 3.7 um of a strap of its net. M8 and M9 went from a
+12 um to a 6 um pitch, at even spacing; they carry only the supply, and the
+bumps now land on 639 (VDD) and 645 (VSS) feed points instead of 321 and
+288. The bump plan's feed points for sign-off were written again from this
+grid.
+
+No layout of the new grid has been routed (next section), so the figures
+after the change come from the routed layout of ``a6bb7e9`` with its grid
+taken out and laid again by the grid script of ``6c0924f``:
+
+============================== ================ ================ ===============
+Figure                         ``a6bb7e9``      grid of          Source
+                                                ``6c0924f``
+============================== ================ ================ ===============
+VDD, flow estimate             11.20 mV         5.86 mV          top_ir
+VSS, flow estimate             21.99 mV         6.68 mV          top_ir
+VDD, sign-off                  1.33%            0.54% (3.79 mV)  ir only
+VSS, sign-off                  2.63% (18.4 mV)  1.02% (7.17 mV)  ir only
+``VDD_PLL``, sign-off          0.0009%          0.0009%          ir only
+V6 cuts under 45 nm, own count 55,993           0                KLayout
+============================== ================ ================ ===============
+
+Sign-off's worst VSS place is now ``clock_trunk_1`` at (144.23, 404.46) in
+the first channel, and its worst VDD place a clock buffer at (156.76,
+578.61) in the head. Its run also reported that nothing fails any more
+under the pending row of the VSS drop; the row stays until a routed layout
+of this grid confirms the figure.
+
+The route
+---------
+
+The grid could not be carried to a routed layout. The placer's routing
+estimate reads the grid's shapes, so even the cut pitch alone gave another
+placement (its first estimate read 2.366 of the target where the old grid
+gave 2.350), and every placement drawn that way routed worse at the
+spine's mouths than the one of ``a6bb7e9``:
+
+================================ =========== ============ ========== ==============================
+Grid                             Final HPWL  Shift hold   Global     Result
+                                 (um)        buffers      route (um)
+================================ =========== ============ ========== ==============================
+``a6bb7e9``                      680,833     736          679,437    2 violations after the second
+                                                                     detailed call
+``a6bb7e9``, V6 cut pitch only   680,742     1,677        783,240    global route failed
+                                                                     (GRT-0116)
+centred pairs (``a73a098``)      695,844     n/a          792,007    502 violations, stage stopped
+old grid on that placement       same        same         786,400    846 violations
+second pair, copied              697,655     1,327        779,432    global route failed
+(``5b52adf``)
+second pair (``6c0924f``)        669,698     1,256        787,051    global route failed
+================================ =========== ============ ========== ==============================
+
+The detailed-route violations of ``a73a098`` sat at the four spine mouths
+and at the spine's edges (x near 147 and 158.5 um), not at the straps.
+Against ``a6bb7e9``, the placement of ``6c0924f`` has 1,560 slew buffers
+within 6 um of a mouth (957 before) and 3,161 setup repeaters (2,958), and
+the shift mode's hold repair adds some 500 more buffers. The old grid does
+no better on a new placement (846 violations against 502), so the mouths'
+closure, not the grid, decides the route: at ``a6bb7e9`` it holds with
+little margin, and any change to the layout's inputs draws a new placement.
+
+Open and unchecked
+------------------
+
+* No routed layout of the new grid exists, so its DRC, LVS, routing, timing
+  (setup and hold) and the sign-off drop on its own placement are
+  unchecked. The drop figures above rest on the placement of ``a6bb7e9``.
+* The sign-off deck has not run on the new stacks; our own count covers V6
+  spacing only. The grid's stacks laid over the old routing meet signal V6
+  cuts at 160 places, which a routed layout would avoid.
+* The two ``V0.M1.AUX.3`` markers come from the router's M1 wiring and stay
+  until the top routes from M2.
+* The flow's estimate still draws the PLL's current from one point, so it
+  reads 9.72 mV on VSS and 14.41 mV on ``VDD_PLL`` at the PLL where
+  sign-off reads 0.006 mV on ``VDD_PLL``.
