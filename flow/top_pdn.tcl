@@ -72,10 +72,10 @@ pdngen -dont_add_pins
 # the rows within the stack clearance of the banks' edge lose them too. The
 # short rows in the spine keep theirs.
 set block [ord::get_db_block]
+set pair_columns [lmap {net offset} $spine_pair {um_to_dbu [expr {$spine_x0 + $offset}]}]
+set pair_half_width [um_to_dbu [expr {$m7_strap_width / 2}]]
 set spine_x0 [um_to_dbu $spine_x0]
 set spine_x1 [um_to_dbu $spine_x1]
-set pair_columns [lmap {net offset} $spine_pair {um_to_dbu [expr {[dbu_to_um $spine_x0] + $offset}]}]
-set pair_half_width [um_to_dbu [expr {$m7_strap_width / 2}]]
 set stack_layers {M3 M4 M5 M6}
 set banks_y0 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMin}]] 0]
 set banks_y1 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMax}]] end]
@@ -93,7 +93,13 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
       if {$centre < $spine_x0 || $centre > $spine_x1} continue
-      if {[lsearch -exact [lmap column $pair_columns {expr {abs($centre - $column) <= $pair_half_width}}] 1] >= 0} continue
+      set in_pair 0
+      foreach column $pair_columns {
+        if {abs($centre - $column) <= $pair_half_width} {
+          set in_pair 1
+        }
+      }
+      if {$in_pair} continue
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set in_wide_row 0
       foreach span $wide_rows {
