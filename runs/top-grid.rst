@@ -31,15 +31,16 @@ The sign-off deck ran (``--only drc``, 366 of 1,829 windows) on the GDS of
 the routed ``a6bb7e9`` layout with the new grid laid in by the grid script,
 since no layout of the new grid has routed (see the route below). It found
 no V6 marker in the grid's own arrays. Every marker it judged, but for the
-two ``V0.M1.AUX.3`` markers, lies in the spine pair's columns (x from 148.5 to 150.9 um), where
-the new straps and stacks fall on wires that were routed without them:
+two ``V0.M1.AUX.3`` markers, lies in the spine pair's columns (x from 148.5
+to 150.9 um), where the new straps and stacks fall on wires that were
+routed without them:
 
 ================================ ========= ================================
 Rule                             Markers   Where
 ================================ ========= ================================
 ``V6.S.1-2-3``                   160       new stacks against signal V6 cuts
 ``M5.AUX.3``                     6,294     new M5 pads across signal M5
-18 more rules, M3 to M7         2,031     the same columns
+18 more rules, M3 to V6          2,031     the same columns
 ``V0.M1.AUX.3``                  2         head strip, as before
 ================================ ========= ================================
 
