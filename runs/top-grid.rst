@@ -108,12 +108,12 @@ taken out and laid again by the grid script of ``6c0924f``:
 Figure                         ``a6bb7e9``      grid of          Source
                                                 ``6c0924f``
 ============================== ================ ================ ===============
-VDD, flow estimate             11.20 mV         5.86 mV          top_ir
-VSS, flow estimate             21.99 mV         6.68 mV          top_ir
+VDD, flow estimate             11.20 mV         5.86 mV          flow IR script
+VSS, flow estimate             21.99 mV         6.68 mV          flow IR script
 VDD, sign-off                  1.33%            0.54% (3.79 mV)  ir only
 VSS, sign-off                  2.63% (18.4 mV)  1.02% (7.17 mV)  ir only
-``VDD_PLL``, sign-off          0.0009%          0.0009%          ir only
-V6 cuts under 45 nm, own count 55,993           0                KLayout
+``VDD_PLL``, sign-off          0.0009%          0.0009%          sign-off, ir
+V6 cuts under 45 nm            55,993           0                own count
 ============================== ================ ================ ===============
 
 Sign-off's worst VSS place is now ``clock_trunk_1`` at (144.23, 404.46) in
