@@ -110,8 +110,8 @@ Figure                         ``a6bb7e9``      grid of          Source
 ============================== ================ ================ ===============
 VDD, flow estimate             11.20 mV         5.86 mV          flow IR script
 VSS, flow estimate             21.99 mV         6.68 mV          flow IR script
-VDD, sign-off                  1.33%            0.54% (3.79 mV)  ir only
-VSS, sign-off                  2.63% (18.4 mV)  1.02% (7.17 mV)  ir only
+VDD, sign-off                  1.33%            0.54% (3.79 mV)  sign-off, ir
+VSS, sign-off                  2.63% (18.4 mV)  1.02% (7.17 mV)  sign-off, ir
 ``VDD_PLL``, sign-off          0.0009%          0.0009%          sign-off, ir
 V6 cuts under 45 nm            55,993           0                own count
 ============================== ================ ================ ===============
