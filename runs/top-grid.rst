@@ -148,10 +148,9 @@ second pair (``6c0924f``)        669,698     1,256        787,051    global rout
 
 The detailed-route violations of ``a73a098`` sat at the four spine mouths,
 most of them at the spine's edges (x near 147 and 158.5 um) rather than at
-its straps.
-Against ``a6bb7e9``, the placement of ``6c0924f`` has 1,560 slew buffers
-within 6 um of a mouth (957 before) and 3,161 setup repeaters (2,958), and
-the shift mode's hold repair adds some 500 more buffers. The old grid does
+its straps. Against ``a6bb7e9``, the placement of ``6c0924f`` has 1,560
+slew buffers within 6 um of a mouth (957 before) and 3,161 setup repeaters
+(2,958), and the shift mode's hold repair adds some 500 more buffers. The old grid does
 no better on a new placement (846 violations against 502), so the mouths'
 closure, not the grid, decides the route: at ``a6bb7e9`` it holds with
 little margin, and any change to the layout's inputs draws a new placement.
