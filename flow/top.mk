@@ -35,7 +35,7 @@ TOP_FLOW := flow/top_settings.tcl flow/top_procs.tcl $(LAYOUT_SETTINGS)
 TOP_VIEWS := $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB) $(PLL_LEF) $(PLL_SLOW_LIB)
 # The stages from the clock tree on time the fast and typical corners too.
 TOP_CORNER_VIEWS := $(foreach corner,tt ff,$(BANK_LIB:_ss.lib=_$(corner).lib) views/ptm_pll_$(corner).lib)
-TOP_ENV := TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+TOP_ENV := THREADS=$(THREADS) TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	BANK_LEF=$(BANK_LEF) BANK_LIB=$(BANK_LIB) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_SLOW_LIB)
 
 # Pictures and the checks read the layout in openroad, which has odb's Python.

@@ -96,7 +96,7 @@ set lane_register_span 24.0
 set lane_register_gap 6.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set place_setup_margin 20
-set threads 4
+set threads $::env(THREADS)
 
 # Trial clock tree
 set clock_buffer_distance 12.0
