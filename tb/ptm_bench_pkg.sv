@@ -1143,7 +1143,33 @@ package ptm_bench_pkg;
           end
           wait_quiet();
         end
-      for (int b = 0; b < NUM_BANKS; b++) send_any(limit_flit(8 + b, 4096));
+
+      // Every own line at age 0: the tie goes to the lowest permitted way, which is way
+      // (10 + b) % 16 in bank b
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int v = 0; v < NUM_WAYS; v++)
+          send(b % 2, lookup_flit(1'b0, b, sets[b], model.bank[b].atag[sets[b]][v], 8 + b));
+        target[b] = (10 + b) % NUM_WAYS;
+        send(b % 2, mask_flit(8 + b, 16'hFFFF << target[b]));
+      end
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int v = 0; v < NUM_WAYS; v++)
+          if (model.bank[b].owner[sets[b]][v] != 8 + b || model.bank[b].age[sets[b]][v] != 0)
+            bench_fail($sformatf("bench: bank %0d set %0d way %0d not set up for the age 0 tie (age %0d)",
+                                 b, sets[b], v, model.bank[b].age[sets[b]][v]));
+        send(b % 2, lookup_flit(1'b1, b, sets[b], fresh_atag(), 8 + b));
+      end
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (model.bank[b].age[sets[b]][target[b]] != 6)
+          bench_fail($sformatf("bench: bank %0d set %0d: the tie at the limit did not take way %0d", b, sets[b],
+                               target[b]));
+
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        send_any(mask_flit(8 + b, 16'hFFFF));
+        send_any(limit_flit(8 + b, 4096));
+      end
       wait_quiet();
     endtask
 
