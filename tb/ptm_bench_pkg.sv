@@ -1433,7 +1433,57 @@ package ptm_bench_pkg;
       credits_in_burst();
       join_sweep();
       walker_starts();
+      completion_edge();
       walk_bound();
+    endtask
+
+    // The completion leaves with the writes of the last op of the set before the start, the
+    // set op when it claimed nothing and else the last re-issue. After a reset the walk starts
+    // at set 0, so set 255 comes last. Tag 2 holds a dirty line in set 0 of bank 0, whose tag
+    // write keeps that bank one cycle behind the others, and one or three in set 255. The
+    // response must then follow the last writeback on lane 0 by the same number of cycles,
+    // whether the set op or the second re-issue sent it.
+    task completion_edge();
+      int     lines [2] = '{1, 3};
+      longint gap [2];
+      longint last;
+      int     last_set;
+      int     count;
+
+      foreach (lines[k]) begin
+        step($sformatf("retire completion after %0d dirty lines in the last set", lines[k]));
+        pulse_reset($sformatf("retire completion, %0d dirty lines in the last set", lines[k]));
+        map_tags(1, 2);
+        send(0, lookup_flit(1'b1, 0, 0, fresh_atag(), 2));
+        for (int i = 0; i < lines[k]; i++) send(i % 2, lookup_flit(1'b1, 0, NUM_SETS - 1, fresh_atag(), 2));
+        wait_quiet();
+
+        start_lane_log();
+        wait_links_empty();
+        send(0, retire_flit(2));
+        wait_retire_idle(2);
+        wait_quiet();
+        lane_recording = 1'b0;
+
+        last = -1;
+        last_set = -1;
+        count = 0;
+        foreach (lane_log_word[0][i])
+          if (lane_log_word[0][i][55:54] == LANE_WRITEBACK) begin
+            last = lane_log_cycle[0][i];
+            last_set = lane_log_word[0][i][46:39];
+            if (last_set == NUM_SETS - 1) count++;
+          end
+        if (last_set != NUM_SETS - 1 || count != lines[k])
+          bench_fail($sformatf("cycle %0d: lane 0 ends the walk with set %0d and %0d writebacks of set %0d, not %0d",
+                               cycle, last_set, count, NUM_SETS - 1, lines[k]));
+        gap[k] = model.retire_answered_at[2] - last;
+        $display("  %0d dirty lines in set %0d: response %0d cycles after the last writeback", lines[k], NUM_SETS - 1,
+                 gap[k]);
+      end
+      if (gap[1] != gap[0])
+        bench_fail($sformatf("cycle %0d: the response follows the last re-issue's writeback by %0d cycles, the last set op's by %0d",
+                             cycle, gap[1], gap[0]));
     endtask
 
     // Lines of the join sweep: tag 3 holds dirty lines in ways 2, 5 and 9 of set 255, one in
