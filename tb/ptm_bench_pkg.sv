@@ -937,6 +937,52 @@ package ptm_bench_pkg;
       read_all_counts(16, 23);
 
       reissue_hazards();
+      history_after_count();
+    endtask
+
+    // Age history behind a set op. A walk of tag 4, which holds no line, runs in every bank
+    // while a burst to bank 0 fills its queue: read hits to ways 0 and 1 of set 100, a count
+    // read whose set field is 200, read hits to ways 2 and 3 of set 100 and a miss in set 200.
+    // The count read is the third head issue since the last set op, so a set op follows it and
+    // the miss issues three cycles after that set op. The set op's ages are the history that
+    // the miss may take, and those of set 100 must not stand in for set 200, whose only age 6
+    // is way 5.
+    task history_after_count();
+      int        near = 100;
+      int        far = 200;
+      bit [FLIT_W-1:0] count;
+
+      step("age history behind a set op");
+      pulse_reset("age history behind a set op");
+      map_tags(1, 4);
+      for (int s = 0; s < 2; s++) begin
+        fill_set(0, s == 0 ? near : far, NUM_WAYS, 2, 1'b0);
+        if (s == 1)
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (w != 5) send(w % 2, lookup_flit(1'b0, 0, far, filled[w], 2));
+      end
+      wait_quiet();
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (model.bank[0].age[near][w] != 6 || model.bank[0].age[far][w] != (w == 5 ? 6 : 0))
+          bench_fail($sformatf("bench: bank 0 way %0d not set up for the age history (ages %0d and %0d)", w,
+                               model.bank[0].age[near][w], model.bank[0].age[far][w]));
+
+      wait_links_empty();
+      send(0, retire_flit(4));
+      tick(40);
+      count = count_flit(2, 0, 1'b0);
+      count[FLIT_ADDR_LSB + SET_LSB +: SET_W] = SET_W'(far);
+      send(0, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][0], 2));
+      send(1, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][1], 2));
+      send(0, count);
+      send(1, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][2], 2));
+      send(0, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][3], 2));
+      send(1, lookup_flit(1'b0, 0, far, fresh_atag(), 2));
+      wait_retire_idle(4);
+      wait_quiet();
+      if (model.bank[0].age[far][5] != 6 || model.bank[0].owner[far][5] != 2)
+        bench_fail("bench: the miss in set 200 did not take way 5");
+      unmask_all();
     endtask
 
     // Re-issues of one set with lookups in flight. After a reset the walk of tag 1 starts at
