@@ -937,6 +937,52 @@ package ptm_bench_pkg;
       read_all_counts(16, 23);
 
       reissue_hazards();
+      history_after_count();
+    endtask
+
+    // Age history behind a set op. A walk of tag 4, which holds no line, runs in every bank
+    // while a burst to bank 0 fills its queue: read hits to ways 0 and 1 of set 100, a count
+    // read whose set field is 200, read hits to ways 2 and 3 of set 100 and a miss in set 200.
+    // The count read is the third head issue since the last set op, so a set op follows it and
+    // the miss issues three cycles after that set op. The set op's ages are the history that
+    // the miss may take, and those of set 100 must not stand in for set 200, whose only age 6
+    // is way 5.
+    task history_after_count();
+      int        near = 100;
+      int        far = 200;
+      bit [FLIT_W-1:0] count;
+
+      step("age history behind a set op");
+      pulse_reset("age history behind a set op");
+      map_tags(1, 4);
+      for (int s = 0; s < 2; s++) begin
+        fill_set(0, s == 0 ? near : far, NUM_WAYS, 2, 1'b0);
+        if (s == 1)
+          for (int w = 0; w < NUM_WAYS; w++)
+            if (w != 5) send(w % 2, lookup_flit(1'b0, 0, far, filled[w], 2));
+      end
+      wait_quiet();
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (model.bank[0].age[near][w] != 6 || model.bank[0].age[far][w] != (w == 5 ? 6 : 0))
+          bench_fail($sformatf("bench: bank 0 way %0d not set up for the age history (ages %0d and %0d)", w,
+                               model.bank[0].age[near][w], model.bank[0].age[far][w]));
+
+      wait_links_empty();
+      send(0, retire_flit(4));
+      tick(40);
+      count = count_flit(2, 0, 1'b0);
+      count[FLIT_ADDR_LSB + SET_LSB +: SET_W] = SET_W'(far);
+      send(0, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][0], 2));
+      send(1, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][1], 2));
+      send(0, count);
+      send(1, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][2], 2));
+      send(0, lookup_flit(1'b0, 0, near, model.bank[0].atag[near][3], 2));
+      send(1, lookup_flit(1'b0, 0, far, fresh_atag(), 2));
+      wait_retire_idle(4);
+      wait_quiet();
+      if (model.bank[0].age[far][5] != 6 || model.bank[0].owner[far][5] != 2)
+        bench_fail("bench: the miss in set 200 did not take way 5");
+      unmask_all();
     endtask
 
     // Re-issues of one set with lookups in flight. After a reset the walk of tag 1 starts at
@@ -1143,7 +1189,33 @@ package ptm_bench_pkg;
           end
           wait_quiet();
         end
-      for (int b = 0; b < NUM_BANKS; b++) send_any(limit_flit(8 + b, 4096));
+
+      // Every own line at age 0: the tie goes to the lowest permitted way, which is way
+      // (10 + b) % 16 in bank b
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int v = 0; v < NUM_WAYS; v++)
+          send(b % 2, lookup_flit(1'b0, b, sets[b], model.bank[b].atag[sets[b]][v], 8 + b));
+        target[b] = (10 + b) % NUM_WAYS;
+        send(b % 2, mask_flit(8 + b, 16'hFFFF << target[b]));
+      end
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int v = 0; v < NUM_WAYS; v++)
+          if (model.bank[b].owner[sets[b]][v] != 8 + b || model.bank[b].age[sets[b]][v] != 0)
+            bench_fail($sformatf("bench: bank %0d set %0d way %0d not set up for the age 0 tie (age %0d)",
+                                 b, sets[b], v, model.bank[b].age[sets[b]][v]));
+        send(b % 2, lookup_flit(1'b1, b, sets[b], fresh_atag(), 8 + b));
+      end
+      wait_quiet();
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (model.bank[b].age[sets[b]][target[b]] != 6)
+          bench_fail($sformatf("bench: bank %0d set %0d: the tie at the limit did not take way %0d", b, sets[b],
+                               target[b]));
+
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        send_any(mask_flit(8 + b, 16'hFFFF));
+        send_any(limit_flit(8 + b, 4096));
+      end
       wait_quiet();
     endtask
 
@@ -1407,7 +1479,57 @@ package ptm_bench_pkg;
       credits_in_burst();
       join_sweep();
       walker_starts();
+      completion_edge();
       walk_bound();
+    endtask
+
+    // The completion leaves with the writes of the last op of the set before the start, the
+    // set op when it claimed nothing and else the last re-issue. After a reset the walk starts
+    // at set 0, so set 255 comes last. Tag 2 holds a dirty line in set 0 of bank 0, whose tag
+    // write keeps that bank one cycle behind the others, and one or three in set 255. The
+    // response must then follow the last writeback on lane 0 by the same number of cycles,
+    // whether the set op or the second re-issue sent it.
+    task completion_edge();
+      int     lines [2] = '{1, 3};
+      longint gap [2];
+      longint last;
+      int     last_set;
+      int     count;
+
+      foreach (lines[k]) begin
+        step($sformatf("retire completion after %0d dirty lines in the last set", lines[k]));
+        pulse_reset($sformatf("retire completion, %0d dirty lines in the last set", lines[k]));
+        map_tags(1, 2);
+        send(0, lookup_flit(1'b1, 0, 0, fresh_atag(), 2));
+        for (int i = 0; i < lines[k]; i++) send(i % 2, lookup_flit(1'b1, 0, NUM_SETS - 1, fresh_atag(), 2));
+        wait_quiet();
+
+        start_lane_log();
+        wait_links_empty();
+        send(0, retire_flit(2));
+        wait_retire_idle(2);
+        wait_quiet();
+        lane_recording = 1'b0;
+
+        last = -1;
+        last_set = -1;
+        count = 0;
+        foreach (lane_log_word[0][i])
+          if (lane_log_word[0][i][55:54] == LANE_WRITEBACK) begin
+            last = lane_log_cycle[0][i];
+            last_set = lane_log_word[0][i][46:39];
+            if (last_set == NUM_SETS - 1) count++;
+          end
+        if (last_set != NUM_SETS - 1 || count != lines[k])
+          bench_fail($sformatf("cycle %0d: lane 0 ends the walk with set %0d and %0d writebacks of set %0d, not %0d",
+                               cycle, last_set, count, NUM_SETS - 1, lines[k]));
+        gap[k] = model.retire_answered_at[2] - last;
+        $display("  %0d dirty lines in set %0d: response %0d cycles after the last writeback", lines[k], NUM_SETS - 1,
+                 gap[k]);
+      end
+      if (gap[1] != gap[0])
+        bench_fail($sformatf("cycle %0d: the response follows the last re-issue's writeback by %0d cycles, the last set op's by %0d",
+                             cycle, gap[1], gap[0]));
     endtask
 
     // Lines of the join sweep: tag 3 holds dirty lines in ways 2, 5 and 9 of set 255, one in
