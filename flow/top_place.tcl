@@ -38,12 +38,40 @@ source $::env(LAYOUT_SETTINGS)
 # from the buffering and from the slew repair, although both cross the die
 # (scan_clk is the core clock in shift mode), so it is lifted here. The nets
 # between the ports and their buffers are kept as they are, or setup repair
-# takes some buffers out again. scan_en has its own tree from the stitching.
+# takes some buffers out again.
 unset_case_analysis [get_ports {test_mode scan_clk}]
 buffer_ports -inputs -outputs
 set_dont_touch [get_nets -of_objects [get_ports *]]
+
+# scan_en has its own tree from the stitching, with its root buffer at the
+# port. Under case analysis the layout tool gives a constant net neither
+# wires in its estimate nor a transition at its driver, so the tree's slews
+# read low or not at all, while sign-off times them in full. The case
+# analysis is lifted for the repair, and the wires estimated again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {test_mode scan_clk}]
+
+# The tree is kept as it is from here on: setup repair takes the buffers of
+# a constant net out and rebuilds the net without regard to slew.
+proc enable_tree {} {
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  set buffers {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $buffers $nets]
+}
+lassign [enable_tree] enable_buffers enable_nets
+set_dont_touch [get_cells [lmap inst $enable_buffers {$inst getName}]]
+set_dont_touch [get_nets [lmap net $enable_nets {$net getName}]]
+set_case_analysis 0 [get_ports {test_mode scan_clk scan_en}]
 repair_timing -setup -setup_margin $place_setup_margin
 
 # Legalization
@@ -60,5 +88,28 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/report
 puts [format "timing place: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 report_design_area
+
+# Scan enable tree on the legal placement, with its case analysis lifted
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+lassign [enable_tree] enable_buffers enable_nets
+set worst_slew 0.0
+set worst_pin ""
+foreach net $enable_nets {
+  foreach iterm [$net getITerms] {
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place_scan_en.rpt
+puts [format "scan enable: %d buffers, worst slew %.1f ps at %s (at most %.1f ps)" \
+  [llength $enable_buffers] $worst_slew $worst_pin $scan_en_slew_target]
+if {$worst_slew > $scan_en_slew_target} {
+  error "scan enable: worst slew [format %.1f $worst_slew] ps at $worst_pin, over $scan_en_slew_target ps"
+}
+set_case_analysis 0 [get_ports scan_en]
 write_db $build_dir/placed.odb
 write_def $build_dir/placed.def

@@ -161,49 +161,228 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Scan enable tree
-# Every SE pin, those of the clock gates and the banks' scan_en pins
-# included, hangs on a tree of buffers of at most scan_en_fanout loads each,
-# built from local groups in snake order, with one buffer at the port.
-set enable_net [[$block findBTerm scan_en] getNet]
-set loads {}
-foreach iterm [$enable_net getITerms] {
-  lappend loads [list $iterm {*}[pin_centre $iterm]]
-  $iterm disconnect
+# The enable reaches every SE pin, those of the clock gates and the banks'
+# scan_en pins included. Global placement buffered the enable's first loads;
+# those buffers go, and their loads join the tree.
+set enable_port [$block findBTerm scan_en]
+set enable_net [$enable_port getNet]
+set sinks [dict create]
+set old_buffers {}
+set nets [list $enable_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[string match INV* $master]} {
+      error "scan: inverter [$inst getName] on the scan enable"
+    } else {
+      dict set sinks $iterm [pin_centre $iterm]
+    }
+  }
 }
 foreach item $flops {
   set inst [lindex $item 0]
-  lappend loads [list [$inst findITerm SE] {*}[lrange $item 1 2]]
+  dict set sinks [$inst findITerm SE] [lrange $item 1 2]
 }
-set enable_master [$db findMaster $scan_en_buffer]
-set level 0
-set strip $scan_strip_height
-while {[llength $loads] > 1} {
-  set groups {}
-  set ordered [snake $loads $strip]
-  for {set first 0} {$first < [llength $ordered]} {incr first $scan_en_fanout} {
-    lappend groups [lrange $ordered $first [expr {$first + $scan_en_fanout - 1}]]
+dict for {iterm xy} $sinks {
+  $iterm disconnect
+}
+set old_nets [list $enable_net {*}[lmap inst $old_buffers {[$inst findITerm Y] getNet}]]
+foreach inst $old_buffers {
+  odb::dbInst_destroy $inst
+}
+$enable_port disconnect
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+puts "scan: [dict size $sinks] scan enable loads, [llength $old_buffers] buffers of global placement removed"
+
+# Items {object x y} are halved across the longer side of their box until
+# each part holds at most count items within a half perimeter of span
+proc bisect {items count span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $count && $width + $height <= $span} {
+    return [list $items]
   }
-  set loads {}
-  set index 0
-  foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-    set buffer [odb::dbInst_create $block $enable_master "scan_en_buf_${level}_$index"]
-    $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
-    [$buffer findITerm Y] connect $net
-    foreach item $group {
-      [lindex $item 0] connect $net
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+    [bisect [lrange $sorted $half end] $count $span]]
+}
+
+# A group's driver stands at the member nearest the group's centre, which
+# is a placed cell and never inside a macro.
+proc group_spot {group} {
+  set count [llength $group]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $count}]
+  set best {}
+  foreach item $group {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $item 1] [lindex $item 2]]
     }
-    lappend loads [list [$buffer findITerm A] $x $y]
+  }
+  return [lrange $best 1 2]
+}
+
+# Strips free of banks, south to north: the south strip, the channels and
+# the head strip
+set bank_edges {}
+foreach bank [instances_of $bank_master] {
+  set box [$bank getBBox]
+  lappend bank_edges [list [dbu_to_um [$box yMin]] [dbu_to_um [$box yMax]]]
+}
+set bank_edges [lsort -unique -real -index 0 $bank_edges]
+set strips {}
+set bottom [dbu_to_um [[$block getCoreArea] yMin]]
+foreach edge $bank_edges {
+  lappend strips [list $bottom [lindex $edge 0]]
+  set bottom [lindex $edge 1]
+}
+lappend strips [list $bottom [dbu_to_um [[$block getCoreArea] yMax]]]
+
+proc strip_of {y} {
+  global strips
+  set best 0
+  set best_distance inf
+  set index 0
+  foreach strip $strips {
+    lassign $strip low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0.0)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
     incr index
   }
-  puts "scan: scan enable level $level has [llength $groups] buffers"
-  incr level
-  set strip [expr {$strip * 3}]
+  return $best
 }
-[lindex $loads 0 0] connect $enable_net
+
+proc into_strip {y} {
+  global strips
+  lassign [lindex $strips [strip_of $y]] low high
+  return [expr {min(max($y, $low + 0.5), $high - 0.5)}]
+}
+
+# Points every step um along the way from one spot to another, short of the
+# end. A way between strips runs along the spine, which has no rows beside
+# the banks, so a point there moves to the nearer end of its bank row.
+proc way_points {x0 y0 x1 y1 step} {
+  global middle
+  set corners [list [list $x0 $y0]]
+  if {[strip_of $y0] != [strip_of $y1]} {
+    lappend corners [list $middle $y0] [list $middle $y1]
+  }
+  lappend corners [list $x1 $y1]
+  set points {}
+  set next $step
+  set walked 0.0
+  for {set index 1} {$index < [llength $corners]} {incr index} {
+    lassign [lindex $corners [expr {$index - 1}]] ax ay
+    lassign [lindex $corners $index] bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    while {$length > 0 && $next < $walked + $length} {
+      set share [expr {($next - $walked) / $length}]
+      set point [list [expr {$ax + ($bx - $ax) * $share}] [into_strip [expr {$ay + ($by - $ay) * $share}]]]
+      if {$point ne [lindex $points end]} {
+        lappend points $point
+      }
+      set next [expr {$next + $step}]
+    }
+    set walked [expr {$walked + $length}]
+  }
+  return $points
+}
+
+set enable_buffers 0
+proc enable_buffer {master x y} {
+  global enable_buffers
+  set block [ord::get_db_block]
+  set name scan_en_buf_$enable_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [um_to_dbu $x] [um_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect [odb::dbNet_create $block scan_en_net_$enable_buffers]
+  incr enable_buffers
+  return $buffer
+}
+
+# The buffer drives the group's pins; a pin farther away than the repeater
+# step is reached through repeaters along its way.
+proc drive_group {buffer x y group} {
+  global scan_en_repeater scan_en_repeater_step
+  set net [[$buffer findITerm Y] getNet]
+  foreach item $group {
+    lassign $item iterm to_x to_y
+    set from $net
+    foreach point [way_points $x $y $to_x $to_y $scan_en_repeater_step] {
+      set repeater [enable_buffer $scan_en_repeater {*}$point]
+      [$repeater findITerm A] connect $from
+      set from [[$repeater findITerm Y] getNet]
+    }
+    $iterm connect $from
+  }
+}
+
+# Leaf groups are local; above them each strip's buffers gather into one
+# root, and the strips' roots are chained from north to south behind a
+# buffer at the port.
+set items [lmap {iterm xy} $sinks {list $iterm {*}$xy}]
+set groups [bisect $items $scan_en_fanout $scan_en_span]
+set items {}
+foreach group $groups {
+  lassign [group_spot $group] x y
+  set buffer [enable_buffer $scan_en_buffer $x $y]
+  drive_group $buffer $x $y $group
+  lappend items [list [$buffer findITerm A] $x $y $buffer]
+}
+puts "scan: scan enable level 0 has [llength $groups] buffers"
+set roots {}
+for {set strip [expr {[llength $strips] - 1}]} {$strip >= 0} {incr strip -1} {
+  set members [lmap item $items {
+    if {[strip_of [lindex $item 2]] != $strip} continue
+    set item
+  }]
+  set level 1
+  while {[llength $members] > 1} {
+    set groups [bisect $members $scan_en_branch_fanout inf]
+    set members {}
+    foreach group $groups {
+      lassign [group_spot $group] x y
+      set buffer [enable_buffer $scan_en_branch_buffer $x $y]
+      drive_group $buffer $x $y $group
+      lappend members [list [$buffer findITerm A] $x $y $buffer]
+    }
+    incr level
+  }
+  if {[llength $members]} {
+    puts "scan: scan enable strip $strip has its root at level [expr {$level - 1}]"
+    lappend roots [lindex $members 0]
+  }
+}
+set port_box [$enable_port getBBox]
+set port_x [expr {max([dbu_to_um [$port_box xCenter]], [dbu_to_um [[$block getCoreArea] xMin]] + 1.0)}]
+set port_y [dbu_to_um [$port_box yCenter]]
+set driver [enable_buffer $scan_en_branch_buffer $port_x $port_y]
+$enable_port connect [odb::dbNet_create $block scan_en]
+[$driver findITerm A] connect [$enable_port getNet]
+set from [list $driver $port_x $port_y]
+foreach root $roots {
+  lassign $from buffer x y
+  drive_group $buffer $x $y [list [lrange $root 0 2]]
+  set from [list [lindex $root 3] {*}[lrange $root 1 2]]
+}
+puts "scan: scan enable tree of $enable_buffers buffers"
 
 global_connect
 write_db $build_dir/scan_stitch.odb
