@@ -293,15 +293,26 @@ proc way_points {x0 y0 x1 y1 step} {
     set length [expr {abs($bx - $ax) + abs($by - $ay)}]
     while {$length > 0 && $next < $walked + $length} {
       set share [expr {($next - $walked) / $length}]
-      set point [list [expr {$ax + ($bx - $ax) * $share}] [into_strip [expr {$ay + ($by - $ay) * $share}]]]
-      if {$point ne [lindex $points end]} {
-        lappend points $point
-      }
+      lappend points [list [expr {$ax + ($bx - $ax) * $share}] [into_strip [expr {$ay + ($by - $ay) * $share}]]]
       set next [expr {$next + $step}]
     }
     set walked [expr {$walked + $length}]
   }
-  return $points
+
+  # A point that moved next to the one before it or to the end is dropped.
+  set kept {}
+  set last [list $x0 $y0]
+  foreach point $points {
+    if {[distance $point $last] >= $step / 4 && [distance $point [list $x1 $y1]] >= $step / 4} {
+      lappend kept $point
+      set last $point
+    }
+  }
+  return $kept
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 set enable_buffers 0
@@ -334,11 +345,21 @@ proc drive_group {buffer x y group} {
   }
 }
 
-# Leaf groups are local; above them each strip's buffers gather into one
-# root, and the strips' roots are chained from north to south behind a
-# buffer at the port.
+# Leaf groups are local and keep to one side of the spine. Above them the
+# buffers of each strip gather into one root, and below the head strip into
+# one root a side, which a tap on the spine drives. The strips' roots are
+# chained from north to south behind a buffer at the port, so that one wire
+# of the tree runs along the spine and one crosses each side of a mouth.
+set head [expr {[llength $strips] - 1}]
 set items [lmap {iterm xy} $sinks {list $iterm {*}$xy}]
-set groups [bisect $items $scan_en_fanout $scan_en_span]
+set groups {}
+foreach side {west east} {
+  set members [lmap item $items {
+    if {([lindex $item 1] < $middle) != ($side eq "west")} continue
+    set item
+  }]
+  lappend groups {*}[bisect $members $scan_en_fanout $scan_en_span]
+}
 set items {}
 foreach group $groups {
   lassign [group_spot $group] x y
@@ -347,13 +368,9 @@ foreach group $groups {
   lappend items [list [$buffer findITerm A] $x $y $buffer]
 }
 puts "scan: scan enable level 0 has [llength $groups] buffers"
-set roots {}
-for {set strip [expr {[llength $strips] - 1}]} {$strip >= 0} {incr strip -1} {
-  set members [lmap item $items {
-    if {[strip_of [lindex $item 2]] != $strip} continue
-    set item
-  }]
-  set level 1
+
+proc gather {members} {
+  global scan_en_branch_fanout scan_en_branch_buffer
   while {[llength $members] > 1} {
     set groups [bisect $members $scan_en_branch_fanout inf]
     set members {}
@@ -363,12 +380,36 @@ for {set strip [expr {[llength $strips] - 1}]} {$strip >= 0} {incr strip -1} {
       drive_group $buffer $x $y $group
       lappend members [list [$buffer findITerm A] $x $y $buffer]
     }
-    incr level
   }
-  if {[llength $members]} {
-    puts "scan: scan enable strip $strip has its root at level [expr {$level - 1}]"
-    lappend roots [lindex $members 0]
+  return [lindex $members 0]
+}
+
+set roots {}
+for {set strip $head} {$strip >= 0} {incr strip -1} {
+  set members [lmap item $items {
+    if {[strip_of [lindex $item 2]] != $strip} continue
+    set item
+  }]
+  if {![llength $members]} continue
+  if {$strip == $head} {
+    lappend roots [gather $members]
+    continue
   }
+  set sides {}
+  foreach side {west east} {
+    set root [gather [lmap item $members {
+      if {([lindex $item 1] < $middle) != ($side eq "west")} continue
+      set item
+    }]]
+    if {[llength $root]} {
+      lappend sides [lrange $root 0 2]
+    }
+  }
+  lassign [lindex $strips $strip] low high
+  set y [expr {($low + $high) / 2}]
+  set tap [enable_buffer $scan_en_branch_buffer $middle $y]
+  drive_group $tap $middle $y $sides
+  lappend roots [list [$tap findITerm A] $middle $y $tap]
 }
 set port_box [$enable_port getBBox]
 set port_x [expr {max([dbu_to_um [$port_box xCenter]], [dbu_to_um [[$block getCoreArea] xMin]] + 1.0)}]
