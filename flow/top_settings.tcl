@@ -80,14 +80,14 @@ set bank_scan_chains 4
 set south_scan_ports {scan_in[6] scan_out[7]}
 set synchronizer_pattern {(rst|reset|lock)_sync}
 set scan_strip_height 5.4
-# Scan enable tree: local groups of at most 24 loads within 30 um (half
+# Scan enable tree: local groups of at most 24 loads within 28 um (half
 # perimeter) on one side of the spine, then groups of 10 up to one root in
 # each strip, and a repeater every 80 um on longer ways or at the ends of a
 # bank row that a way runs past. On the tree that failed, the estimate at
-# placement read 310.6 ps where sign-off read 343.4 ps (10.5% more), so the
+# placement read 310.6 ps where sign-off read 343.4 ps (10.6% more), so the
 # tree's worst slew at placement is held to 200 ps against the 320 ps limit.
 set scan_en_fanout 24
-set scan_en_span 30.0
+set scan_en_span 28.0
 set scan_en_buffer BUFx4f_ASAP7_75t_R
 set scan_en_branch_fanout 10
 set scan_en_branch_buffer BUFx8_ASAP7_75t_R
