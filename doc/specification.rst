@@ -657,10 +657,12 @@ A bank holds four tag SRAMs of 16.72 by 84.00 um (1,404 um2 each) and two
 age SRAMs of 8.36 by 33.60 um (281 um2 each), 6,180 um2 in all. At the
 estimated 21,000 cells we expect about 3,500 um2 of cells. Utilization is
 counted as OpenROAD's ``report_design_area`` counts it, cells and macros
-over the core, so 53% needs (3,500 + 6,180) / 0.53 = 18,260 um2. We take 150
-by 122 um (18,300 um2, 52.9%). The bank flow sizes the core from the
-synthesized cell area at 53% with this aspect ratio, counting every flop as
-its scan twin, so the final outline follows the real cell count.
+over the core, so 53% needs (3,500 + 6,180) / 0.53 = 18,260 um2. We took 150
+by 122 um (18,300 um2, 52.9%) as the first estimate. The bank flow then
+sized the core from the synthesized cell area at 53%, counting every flop
+as its scan twin, and the outline it gave, 146.61 by 121.50 um, was frozen
+with the RTL. The floorplan now lays out that outline whatever the cell
+count, so the banks keep their SRAM tracks and the top its bank sites.
 
 The 53% is the floorplan's figure, and the outline in the limits is the
 floorplan's outline. It counts the synthesized cells with every flop as its
@@ -670,7 +672,8 @@ port buffers and setup repair at legal placement, then the clock tree and
 the hold buffers. The floorplan check holds the legally placed bank to
 53 +- 2 points. At commit ``c91d265`` the floorplan reported 53.0%, the
 legally placed bank 53.8% and the routed bank 54.8% (record "Bank: clock
-tree, scan order and hold buffers").
+tree, scan order and hold buffers"). The walker's RTL change added about
+200 cells, and in the frozen outline the floorplan reports 53.2%.
 
 The four tag SRAMs stand upright side by side along the outer edge, with
 their pins facing the spine and a logic channel on the pin side of each for
