@@ -684,8 +684,8 @@ bank mirrored. Banks route M1 to M6 and put their supply pins on M6.
 Die size
 ~~~~~~~~
 
-The routed bank is 146.61 by 121.50 um, since its flow sizes the core from
-the synthesized cell area. Across, the die is two bank columns and the
+The routed bank is 146.61 by 121.50 um, the outline frozen with the RTL.
+Across, the die is two bank columns and the
 spine, 146.61 + 12 + 146.61 = 305.22 um, rounded up to the site grid
 (305.26 um). The spine and the channels between bank rows are the only gaps
 between banks. The channels are 12 um rather than the 8 um first planned,
