@@ -11,7 +11,7 @@ const
   -- design rules that the checks must catch when they are changed
   REFUSE_MASK_WHILE_RETIRING: true;
   REFUSE_MAP_WHILE_RETIRING: true;
-  START_AT_CURRENT_SET: true;
+  START_AT_FIRST_SET_OP: true;
 
 type
   tag_t: scalarset(NUM_TAGS);
@@ -22,6 +22,7 @@ type
   qindex_t: 0..QUEUE_DEPTH-1;
   qcount_t: 0..QUEUE_DEPTH;
   lines_t: 0..NUM_SETS*NUM_WAYS;
+  mask_t: array [way_t] of boolean;
 
   line_t: record
     valid: boolean;
@@ -68,8 +69,10 @@ var
   lines: array [set_t] of array [way_t] of line_t;
   line_count: array [tag_t] of lines_t;
   retiring: array [tag_t] of boolean;
+  start_known: array [tag_t] of boolean;
   start_set: array [tag_t] of set_t;
   walk_set: set_t;
+  claims: mask_t;
   done_pending: array [tag_t] of boolean;
 
   -- data array: the modified data it holds for each way
@@ -94,6 +97,11 @@ end;
 function walker_active(): boolean;
 begin
   return exists t: tag_t do retiring[t] endexists;
+end;
+
+function any_claim(): boolean;
+begin
+  return exists w: way_t do claims[w] endexists;
 end;
 
 procedure clear_line(s: set_t; w: way_t);
@@ -207,28 +215,56 @@ begin
   endif;
 end;
 
--- walker: one step examines the walk set, invalidates every clean line of a
--- retiring tag and the lowest dirty one, and stays on the set while dirty
--- lines of retiring tags remain
+-- walker: a set op examines the pointer's set, invalidates every clean line
+-- of a retiring tag and the lowest dirty one, and claims the other dirty
+-- ones. Each re-issue then writes back its claimed way if that still holds a
+-- dirty line of a retiring tag. The pointer moves on after the last one.
 
 procedure retire_done(t: tag_t);
 begin
   assert lines_of(t) = 0 "retire completes while lines of the tag remain";
   assert line_count[t] = 0 "retire completes with a nonzero line count";
   retiring[t] := false;
+  start_known[t] := false;
   undefine start_set[t];
   done_pending[t] := true;
 end;
 
-procedure walk_step();
+procedure write_back(s: set_t; w: way_t);
+begin
+  lane_writeback(s, w, lines[s][w].atag);
+  line_count[lines[s][w].owner] := line_count[lines[s][w].owner] - 1;
+  clear_line(s, w);
+end;
+
+procedure advance_pointer();
+begin
+  walk_set := (walk_set + 1) % NUM_SETS;
+  for t: tag_t do
+    if retiring[t] & start_known[t] then
+      if start_set[t] = walk_set then
+        retire_done(t);
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure set_op();
 var s: set_t;
 var writeback: boolean;
 var wb_way: way_t;
-var dirty_left: boolean;
 begin
   s := walk_set;
+  if START_AT_FIRST_SET_OP then
+    for t: tag_t do
+      if retiring[t] & !start_known[t] then
+        start_set[t] := s;
+        start_known[t] := true;
+      endif;
+    endfor;
+  endif;
+
   writeback := false;
-  dirty_left := false;
   for w: way_t do
     if lines[s][w].valid then
       if retiring[lines[s][w].owner] then
@@ -239,27 +275,43 @@ begin
           writeback := true;
           wb_way := w;
         else
-          dirty_left := true;
+          claims[w] := true;
         endif;
       endif;
     endif;
   endfor;
-
   if writeback then
-    lane_writeback(s, wb_way, lines[s][wb_way].atag);
-    line_count[lines[s][wb_way].owner] := line_count[lines[s][wb_way].owner] - 1;
-    clear_line(s, wb_way);
+    write_back(s, wb_way);
   endif;
 
-  if !dirty_left then
-    walk_set := (s + 1) % NUM_SETS;
-    for t: tag_t do
-      if retiring[t] then
-        if start_set[t] = walk_set then
-          retire_done(t);
-        endif;
-      endif;
-    endfor;
+  if !any_claim() then
+    advance_pointer();
+  endif;
+end;
+
+procedure reissue();
+var s: set_t;
+var way: way_t;
+var found: boolean;
+begin
+  s := walk_set;
+  found := false;
+  for w: way_t do
+    if !found & claims[w] then
+      found := true;
+      way := w;
+    endif;
+  endfor;
+  claims[way] := false;
+
+  if lines[s][way].valid then
+    if lines[s][way].dirty & retiring[lines[s][way].owner] then
+      write_back(s, way);
+    endif;
+  endif;
+
+  if !any_claim() then
+    advance_pointer();
   endif;
 end;
 
@@ -375,26 +427,24 @@ begin
     error "retire for a tag that the bank is still retiring";
   endif;
   cover "retire joins a running walk" walker_active();
-  cover "retire joins while the walker has dirty lines left in its set"
-    exists w0: way_t do exists w1: way_t do w0 < w1
-      & lines[walk_set][w0].valid & lines[walk_set][w1].valid
-      & lines[walk_set][w0].dirty & lines[walk_set][w1].dirty
-      & retiring[lines[walk_set][w0].owner] & retiring[lines[walk_set][w1].owner]
-    endexists endexists;
+  cover "retire joins while the walker holds a claim" any_claim();
   retiring[t] := true;
-  if START_AT_CURRENT_SET then
+  if !START_AT_FIRST_SET_OP then
     start_set[t] := walk_set;
-  else
-    start_set[t] := (walk_set + 1) % NUM_SETS;
+    start_known[t] := true;
   endif;
   pop_request();
 endrule;
 
-rule "walk step"
-  walker_active()
+rule "walk op"
+  walker_active() | any_claim()
 ==>
 begin
-  walk_step();
+  if any_claim() then
+    reissue();
+  else
+    set_op();
+  endif;
 endrule;
 
 startstate "reset"
@@ -408,6 +458,7 @@ begin
     head_retiring[t] := false;
     line_count[t] := 0;
     retiring[t] := false;
+    start_known[t] := false;
     undefine start_set[t];
     done_pending[t] := false;
   endfor;
@@ -424,6 +475,9 @@ begin
     endfor;
   endfor;
   walk_set := 0;
+  for w: way_t do
+    claims[w] := false;
+  endfor;
 end;
 
 -- checks

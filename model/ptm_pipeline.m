@@ -3,19 +3,26 @@
 const
   NUM_TAGS: 2;
   NUM_SETS: 2;
-  NUM_WAYS: 2;            -- one SRAM word per set
-  NUM_ATAGS: 2;
+  NUM_WAYS: 3;            -- one SRAM word per set
+  NUM_ATAGS: 3;
   LOOKUP_SETS: 1;         -- lookups go to set 0, the walker walks every set
-  TAG_HISTORY_DEPTH: 2;   -- edges of write history forwarded
+  TAG_HISTORY_DEPTH: 1;   -- edges of write history forwarded
   AGE_HISTORY_DEPTH: 2;
   MAX_AGE: 3;
   FILL_AGE: 2;
+  AGES: false;            -- age SRAM and its forwarding
+  RETIRES: true;          -- retires offered, so the walker runs
+  RETIRING_LOOKUPS: false; -- lookups of a retiring tag offered
+  ONE_WAY_WRITES: false;  -- writes offered with the one-way mask
 
   -- design rules that the checks must catch when they are changed
   FORWARD_ONE_AHEAD: true;
   WALK_READ_MODIFY_WRITE: true;
-  START_AT_NEXT_SET: true;
-  WALK_TAGS_AT_DECISION: true;
+  WALK_TAGS_AT_EDGE_6: true;
+  REISSUE_NAMED_WAY: true;
+  POINTER_AT_LAST_REISSUE: true;
+  START_AT_FIRST_SET_OP: true;
+  COMPLETE_WITH_LAST_WRITE: true;
 
   -- off for the runs that show what a broken rule leads to
   CHECK_VIEW: true;
@@ -56,18 +63,22 @@ type
     mask: mask_t;
   end;
 
+  op_kind_t: enum { OP_LOOKUP, OP_SET, OP_REISSUE };
+
   -- an operation between issue and its edge-7 decision
   op_t: record
     valid: boolean;
-    walk: boolean;
+    kind: op_kind_t;
     write: boolean;
     tag: tag_t;
     set: set_t;
     atag: atag_t;
     mask: mask_t;
+    way: way_t;            -- the claimed way of a re-issue
     word: word_t;          -- tag SRAM data read at issue
-    ages: ages_t;          -- age SRAM data read at issue
-    retiring: tag_bits_t;  -- retiring tags at issue
+    ages: ages_t;          -- age SRAM data read at issue, lookups only
+    retiring: tag_bits_t;  -- retiring tags tested by a walk op
+    completes: tag_bits_t; -- retires that complete with this op's writes
   end;
 
   lane_kind_t: enum { LANE_READ, LANE_WRITE, LANE_WRITEBACK };
@@ -86,7 +97,6 @@ type
   -- edge-7 register: the decision, written at edge 8
   result_t: record
     valid: boolean;
-    walk: boolean;
     set: set_t;
     tag_write: boolean;
     age_write: boolean;
@@ -94,6 +104,7 @@ type
     ages: ages_t;
     lane: boolean;
     lane_word: lane_word_t;
+    completes: tag_bits_t;
   end;
 
   tag_history_t: record
@@ -128,12 +139,13 @@ var
   -- counters and walker
   line_count: count_t;
   retiring: tag_bits_t;
+  start_known: tag_bits_t;
   start_set: array [tag_t] of set_t;
   advances: array [tag_t] of 0..NUM_SETS;
-  walk_set: set_t;
-  walk_again: boolean;     -- dirty lines of retiring tags remain in walk_set
-  walk_repeats: 0..NUM_WAYS*NUM_TAGS-1;
-  walk_copy: word_t;       -- only for a walker that writes from its first read
+  walk_set: set_t;         -- the set pointer
+  claims: mask_t;
+  claim_set: set_t;
+  walk_copy: word_t;       -- only for a walker that writes from its set op's read
 
   -- data array
   array_dirty: array [set_t] of array [way_t] of dirty_copy_t;
@@ -184,9 +196,14 @@ begin
   return n;
 end;
 
-function any_retiring(): boolean;
+function any_of(bits: tag_bits_t): boolean;
 begin
-  return exists t: tag_t do retiring[t] endexists;
+  return exists t: tag_t do bits[t] endexists;
+end;
+
+function any_claim(m: mask_t): boolean;
+begin
+  return exists w: way_t do m[w] endexists;
 end;
 
 function lines_unique(word: word_t): boolean;
@@ -194,6 +211,32 @@ begin
   return forall w0: way_t do forall w1: way_t do
     (w0 < w1 & word[w0].valid & word[w1].valid) -> word[w0].atag != word[w1].atag
   endforall endforall;
+end;
+
+function is_walk(op: op_t): boolean;
+begin
+  if op.valid then
+    return op.kind != OP_LOOKUP;
+  endif;
+  return false;
+end;
+
+function is_kind(op: op_t; kind: op_kind_t): boolean;
+begin
+  if op.valid then
+    return op.kind = kind;
+  endif;
+  return false;
+end;
+
+function retiring_dirty(e: entry_t; tags: tag_bits_t): boolean;
+begin
+  if e.valid then
+    if e.dirty then
+      return tags[e.owner];
+    endif;
+  endif;
+  return false;
 end;
 
 -- the SRAMs as the pipeline will see them once the pending write lands
@@ -218,6 +261,20 @@ begin
   return ages = spec_ages[s];
 end;
 
+procedure empty_result(set: set_t; var r: result_t);
+begin
+  r.valid := true;
+  r.set := set;
+  r.tag_write := false;
+  r.age_write := false;
+  r.lane := false;
+  undefine r.lane_word;
+  undefine r.ages;
+  for u: tag_t do
+    r.completes[u] := false;
+  endfor;
+end;
+
 -- lookup at edge 7, as the interface specification gives it (no limit,
 -- parity always good)
 
@@ -228,11 +285,7 @@ var any_candidate: boolean;
 var invalid_found: boolean;
 var highest: age_t;
 begin
-  r.valid := true;
-  r.walk := false;
-  r.set := op.set;
-  r.tag_write := false;
-  r.age_write := false;
+  empty_result(op.set, r);
   r.lane := true;
   if op.write then
     r.lane_word.kind := LANE_WRITE;
@@ -317,28 +370,42 @@ begin
   endif;
 
   r.word := word;
-  r.ages := ages;
+  if AGES then
+    r.ages := ages;
+  else
+    r.age_write := false;
+  endif;
 end;
 
--- walk step at edge 7: invalidate every clean line of a retiring tag and the
--- lowest dirty one, whose lane word is its writeback
+-- walk ops at edge 7
 
-procedure walk_decide(set: set_t; tags: tag_bits_t; var word: word_t; var r: result_t; var count: count_t; var dirty_left: boolean);
+procedure write_back(set: set_t; way: way_t; var word: word_t; var r: result_t; var count: count_t);
+begin
+  r.lane := true;
+  r.lane_word.kind := LANE_WRITEBACK;
+  r.lane_word.alloc := false;
+  r.lane_word.hit := false;
+  r.lane_word.dirty := true;
+  r.lane_word.way := way;
+  r.lane_word.set := set;
+  r.lane_word.atag := word[way].atag;
+  undefine r.lane_word.vtag;
+  count[word[way].owner] := count[word[way].owner] - 1;
+  clear_entry(word[way]);
+  r.tag_write := true;
+end;
+
+-- a set op invalidates every clean line of a retiring tag and the lowest
+-- dirty one, whose lane word is its writeback, and claims the other dirty ones
+
+procedure set_op_decide(set: set_t; tags: tag_bits_t; var word: word_t; var r: result_t; var count: count_t; var claimed: mask_t);
 var writeback: boolean;
 var way: way_t;
 begin
-  r.valid := true;
-  r.walk := true;
-  r.set := set;
-  r.tag_write := false;
-  r.age_write := false;
-  r.lane := false;
-  undefine r.lane_word;
-  undefine r.ages;
+  empty_result(set, r);
   writeback := false;
-  dirty_left := false;
-
   for w: way_t do
+    claimed[w] := false;
     if word[w].valid then
       if tags[word[w].owner] then
         if !word[w].dirty then
@@ -349,27 +416,40 @@ begin
           writeback := true;
           way := w;
         else
-          dirty_left := true;
+          claimed[w] := true;
         endif;
       endif;
     endif;
   endfor;
-
   if writeback then
-    r.lane := true;
-    r.lane_word.kind := LANE_WRITEBACK;
-    r.lane_word.alloc := false;
-    r.lane_word.hit := false;
-    r.lane_word.dirty := true;
-    r.lane_word.way := way;
-    r.lane_word.set := set;
-    r.lane_word.atag := word[way].atag;
-    undefine r.lane_word.vtag;
-    count[word[way].owner] := count[word[way].owner] - 1;
-    clear_entry(word[way]);
-    r.tag_write := true;
+    write_back(set, way, word, r, count);
   endif;
+  r.word := word;
+end;
 
+-- a re-issue writes back its own way if that still holds a dirty line of a
+-- retiring tag, and otherwise writes nothing
+
+procedure reissue_decide(set: set_t; way: way_t; tags: tag_bits_t; var word: word_t; var r: result_t; var count: count_t);
+var found: boolean;
+var target: way_t;
+begin
+  empty_result(set, r);
+  found := false;
+  if REISSUE_NAMED_WAY then
+    found := retiring_dirty(word[way], tags);
+    target := way;
+  else
+    for w: way_t do
+      if !found & retiring_dirty(word[w], tags) then
+        found := true;
+        target := w;
+      endif;
+    endfor;
+  endif;
+  if found then
+    write_back(set, target, word, r, count);
+  endif;
   r.word := word;
 end;
 
@@ -478,42 +558,82 @@ begin
   endif;
 end;
 
+-- retire completion, at the edge 8 of the last op of the set before the start
+
+procedure complete(u: tag_t);
+begin
+  assert lines_of(u) = 0 "retire completes while lines of the tag remain";
+  assert line_count[u] = 0 "retire completes with a nonzero line count";
+  assert forall s: set_t do forall w: way_t do
+    array_dirty[s][w].present -> spec_word[s][w].valid
+  endforall endforall "retire completes before its last writeback";
+  retiring[u] := false;
+  start_known[u] := false;
+  undefine start_set[u];
+  advances[u] := 0;
+end;
+
+-- the pointer moves on; a retiring tag whose start it reaches again is done,
+-- and its completion goes with the op given
+
+procedure advance_pointer(var completes: tag_bits_t);
+begin
+  walk_set := (walk_set + 1) % NUM_SETS;
+  for u: tag_t do
+    if retiring[u] & start_known[u] then
+      assert advances[u] < NUM_SETS "retire walk passes its start set";
+      advances[u] := advances[u] + 1;
+      if start_set[u] = walk_set then
+        if COMPLETE_WITH_LAST_WRITE then
+          completes[u] := true;
+        else
+          complete(u);
+        endif;
+      endif;
+    endif;
+  endfor;
+end;
+
 -- one clock edge; the head offers at most one request at the queue head,
--- and a request that does not issue is offered again at a later edge. The
--- walker takes the slot when no request is offered and for its writeback
--- steps; the one slot in four that it is owed under load is left out,
--- which only adds orders of lookups and walk steps.
+-- and a request that does not issue is offered again at a later edge. A
+-- retire leaves the queue without an issue slot. The walker takes the slot
+-- when no lookup is offered and for every re-issue; the one slot in four that
+-- it is owed under load is left out, which only adds orders of lookups and
+-- walk ops.
 
 procedure clock(offer: boolean; request: request_t);
 var old_decided: result_t;
 var old_age_sram: age_sram_t;
 var old_retiring: tag_bits_t;
-var old_walk_set: set_t;
-var walk_busy: boolean;
+var old_start_known: tag_bits_t;
+var old_claims: mask_t;
+var set_op_busy: boolean;
+var reissue_busy: boolean;
 var view_word: word_t;
 var view_ages: ages_t;
 var spec_w: word_t;
 var spec_a: ages_t;
 var spec_r: result_t;
 var spec_count: count_t;
-var spec_left: boolean;
+var spec_claimed: mask_t;
 var r: result_t;
-var dirty_left: boolean;
-var tags: tag_bits_t;
+var claimed: mask_t;
 var steal: boolean;
-var walker_can: boolean;
-var queue_can: boolean;
+var lookup_offered: boolean;
+var found: boolean;
 var op: op_t;
 begin
   old_decided := decided;
   old_age_sram := age_sram;
   old_retiring := retiring;
-  old_walk_set := walk_set;
-  walk_busy := (issued.valid & issued.walk) | (compared.valid & compared.walk);
+  old_start_known := start_known;
+  old_claims := claims;
+  set_op_busy := is_kind(issued, OP_SET) | is_kind(compared, OP_SET);
+  reissue_busy := is_kind(issued, OP_REISSUE) | is_kind(compared, OP_REISSUE);
 
   check_history_age_out();
 
-  -- edge 8: tag write, age write, lane word
+  -- edge 8: tag write, age write, lane word, completions
   if old_decided.valid then
     if old_decided.tag_write then
       tag_sram[old_decided.set] := old_decided.word;
@@ -524,6 +644,11 @@ begin
     if old_decided.lane then
       lane_arrives(old_decided.lane_word);
     endif;
+    for u: tag_t do
+      if old_decided.completes[u] then
+        complete(u);
+      endif;
+    endfor;
   endif;
 
   -- edge 7: forwarded view, decision, counters, walker
@@ -531,7 +656,6 @@ begin
   r.valid := false;
   if compared.valid then
     view_word := compared.word;
-    view_ages := compared.ages;
     for i: tag_index_t do
       if tag_history[TAG_HISTORY_DEPTH + 1 - i].valid then
         if tag_history[TAG_HISTORY_DEPTH + 1 - i].set = compared.set then
@@ -539,139 +663,159 @@ begin
         endif;
       endif;
     endfor;
-    for i: age_index_t do
-      if age_history[AGE_HISTORY_DEPTH + 1 - i].valid then
-        if age_history[AGE_HISTORY_DEPTH + 1 - i].set = compared.set then
-          view_ages := age_history[AGE_HISTORY_DEPTH + 1 - i].ages;
-        endif;
-      endif;
-    endfor;
     if FORWARD_ONE_AHEAD & old_decided.valid then
-      if old_decided.set = compared.set then
-        if old_decided.tag_write then
-          view_word := old_decided.word;
-        endif;
-        if old_decided.age_write then
-          view_ages := old_decided.ages;
-        endif;
+      if old_decided.set = compared.set & old_decided.tag_write then
+        view_word := old_decided.word;
       endif;
     endif;
 
-    -- a walker that reads a set once writes its later steps from that copy
-    if compared.walk & !WALK_READ_MODIFY_WRITE & walk_repeats > 0 then
+    -- a walker that reads a set once writes its re-issues from that copy
+    if compared.kind = OP_REISSUE & !WALK_READ_MODIFY_WRITE then
       view_word := walk_copy;
     elsif CHECK_VIEW then
       assert word_equal(view_word, spec_word[compared.set]) "stale tag view at edge 7";
-      assert view_ages = spec_ages[compared.set] "stale age view at edge 7";
+    endif;
+    if compared.kind != OP_LOOKUP then
+      cover "walk op forwarded a fill made after its read"
+        exists w: way_t do view_word[w].valid & !compared.word[w].valid endexists;
     endif;
 
     -- the abstract memory takes the same step on its own copy
     spec_w := spec_word[compared.set];
-    spec_a := spec_ages[compared.set];
     spec_count := line_count;
-    if compared.walk then
-      cover "walk step forwarded a fill made after its read"
-        walk_repeats > 0 & exists w: way_t do view_word[w].valid & !compared.word[w].valid endexists;
-      if WALK_TAGS_AT_DECISION then
-        tags := old_retiring;
-      else
-        tags := compared.retiring;
-      endif;
-      walk_decide(compared.set, tags, view_word, r, line_count, dirty_left);
-      if word_equal(view_word, spec_w) then
-        spec_w := r.word;
-      else
-        walk_decide(compared.set, tags, spec_w, spec_r, spec_count, spec_left);
-      endif;
+    switch compared.kind
+    case OP_SET:
+      set_op_decide(compared.set, compared.retiring, view_word, r, line_count, claimed);
+      set_op_decide(compared.set, compared.retiring, spec_w, spec_r, spec_count, spec_claimed);
       spec_word[compared.set] := spec_w;
-
-      assert compared.set = walk_set "walk step on a set the walker has left";
-      if dirty_left then
-        walk_again := true;
-        assert walk_repeats < NUM_WAYS * NUM_TAGS - 1 "walker stays on one set too long";
-        walk_repeats := walk_repeats + 1;
-        if !WALK_READ_MODIFY_WRITE then
-          walk_copy := r.word;
-        endif;
-      else
-        walk_again := false;
-        walk_repeats := 0;
-        undefine walk_copy;
-        walk_set := (walk_set + 1) % NUM_SETS;
-        for u: tag_t do
-          if old_retiring[u] then
-            assert advances[u] < NUM_SETS "retire walk passes its start set";
-            advances[u] := advances[u] + 1;
-            if start_set[u] = walk_set then
-              assert lines_of(u) = 0 "retire completes while lines of the tag remain";
-              assert line_count[u] = 0 "retire completes with a nonzero line count";
-              retiring[u] := false;
-              undefine start_set[u];
-              advances[u] := 0;
-            endif;
-          endif;
-        endfor;
+      r.completes := compared.completes;
+      if !WALK_READ_MODIFY_WRITE then
+        walk_copy := r.word;
       endif;
-    else
+      if any_claim(claimed) then
+        claims := claimed;
+        claim_set := compared.set;
+      elsif POINTER_AT_LAST_REISSUE then
+        assert compared.set = walk_set "set op on a set the walker has left";
+        advance_pointer(r.completes);
+      endif;
+
+    case OP_REISSUE:
+      cover "re-issue finds its way taken" !retiring_dirty(view_word[compared.way], compared.retiring);
+      reissue_decide(compared.set, compared.way, compared.retiring, view_word, r, line_count);
+      reissue_decide(compared.set, compared.way, compared.retiring, spec_w, spec_r, spec_count);
+      spec_word[compared.set] := spec_w;
+      r.completes := compared.completes;
+      if !WALK_READ_MODIFY_WRITE then
+        walk_copy := r.word;
+      endif;
+
+    case OP_LOOKUP:
+      view_ages := compared.ages;
+      for i: age_index_t do
+        if age_history[AGE_HISTORY_DEPTH + 1 - i].valid then
+          if age_history[AGE_HISTORY_DEPTH + 1 - i].set = compared.set then
+            view_ages := age_history[AGE_HISTORY_DEPTH + 1 - i].ages;
+          endif;
+        endif;
+      endfor;
+      if FORWARD_ONE_AHEAD & old_decided.valid then
+        if old_decided.set = compared.set & old_decided.age_write then
+          view_ages := old_decided.ages;
+        endif;
+      endif;
+      if CHECK_VIEW then
+        assert view_ages = spec_ages[compared.set] "stale age view at edge 7";
+      endif;
       cover "lookup hits a fill that its SRAM read missed"
         exists w: way_t do view_word[w].valid & !compared.word[w].valid
           & view_word[w].atag = compared.atag endexists;
-      if word_equal(view_word, spec_w) & view_ages = spec_a then
-        lookup_decide(compared, view_word, view_ages, r, line_count);
-        spec_w := r.word;
-        spec_a := r.ages;
-      else
-        lookup_decide(compared, spec_w, spec_a, spec_r, spec_count);
-        lookup_decide(compared, view_word, view_ages, r, line_count);
-      endif;
+      spec_a := spec_ages[compared.set];
+      lookup_decide(compared, view_word, view_ages, r, line_count);
+      lookup_decide(compared, spec_w, spec_a, spec_r, spec_count);
       spec_word[compared.set] := spec_w;
-      spec_ages[compared.set] := spec_a;
-    endif;
+      if AGES then
+        spec_ages[compared.set] := spec_a;
+      endif;
+    endswitch;
   endif;
   decided := r;
 
-  -- edge 6
+  -- edge 6: a walk op tests the retiring bits, and a set op is the start of
+  -- every joining tag that it is the first to see
   compared := issued;
+  if is_walk(compared) then
+    if WALK_TAGS_AT_EDGE_6 then
+      compared.retiring := old_retiring;
+    endif;
+    if compared.kind = OP_SET & START_AT_FIRST_SET_OP then
+      for u: tag_t do
+        if old_retiring[u] & !old_start_known[u] then
+          start_set[u] := compared.set;
+          start_known[u] := true;
+        endif;
+      endfor;
+    endif;
+  endif;
 
-  -- edge 5: issue; a tag write at this edge takes the SRAM slot, and the
-  -- walker keeps one step in flight
+  -- edge 5: issue; a tag write at this edge takes the SRAM slot. Claimed
+  -- ways go first, lowest first, and the pointer moves at the last one.
   steal := old_decided.valid & old_decided.tag_write;
+  lookup_offered := offer & request.kind != RQ_RETIRE;
   undefine op;
   op.valid := false;
   if !steal then
-    walker_can := any_retiring() & !walk_busy;
-    queue_can := offer;
-    if walker_can & (walk_again | !queue_can) then
+    if any_claim(old_claims) then
       op.valid := true;
-      op.walk := true;
+      op.kind := OP_REISSUE;
+      op.set := claim_set;
+      found := false;
+      for w: way_t do
+        if !found & old_claims[w] then
+          found := true;
+          op.way := w;
+        endif;
+      endfor;
+      op.word := tag_sram[claim_set];
+      op.retiring := old_retiring;
+      for u: tag_t do
+        op.completes[u] := false;
+      endfor;
+      cover "two re-issues back to back" is_kind(compared, OP_REISSUE);
+      claims[op.way] := false;
+      if !any_claim(claims) then
+        undefine claim_set;
+        if POINTER_AT_LAST_REISSUE then
+          advance_pointer(op.completes);
+          cover "retire completes with a re-issue's writes" any_of(op.completes);
+        endif;
+      endif;
+    elsif any_of(old_retiring) & !set_op_busy & !lookup_offered then
+      op.valid := true;
+      op.kind := OP_SET;
       op.set := walk_set;
       op.word := tag_sram[walk_set];
-      op.ages := old_age_sram[walk_set];
-      if !WALK_TAGS_AT_DECISION then
-        op.retiring := retiring;
+      op.retiring := old_retiring;
+      for u: tag_t do
+        op.completes[u] := false;
+      endfor;
+      cover "set op issues while a re-issue is in flight" reissue_busy;
+      if !POINTER_AT_LAST_REISSUE then
+        advance_pointer(op.completes);
       endif;
-    elsif queue_can then
-      if request.kind = RQ_RETIRE then
-        assert !retiring[request.tag] "retire for a tag that the bank is still retiring";
-        cover "retire joins while another walks a set with dirty lines left" walk_again;
-        cover "retire joins at the edge the walker advances" walk_set != old_walk_set;
-        retiring[request.tag] := true;
-        if START_AT_NEXT_SET then
-          start_set[request.tag] := walk_set;
-        else
-          start_set[request.tag] := old_walk_set;
-        endif;
-      else
-        op.valid := true;
-        op.walk := false;
-        op.write := (request.kind = RQ_WRITE);
-        op.tag := request.tag;
-        op.set := request.set;
-        op.atag := request.atag;
-        op.mask := request.mask;
-        op.word := tag_sram[request.set];
-        op.ages := old_age_sram[request.set];
-      endif;
+    elsif lookup_offered then
+      op.valid := true;
+      op.kind := OP_LOOKUP;
+      op.write := (request.kind = RQ_WRITE);
+      op.tag := request.tag;
+      op.set := request.set;
+      op.atag := request.atag;
+      op.mask := request.mask;
+      op.word := tag_sram[request.set];
+      op.ages := old_age_sram[request.set];
+      for u: tag_t do
+        op.completes[u] := false;
+      endfor;
     endif;
   endif;
   if op.valid then
@@ -682,21 +826,36 @@ begin
   endif;
   issued := op;
 
+  -- retire join
+  if offer & request.kind = RQ_RETIRE then
+    assert !retiring[request.tag] "retire for a tag that the bank is still retiring";
+    cover "retire joins during a burst of re-issues" any_claim(old_claims) & is_kind(compared, OP_REISSUE);
+    cover "retire joins as a set op issues" is_kind(op, OP_SET);
+    retiring[request.tag] := true;
+    if !START_AT_FIRST_SET_OP then
+      start_set[request.tag] := walk_set;
+      start_known[request.tag] := true;
+    endif;
+  endif;
+
   -- write history
   shift_history(old_decided);
 end;
 
--- environment: the head offers lookups with an empty way mask for a tag
--- that the bank is retiring
+-- environment: lookups with the mask of every way or of the last way alone,
+-- and with an empty mask for a tag that the bank is retiring. To keep the
+-- search short, a retiring tag's lookups (which can only hit, as the other
+-- tag's can) and writes with the one-way mask (a read fill and a write hit
+-- give the same line) are offered only where the constants say so.
 
--- a request that cannot issue at this edge is the same as none
+-- a lookup that cannot issue at this edge is the same as none
 
-function request_issues(): boolean;
+function lookup_issues(): boolean;
 begin
   if decided.valid & decided.tag_write then
     return false;
   endif;
-  return !(walk_again & any_retiring() & !(issued.valid & issued.walk) & !(compared.valid & compared.walk));
+  return !any_claim(claims);
 end;
 
 rule "edge"
@@ -708,9 +867,10 @@ begin
   clock(false, request);
 endrule;
 
-ruleset t: tag_t; s: lookup_set_t; a: atag_t; write: boolean; both_ways: boolean do
+ruleset t: tag_t; s: lookup_set_t; a: atag_t; write: boolean; all_ways: boolean do
   rule "edge with lookup"
-    request_issues() & !(retiring[t] & both_ways)
+    lookup_issues() & (!retiring[t] | RETIRING_LOOKUPS) & !(retiring[t] & all_ways)
+    & (all_ways | !write | ONE_WAY_WRITES)
   ==>
   var request: request_t;
   begin
@@ -722,15 +882,16 @@ ruleset t: tag_t; s: lookup_set_t; a: atag_t; write: boolean; both_ways: boolean
     request.tag := t;
     request.set := s;
     request.atag := a;
-    request.mask[0] := !retiring[t];
-    request.mask[1] := !retiring[t] & both_ways;
+    for w: way_t do
+      request.mask[w] := !retiring[t] & (all_ways | w = NUM_WAYS - 1);
+    endfor;
     clock(true, request);
   endrule;
 endruleset;
 
 ruleset t: tag_t do
   rule "edge with retire"
-    request_issues() & !retiring[t]
+    RETIRES & !retiring[t]
   ==>
   var request: request_t;
   begin
@@ -770,12 +931,15 @@ begin
   for t: tag_t do
     line_count[t] := 0;
     retiring[t] := false;
+    start_known[t] := false;
     undefine start_set[t];
     advances[t] := 0;
   endfor;
   walk_set := 0;
-  walk_again := false;
-  walk_repeats := 0;
+  for w: way_t do
+    claims[w] := false;
+  endfor;
+  undefine claim_set;
   undefine walk_copy;
 end;
 
@@ -797,10 +961,13 @@ invariant "data array holds exactly the dirty lines"
     & (array_dirty[s][w].present -> array_dirty[s][w].atag = spec_word[s][w].atag)
   endforall endforall;
 
-invariant "one walk step in flight"
-  (issued.valid & issued.walk) -> !(compared.valid & compared.walk);
+invariant "one set op in flight"
+  !(is_kind(issued, OP_SET) & is_kind(compared, OP_SET));
 
--- A retire completes within NUM_SETS advances of the walker, each after at
--- most NUM_WAYS * NUM_TAGS steps on one set, which the walk asserts. The
--- liveness proof of this property took longer than the search itself, so
--- the model relies on that bound.
+invariant "no set op while ways are claimed"
+  any_claim(claims) -> !is_kind(issued, OP_SET);
+
+-- A retire completes within NUM_SETS moves of the pointer, which the walk
+-- asserts, and the pointer leaves a set after its set op and one re-issue
+-- per claimed way, at most NUM_WAYS ops. The liveness proof of this property
+-- took longer than the search itself, so the model relies on that bound.

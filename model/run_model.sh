@@ -1,10 +1,11 @@
 #!/bin/bash
 # Build and run one Murphi model, or a copy with changed constants.
 #
-#   run_model.sh MODEL.m NAME pass [CONST=VALUE ...]
+#   run_model.sh MODEL.m NAME pass [CONST=VALUE ...] [unreached:COVER ...]
 #   run_model.sh MODEL.m NAME fail "expected message" [CONST=VALUE ...]
 #
-# "pass" needs a finished search with no error and every cover hit. "fail"
+# "pass" needs a finished search with no error and every cover hit, but for
+# the covers named as unreached, which a cut-down copy cannot reach. "fail"
 # needs the search to stop on the expected message, which shows that the
 # model catches the broken rule. Anything else, a time-out included, fails.
 
@@ -26,7 +27,7 @@ fi
 build=${MODEL_BUILD:-build/model}
 rumur=${RUMUR:-rumur}
 cc=${MODEL_CC:-gcc}
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-1}
 limit=${MODEL_TIMEOUT:-300}
 
 fail() {
@@ -42,7 +43,15 @@ mkdir -p "$build" || fail "cannot make $build"
 # constants of the copy
 source_file=$build/$name.m
 cp "$model" "$source_file" || fail "cannot copy $model"
+unreached=()
 for setting in "$@"; do
+  if [ "${setting#unreached:}" != "$setting" ]; then
+    [ "$expect" = pass ] || fail "unreached covers apply to pass runs only"
+    cover=${setting#unreached:}
+    grep -q -F "cover \"$cover\"" "$source_file" || fail "no cover '$cover' in $model"
+    unreached+=("$cover")
+    continue
+  fi
   const=${setting%%=*}
   value=${setting#*=}
   matches=$(grep -c -E "^  $const: [^;]*;" "$source_file")
@@ -69,11 +78,21 @@ states=$(grep -E "^[[:space:]]+[0-9]+ states, [0-9]+ rules fired" "$log" | awk '
 
 if [ "$expect" = pass ]; then
   missed=$(grep -E "cover .* not hit" "$log")
+  for cover in "${unreached[@]}"; do
+    missed=$(printf '%s\n' "$missed" | grep -v -F "cover \"$cover\" not hit")
+  done
   [ -z "$missed" ] || fail "case not reached: $missed"
-  [ $status -eq 0 ] || fail "verifier exit status $status, see $log"
-  grep -q "No error found" "$log" || fail "no 'No error found' in $log"
+  errors=$(grep -E "^[[:space:]]+[0-9]+ error\(s\) found" "$log" | awk '{print $1}')
+  if [ ${#unreached[@]} -eq 0 ]; then
+    [ $status -eq 0 ] || fail "verifier exit status $status, see $log"
+    grep -q "No error found" "$log" || fail "no 'No error found' in $log"
+  else
+    # the verifier counts each cover not hit as an error
+    [ "${errors:-0}" = "${#unreached[@]}" ] || fail "errors other than the unreached covers, see $log"
+    grep -q -E "^(Error|Assertion|Invariant)|failed" "$log" && fail "a check failed, see $log"
+  fi
   covers=$(grep -c -E "cover .* hit [0-9]+ times" "$log")
-  echo "$name: pass, $states states, $seconds s, $covers covers hit"
+  echo "$name: pass, $states states, $seconds s, $covers covers hit, ${#unreached[@]} not reachable in this copy"
 else
   [ $status -ne 0 ] || fail "the model did not catch the change (exit 0)"
   grep -q -F "$message" "$log" || fail "stopped without '$message', see $log"
