@@ -22,6 +22,7 @@ WALKER_COVERS := \
   "unreached:re-issue finds its way taken" \
   "unreached:two re-issues back to back" \
   "unreached:retire completes with a re-issue's writes" \
+  "unreached:retire completes with the second of two back-to-back re-issues" \
   "unreached:set op issues while a re-issue is in flight" \
   "unreached:retire joins during a burst of re-issues" \
   "unreached:retire joins as a set op issues"
@@ -54,9 +55,18 @@ model-broken:
 	$(MODEL_RUN) $(MODEL_DIR)/ptm_pipeline.m pipeline_reissue_lowest fail \
 	  "retire completes while lines of the tag remain" \
 	  REISSUE_NAMED_WAY=false
-	$(MODEL_RUN) $(MODEL_DIR)/ptm_pipeline.m pipeline_pointer_at_set_op fail \
+	$(MODEL_RUN) $(MODEL_DIR)/ptm_pipeline.m pipeline_pointer_at_decision fail \
 	  "retire completes while lines of the tag remain" \
 	  POINTER_AT_LAST_REISSUE=false
+	$(MODEL_RUN) $(MODEL_DIR)/ptm_pipeline.m pipeline_pointer_at_set_op fail \
+	  "retire completes while lines of the tag remain" \
+	  POINTER_AT_LAST_REISSUE=false POINTER_AT_SET_OP_ISSUE=true
+	$(MODEL_RUN) $(MODEL_DIR)/ptm_pipeline.m pipeline_clear_at_move fail \
+	  "retire completes while lines of the tag remain" \
+	  CLEAR_AT_COMPLETION=false
+	$(MODEL_RUN) $(MODEL_DIR)/ptm_pipeline.m pipeline_done_unstarted fail \
+	  "retire completes while lines of the tag remain" \
+	  DONE_NEEDS_STARTED=false
 	$(MODEL_RUN) $(MODEL_DIR)/ptm_pipeline.m pipeline_start_pointer fail \
 	  "retire completes while lines of the tag remain" \
 	  START_AT_FIRST_SET_OP=false

@@ -20,8 +20,11 @@ const
   WALK_READ_MODIFY_WRITE: true;
   WALK_TAGS_AT_EDGE_6: true;
   REISSUE_NAMED_WAY: true;
-  POINTER_AT_LAST_REISSUE: true;
+  POINTER_AT_LAST_REISSUE: true;   -- otherwise at the set op's edge 7
+  POINTER_AT_SET_OP_ISSUE: false;  -- or, with this, at the set op's issue
   START_AT_FIRST_SET_OP: true;
+  DONE_NEEDS_STARTED: true;
+  CLEAR_AT_COMPLETION: true;       -- otherwise the bits clear when the tag is done
   COMPLETE_WITH_LAST_WRITE: true;
 
   -- off for the runs that show what a broken rule leads to
@@ -139,7 +142,7 @@ var
   -- counters and walker
   line_count: count_t;
   retiring: tag_bits_t;
-  start_known: tag_bits_t;
+  start_known: tag_bits_t; -- the started bits
   start_set: array [tag_t] of set_t;
   advances: array [tag_t] of 0..NUM_SETS;
   walk_set: set_t;         -- the set pointer
@@ -558,6 +561,27 @@ begin
   endif;
 end;
 
+-- A start set is read only while its started bit is set, so the model drops
+-- it otherwise. The bank keeps it, and reset makes it 0, which matters only
+-- to a done test that ignores the started bit.
+
+procedure forget_start(u: tag_t);
+begin
+  if DONE_NEEDS_STARTED then
+    undefine start_set[u];
+  elsif isundefined(start_set[u]) then
+    start_set[u] := 0;
+  endif;
+end;
+
+procedure clear_bits(u: tag_t);
+begin
+  retiring[u] := false;
+  start_known[u] := false;
+  forget_start(u);
+  advances[u] := 0;
+end;
+
 -- retire completion, at the edge 8 of the last op of the set before the start
 
 procedure complete(u: tag_t);
@@ -567,10 +591,9 @@ begin
   assert forall s: set_t do forall w: way_t do
     array_dirty[s][w].present -> spec_word[s][w].valid
   endforall endforall "retire completes before its last writeback";
-  retiring[u] := false;
-  start_known[u] := false;
-  undefine start_set[u];
-  advances[u] := 0;
+  if CLEAR_AT_COMPLETION | !COMPLETE_WITH_LAST_WRITE then
+    clear_bits(u);
+  endif;
 end;
 
 -- the pointer moves on; a retiring tag whose start it reaches again is done,
@@ -580,12 +603,17 @@ procedure advance_pointer(var completes: tag_bits_t);
 begin
   walk_set := (walk_set + 1) % NUM_SETS;
   for u: tag_t do
-    if retiring[u] & start_known[u] then
-      assert advances[u] < NUM_SETS "retire walk passes its start set";
-      advances[u] := advances[u] + 1;
+    if retiring[u] & (start_known[u] | !DONE_NEEDS_STARTED) then
+      if start_known[u] then
+        assert advances[u] < NUM_SETS "retire walk passes its start set";
+        advances[u] := advances[u] + 1;
+      endif;
       if start_set[u] = walk_set then
         if COMPLETE_WITH_LAST_WRITE then
           completes[u] := true;
+          if !CLEAR_AT_COMPLETION then
+            clear_bits(u);
+          endif;
         else
           complete(u);
         endif;
@@ -695,8 +723,13 @@ begin
       if any_claim(claimed) then
         claims := claimed;
         claim_set := compared.set;
-      elsif POINTER_AT_LAST_REISSUE then
-        assert compared.set = walk_set "set op on a set the walker has left";
+      endif;
+      if POINTER_AT_LAST_REISSUE then
+        if !any_claim(claimed) then
+          assert compared.set = walk_set "set op on a set the walker has left";
+          advance_pointer(r.completes);
+        endif;
+      elsif !POINTER_AT_SET_OP_ISSUE then
         advance_pointer(r.completes);
       endif;
 
@@ -788,6 +821,8 @@ begin
         if POINTER_AT_LAST_REISSUE then
           advance_pointer(op.completes);
           cover "retire completes with a re-issue's writes" any_of(op.completes);
+          cover "retire completes with the second of two back-to-back re-issues"
+            any_of(op.completes) & is_kind(compared, OP_REISSUE);
         endif;
       endif;
     elsif any_of(old_retiring) & !set_op_busy & !lookup_offered then
@@ -800,7 +835,7 @@ begin
         op.completes[u] := false;
       endfor;
       cover "set op issues while a re-issue is in flight" reissue_busy;
-      if !POINTER_AT_LAST_REISSUE then
+      if !POINTER_AT_LAST_REISSUE & POINTER_AT_SET_OP_ISSUE then
         advance_pointer(op.completes);
       endif;
     elsif lookup_offered then
@@ -933,6 +968,7 @@ begin
     retiring[t] := false;
     start_known[t] := false;
     undefine start_set[t];
+    forget_start(t);
     advances[t] := 0;
   endfor;
   walk_set := 0;
