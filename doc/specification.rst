@@ -465,26 +465,37 @@ The ordering rules of the tag state are checked with two small Murphi models
 (``make model``). The message model has two links, the map and mask writes,
 retires, lookups, one bank queue, the walker and retire completion, with two
 tags, one bank, two sets and two ways. The pipeline model follows the bank
-cycle by cycle with its forwarding, slots, walker and lane order. Both check
-that a line has one owner, that counts equal lines, that a writeback
-precedes any refill of its way, that every retire completes with no line of
-its tag left, and that nothing deadlocks.
+cycle by cycle with its forwarding, slots, set ops, claims, back-to-back
+re-issues and lane order. It has two tags and two sets of three ways in one
+SRAM word, so a set op can claim two ways, a lookup in flight can fill the
+way that it freed, and a retire can join between the two re-issues. Both
+models check that a line has one owner, that counts equal lines, that a
+writeback precedes any refill of its way, that every retire completes with
+no line of its tag left, and that nothing deadlocks. The pipeline model also
+checks that a completion leaves no earlier than the writes of its set's
+last op.
 
-Neither model finds an error in the design as specified, and each of seven
-rules changed on purpose (the refused mask write, the start set of a joining
-retire, forwarding of the op one ahead, two edges of age history, the full
-read-modify-write of every walk step, the walk step's own view of the
-retiring tags, and the start at the walker's set after the join) is caught.
-The messages model reached 8,960,980 states in 125 s and the pipeline model
-4,046,661 states in 165 s (``make model``, on this project's first run of
-it). To stay within five minutes both leave out limits, parity, counter
-reads, lane credits and the walker's one slot in four; the messages model
+Neither model finds an error in the walker rule as specified above, and
+each of these rules, changed on purpose, is caught: the refused mask write,
+the start at the first set op that sees the tag (in both models), forwarding
+of the op one ahead, two edges of age history, the full read-modify-write of
+every walk op, the retiring bits taken at edge 6, a re-issue that writes
+back its own way and not the lowest dirty one, the pointer's move at the
+last re-issue's issue (moved at the set op's issue or decision instead), the
+retiring and started bits clearing with the completion, the started bit in
+the done test, and the completion at the edge 8 of the set's last op. In
+``make model`` at commit ``7af25e7``, on one thread, the message model
+reached 9,555,440 states in 238 s and the pipeline model 1,249,310 states in
+141 s, with 193,501 states in 18 s for its copy that checks the ages.
+
+To stay within five minutes both models leave out limits, parity, counter
+reads, lane credits and the walker's one slot in four. The message model
 also leaves out partial masks (so no eviction) and the other seven banks,
-and the pipeline model sends lookups to one set only and leaves out the bank
-queue. The models take the retiring tags at a walk step's edge 7 and start a
-joining retire at the walker's set after the join edge; the RTL takes them at
-edge 6 and records the start one edge after the join, which covers the same
-walk steps. The models' own notes give their sizes, decisions and the cases
+and it lets any number of lookups in between a set op and its re-issues. The
+pipeline model sends lookups to one set only and leaves out the bank queue,
+the lookups of a retiring tag and writes with a one-way mask. It checks the
+ages in a separate copy with two ways and no retires, since only lookups
+write them. The models' own notes give their sizes, decisions and the cases
 they suggest for the bench.
 
 Clocking
