@@ -22,18 +22,32 @@ ptm_bank,bench_bank_lookups_per_cycle,1
 ptm_bank,bench_bank_miss_lookups_per_cycle,0.5
 ptm_bank,bench_ingress_lookups_per_cycle,2
 ptm_bank,bench_ingress_to_lane_cycles,9
-ptm_bank,bench_retire_walk_cycles,966
-ptm_bank,bench_retire_walk_total_cycles,1006
-ptm_bank,cell_area_um2,3409.3
+ptm_bank,bench_retire_walk_cycles,2061
+ptm_bank,bench_retire_walk_saturated_dirty16_cycles,2059
+ptm_bank,bench_retire_walk_saturated_dirty16_total_cycles,9709
+ptm_bank,bench_retire_walk_saturated_dirty1_cycles,2057
+ptm_bank,bench_retire_walk_saturated_dirty1_total_cycles,2057
+ptm_bank,bench_retire_walk_saturated_dirty2_cycles,2061
+ptm_bank,bench_retire_walk_saturated_dirty2_total_cycles,2573
+ptm_bank,bench_retire_walk_saturated_dirty3_cycles,2060
+ptm_bank,bench_retire_walk_saturated_dirty3_total_cycles,3084
+ptm_bank,bench_retire_walk_saturated_dirty4_cycles,2059
+ptm_bank,bench_retire_walk_saturated_dirty4_total_cycles,3595
+ptm_bank,bench_retire_walk_saturated_dirty8_cycles,2061
+ptm_bank,bench_retire_walk_saturated_dirty8_total_cycles,5645
+ptm_bank,bench_retire_walk_total_cycles,2573
+ptm_bank,bench_retire_walk_uniform_cycles,900
+ptm_bank,bench_retire_walk_uniform_total_cycles,954
+ptm_bank,cell_area_um2,3271.26
 ptm_bank,core_area_um2,17524.7
 ptm_bank,die_area_um2,17813.1
 ptm_bank,excepted_endpoints,8
 ptm_bank,exceptions,8
-ptm_bank,hold_slack_ns,0.011269
+ptm_bank,hold_slack_ns,0.013277
 ptm_bank,max_delays_ns,0.4
 ptm_bank,period_ns,1.176
-ptm_bank,power_mw,35.27
-ptm_bank,setup_slack_ns,0.071561
-ptm_bank,synth_cells,17507
-ptm_bank,timed_endpoints,19130
-ptm_bank,wire_length_um,221296
+ptm_bank,power_mw,35.4484
+ptm_bank,setup_slack_ns,0.097859
+ptm_bank,synth_cells,17714
+ptm_bank,timed_endpoints,19446
+ptm_bank,wire_length_um,207027
