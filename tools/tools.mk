@@ -40,6 +40,11 @@ export LAYOUT_SETTINGS
 ROUTED_REPAIR := tools/routed_repair.tcl
 export ROUTED_REPAIR
 
+# The layout tool's own options of detailed routing, which the flow's routing
+# stages add to their calls
+DETAILED_ROUTE_OPTIONS := tools/route_options.tcl
+export DETAILED_ROUTE_OPTIONS
+
 # Pictures
 # The layout tool draws none; OpenROAD draws them from a DEF.
 VIEWER := openroad
