@@ -31,7 +31,7 @@ endif
 BANK_LEF ?= $(TOP_LAYOUT)/placeholder/ptm_bank.lef
 BANK_LIB ?= $(TOP_LAYOUT)/placeholder/ptm_bank.lib
 
-TOP_FLOW := flow/top_settings.tcl flow/top_procs.tcl $(LAYOUT_SETTINGS)
+TOP_FLOW := flow/top_settings.tcl flow/top_procs.tcl $(LAYOUT_SETTINGS) $(DETAILED_ROUTE_OPTIONS)
 TOP_VIEWS := $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB) $(PLL_LEF) $(PLL_SLOW_LIB)
 # The stages from the clock tree on time the fast and typical corners too.
 TOP_CORNER_VIEWS := $(foreach corner,tt ff,$(BANK_LIB:_ss.lib=_$(corner).lib) views/ptm_pll_$(corner).lib)

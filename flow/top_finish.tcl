@@ -15,7 +15,8 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] route_bottom_layer route_top_layer
 file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/finish_route_drc.rpt \
+source $::env(DETAILED_ROUTE_OPTIONS)
+detailed_route {*}$detailed_route_options -output_drc $build_dir/reports/finish_route_drc.rpt \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 set violations [detailed_route_num_drvs]
 puts "finish: $violations routing violations, see $build_dir/reports/finish_route_drc.rpt"

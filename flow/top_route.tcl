@@ -105,15 +105,17 @@ if {$worst_setup < $route_gate_setup_slack || [worst_slack -min] < $route_gate_h
 }
 
 # Detailed route
+# The layout tool's own options of detailed routing come from its hook.
 write_db $build_dir/route_global.odb
 lassign [split $signal_layers -] route_bottom_layer route_top_layer
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+source $::env(DETAILED_ROUTE_OPTIONS)
+detailed_route {*}$detailed_route_options -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
 # A further call goes on from the wires that are there, while the count falls.
 for {set call 2} {$violations > 0 && $call <= $route_calls} {incr call} {
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  detailed_route {*}$detailed_route_options -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
   set before $violations
   set violations [detailed_route_num_drvs]

@@ -19,9 +19,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 lassign [split $signal_layers -] route_bottom_layer route_top_layer
 set reports $build_dir/reports
+source $::env(DETAILED_ROUTE_OPTIONS)
 proc route_again {file} {
-  global route_bottom_layer route_top_layer
-  detailed_route -output_drc $file -bottom_routing_layer $route_bottom_layer \
+  global route_bottom_layer route_top_layer detailed_route_options
+  detailed_route {*}$detailed_route_options -output_drc $file -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
   return [detailed_route_num_drvs]
 }
