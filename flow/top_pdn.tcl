@@ -26,30 +26,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PLL
 
 # Core grid
 # M7 straps reach the top's rows and the banks' M6 pins; M8 and M9 carry the
-# current from the bumps. The die's M7 pattern puts one VDD and one VSS strap
-# into the spine, both in its east half, and the west ends of the spine's
-# rows drew the worst drop of the top from them; a second pair in the west
-# half feeds those ends. Vias from M2 and M6 to M7 and from M8 to M9 use
-# wider cut pitches than pdngen's own, which break the V6 and V8 spacing
-# rules.
+# current from the bumps. Vias from M2 and M6 to M7 and from M8 to M9 use wider cut
+# pitches than pdngen's own, which break the V6 and V8 spacing rules.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
   -offset [expr {$m7_strap_pitch / 4}] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
-  -offset [expr {$m8_strap_pitch / 4}] -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
-  -nets {VDD VSS}
+  -offset [expr {$m8_strap_pitch / 4}] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
-  -offset [expr {$m9_strap_pitch / 4}] -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \
-  -nets {VDD VSS}
-set banks [instances_of $bank_master]
-set spine_x0 [dbu_to_um [[[lindex $banks 0] getBBox] xMax]]
-set spine_x1 [dbu_to_um [[[lindex $banks 1] getBBox] xMin]]
-foreach {net offset} $spine_pair {
-  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -offset [expr {$spine_x0 + $offset}] \
-    -number_of_straps 1 -pitch $m7_strap_pitch -nets $net
-}
+  -offset [expr {$m9_strap_pitch / 4}] -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
@@ -66,16 +53,15 @@ pdngen -dont_add_pins
 # pdngen joins every M2 rail to every M7 strap it crosses with a stack of
 # vias, whose pads on M3 to M6 shut the vertical tracks under the strap in
 # each row. Where the spine meets a channel or a strip, every wire into a
-# bank row's pins passes, so the stacks of the die's pattern in the channels
-# go; the rails there take their supply from the spine pair and from the
-# stacks further along the channel. In the strips above and below the banks
-# the rows within the stack clearance of the banks' edge lose them too. The
-# short rows in the spine keep theirs.
+# bank row's pins passes, so the stacks in the channels go; the rails there
+# take their supply from the stacks further along the channel. In the strips
+# above and below the banks the rows within the stack clearance of the
+# banks' edge lose them too. The short rows of the clock tree in the spine
+# keep theirs.
 set block [ord::get_db_block]
-set pair_columns [lmap {net offset} $spine_pair {um_to_dbu [expr {$spine_x0 + $offset}]}]
-set pair_half_width [um_to_dbu [expr {$m7_strap_width / 2}]]
-set spine_x0 [um_to_dbu $spine_x0]
-set spine_x1 [um_to_dbu $spine_x1]
+set banks [instances_of $bank_master]
+set spine_x0 [[[lindex $banks 0] getBBox] xMax]
+set spine_x1 [[[lindex $banks 1] getBBox] xMin]
 set stack_layers {M3 M4 M5 M6}
 set banks_y0 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMin}]] 0]
 set banks_y1 [lindex [lsort -integer [lmap bank $banks {[$bank getBBox] yMax}]] end]
@@ -93,13 +79,6 @@ foreach net {VDD VSS} {
     foreach box [$swire getWires] {
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
       if {$centre < $spine_x0 || $centre > $spine_x1} continue
-      set in_pair 0
-      foreach column $pair_columns {
-        if {abs($centre - $column) <= $pair_half_width} {
-          set in_pair 1
-        }
-      }
-      if {$in_pair} continue
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set in_wide_row 0
       foreach span $wide_rows {

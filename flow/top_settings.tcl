@@ -50,20 +50,16 @@ set pin_sides {
 }
 
 # Power grid
-# M8 and M9 carry only the supply, so their pitch costs no routing.
 set rail_width 0.018
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
-set m8_strap_pitch 6.0
+set m8_strap_pitch 12.0
 set m9_strap_width 1.6
-set m9_strap_pitch 6.0
-# The spine's second pair of M7 straps, each net's centre from the spine's
-# west edge; they keep their stacks at the spine's ends
-set spine_pair {VDD 2.2 VSS 4.0}
+set m9_strap_pitch 12.0
 # Rows of the spine's ends in the strips above and below the banks within
-# this distance of the banks' edge lose the via stacks of the die's pattern,
-# as do all in the channels. With the strips' stacks kept beyond 4 um,
+# this distance of the banks' edge lose their via stacks, as do all in the
+# channels. With the strips' stacks kept beyond 4 um,
 # global routing overflowed at the spine's mouth under row 0; without them
 # the ground at the spine's ends drops 20 mV.
 set stack_clearance 100.0
