@@ -686,6 +686,11 @@ legally placed bank 53.8% and the routed bank 54.8% (record "Bank: clock
 tree, scan order and hold buffers"). The walker's RTL change added about
 200 cells, and in the frozen outline the floorplan reports 53.2%.
 
+.. image:: images/ptm_bank.png
+   :width: 320
+   :alt: routed ptm_bank
+
+The routed bank above is drawn by ``make doc-images`` from its final DEF.
 The four tag SRAMs stand upright side by side along the outer edge, with
 their pins facing the spine and a logic channel on the pin side of each for
 its compare logic. The age SRAMs sit next to the victim logic, and the
