@@ -117,9 +117,10 @@ set spine_vertical_layers {M1 M3 M5 M7}
 set spine_middle {0.5 0.8}
 set spine_adjustment 0.5
 set mouth_depth 3.5
+set mouth_overlap 1.0
 set mouth_adjustment 0.4
 set row0_spine_m7_adjustment 0.7
-set route_calls 5
+set route_calls 8
 # Detailed routing starts only from global routes whose worst slacks at the
 # slow and fast corners are above the gate values.
 set route_congestion_iterations 100
