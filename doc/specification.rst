@@ -764,7 +764,7 @@ Power and IR
 
 The bank grid uses M1 and M2 rails with M5 and M6 straps, and the bank's
 supply pins are on M6. The top grid uses M8 and M9 straps, 1.6 um wide on a
-6 um pitch, fed from a bump array on a 50 um pitch for each core net, and
+12 um pitch, fed from a bump array on a 50 um pitch for each core net, and
 reaches the banks and the spine cells through M7 straps on a 10.8 um pitch.
 The two nets share their bump rows, 50 um apart, and alternate along them
 25 um apart, with the pattern centred on the die, so that each net reaches
@@ -775,13 +775,14 @@ stripes, which the grid joins to the core ground on M9 and M8.
 The rows in the spine are only 10 um long, and their rails are 18 nm wide,
 so a cell at the far end of a rail from its strap sees most of the drop.
 The M7 pattern puts one VDD and one VSS strap into the spine's east half,
-and a second pair stands 2.2 and 4.0 um from the spine's west edge, so that
-every rail in the spine is within 3.7 um of a strap of its net. Where the
-spine meets a channel or a strip, the stacks of vias from the rails to the
-pattern's straps are left out to keep the vertical tracks open, and the
-second pair keeps its stacks there to feed the rows. The stacks from M2 to
-M7 and the vias from M6 to M7 use a cut pitch of 0.078 um, and the vias
-from M8 to M9 one of 0.114 um, since the kit's via spacing rules need them.
+6.3 and 9.9 um from the rows' west ends. Where the spine meets a channel or
+a strip, the stacks of vias from the rails to the straps in the spine are
+left out to keep the vertical tracks open, which also holds for the VSS
+strap on the spine's west edge. The rows there draw VDD from the straps at
+142.8 and 164.7 um and VSS from those at 135.9 and 168.3 um. The stacks
+from M2 to M7 and the vias from M6 to M7 use a cut pitch of 0.078 um, and
+the vias from M8 to M9 one of 0.114 um, since the kit's via spacing rules
+need them.
 
 Static IR drop may reach 2% on each rail, core and PLL supplies. Because the
 drops of the two levels add, we share it out as 0.5% inside a bank (3.5 mV
