@@ -168,3 +168,101 @@ Open and unchecked
 * The flow's estimate still draws the PLL's current from one point, so it
   reads 9.72 mV on VSS and 14.41 mV on ``VDD_PLL`` at the PLL where
   sign-off reads 0.006 mV on ``VDD_PLL``.
+
+Feeding the spine's mouths
+--------------------------
+
+The spine pair of ``6c0924f`` was taken back, so the grid is again the
+die's M7 pattern on a 10.8 um pitch with M8 and M9 at 12 um (commit
+``58d6143``). Its straps in the spine, VDD at 153.9 um and VSS at 157.5 um,
+keep their stacks in the spine's short rows and lose them in the channels'
+and strips' rows. So does the VSS strap at 146.7 um, whose centre lies
+0.09 um inside the spine's west edge. A row of a channel or strip that
+crosses the spine therefore draws VSS from the straps at 135.9 and 168.3
+um, 32.4 um apart, and VDD from those at 142.8 and 164.7 um.
+
+We compared grids with the flow's estimate (banks at 25 mW, PLL at 4 mW,
+0.63 V, fed from the bumps' pads) on the database after the clock tree and
+the shift mode's hold repair, which has the repeaters and clock buffers
+that sit in the mouths. Same inputs gave the same placement twice, but
+every grid change below, the M8 and M9 pitch alone included, gave a
+placement of its own. Figures are the worst cell, in mV:
+
+================================================ ====== ====== ==========================
+Grid                                             VDD    VSS    Route (4 threads)
+================================================ ====== ====== ==========================
+``58d6143``                                      11.22  20.96  see below
+same, VSS strap at 146.7 um keeps its stacks     12.47  24.29  not run
+same, M8 and M9 at 6 um                          8.32   17.84  not run
+pattern 0.7 um west (offset 2.0 um)              11.77  10.80  not run
+same, M8 and M9 at 6 um                          10.37  8.84   315 violations after the
+                                                               first call, 101 in the
+                                                               second, stopped
+``58d6143`` with a VSS strap at 146.0 um that    8.21   8.95   666 violations after the
+keeps its stacks, M8 and M9 at 6 um                            first and second calls
+================================================ ====== ====== ==========================
+
+The worst places of ``58d6143`` are all in the mouths, VSS from 17.7 mV
+(first channel) to 21.0 mV (head strip), while the spine's short rows read
+4.95 mV. Along a channel row the drop rises from the stack of the nearest
+kept strap to the middle of the gap: with the pattern moved west, 4.5 mV at
+the VSS strap at 146.0 um and 10.8 mV at 158.9 um in the row at 401.2 um.
+As long as the spine's own straps lose their stacks in the mouths, each net
+has a gap of at least 21.6 um there, and the estimate stays near 10 mV on
+the worse net even with M8 and M9 at 6 um.
+
+The spine's short rows are not safe either. The placement of the second
+row in the table filled the row at 378.0 um with repeaters, and its VSS rail
+fell from 4.9 mV at the stack at 157.5 um to 23.7 mV at its west end, 9.9
+um away. The pattern's pitch is longer than the rows, so one net always has
+a single strap in them, and a rail fed from one end only.
+
+Global routing passed on both grids that were routed, and detailed routing
+failed on both. On the pattern moved west, the 101 violations of the second
+call lay across the mouths, 4 of them on the column of the VSS strap at
+146.0 um. On the last grid the report lists 639 of the 666: 250 in the head
+strip's mouth, 192 in the channels, 144 beside the banks and 53 in the
+south strip, and 105 of all these lie on the new strap's column (x from
+145.5 to 146.5 um), next to the strap at 146.7 um. Neither came near the
+ten that the route stage hands on to the ECO stage.
+
+The grid of ``58d6143``, which had routed with 3 violations in the route
+stage, left 85 in this worktree, after the first call (442 s) and the
+second alike: 30 in the second channel's mouth, 28 in the head strip's, 24
+in the spine beside the banks and 3 in the third channel's. Two builds of
+its placement here matched each other. Another layout run with 8 threads
+shared the machine during all the routes above, and the router's calls work
+within a time cap, so the count of one route is not repeatable from its
+inputs alone, and the grids above may deserve a second route.
+
+Sign-off's ir check ran on the routed database of this last route, written
+out as the final DEF, with the feed points written again from its grid
+(M9 at 12 um, 321 for VDD and 288 for VSS, in place of the 639 and 645 left
+over from the 6 um grid). The layout has had no ECO or finish stage:
+
+============ ================ =========================================
+Net          Drop             Worst place
+============ ================ =========================================
+VDD          1.17% (8.16 mV)  ``clock_group_head`` (152.12, 534.33)
+VSS          2.07% (14.5 mV)  ``clock_group_channel0`` (144.72, 404.46)
+``VDD_PLL``  0.0009%          ``u_pll``
+============ ================ =========================================
+
+The worst VSS place has moved from the spine's short rows to the channel
+next to the spine, 1.9 um west of its edge, in the gap between the VSS
+straps at 135.9 and 168.3 um. Sign-off read 2.63% on the layout of
+``a6bb7e9`` and 2.07% here, on another placement, so the grid as it stands
+does not pass the check, and the VSS row stays pending.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* No grid that feeds the mouths has routed. The two tried left 101 and 666
+  violations, and ``58d6143`` itself left 85 in the same conditions, so
+  repeat routes are needed before a grid is judged unroutable.
+* The estimates of the table rest on each grid's own placement before
+  routing, and sign-off's ir check needs a routed layout (on a placed DEF
+  its extraction finds no routed net), so no grid of the table but the first
+  has a sign-off figure.
+* The ir figures above come from the route stage's database, without the
+  ECO and finish stages, and no other sign-off check ran on it.
