@@ -254,6 +254,24 @@ straps at 135.9 and 168.3 um. Sign-off read 2.63% on the layout of
 ``a6bb7e9`` and 2.07% here, on another placement, so the grid as it stands
 does not pass the check, and the VSS row stays pending.
 
+The last grid of the table (a VSS strap at 146.0 um with its stacks, M8 and
+M9 at 6 um) was routed a second time, to 666 violations again, and
+sign-off's ir check ran on that route stage's database with its own feed
+points (639 for VDD, 645 for VSS). It passes every net, and reports that
+nothing fails under the pending VSS row:
+
+============ ================ =========================================
+Net          Drop             Worst place
+============ ================ =========================================
+VDD          0.90% (6.28 mV)  ``rebuffer126`` (153.23, 581.85)
+VSS          1.19% (8.32 mV)  ``rebuffer6048`` (148.23, 244.62)
+``VDD_PLL``  0.0009%          ``u_pll``
+============ ================ =========================================
+
+Its worst VSS place is back at a spine row's west end, 9.3 um from the
+strap at 157.5 um, with 2.2 mV in hand. The grid stays that of
+``58d6143`` until one that feeds the mouths also routes.
+
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
@@ -261,8 +279,8 @@ Open and unchecked
   violations, and ``58d6143`` itself left 85 in the same conditions, so
   repeat routes are needed before a grid is judged unroutable.
 * The estimates of the table rest on each grid's own placement before
-  routing, and sign-off's ir check needs a routed layout (on a placed DEF
-  its extraction finds no routed net), so no grid of the table but the first
-  has a sign-off figure.
+  routing. Sign-off's ir check needs a routed layout (on a placed DEF its
+  extraction finds no routed net), so only the first and the last grid have
+  a sign-off figure.
 * The ir figures above come from the route stage's database, without the
   ECO and finish stages, and no other sign-off check ran on it.
