@@ -686,6 +686,11 @@ legally placed bank 53.8% and the routed bank 54.8% (record "Bank: clock
 tree, scan order and hold buffers"). The walker's RTL change added about
 200 cells, and in the frozen outline the floorplan reports 53.2%.
 
+.. image:: images/ptm_bank.png
+   :width: 320
+   :alt: routed ptm_bank
+
+The routed bank above is drawn by ``make doc-images`` from its final DEF.
 The four tag SRAMs stand upright side by side along the outer edge, with
 their pins facing the spine and a logic channel on the pin side of each for
 its compare logic. The age SRAMs sit next to the victim logic, and the
@@ -779,7 +784,10 @@ The M7 pattern puts one VDD and one VSS strap into the spine's east half,
 a strip, the stacks of vias from the rails to the straps in the spine are
 left out to keep the vertical tracks open, which also holds for the VSS
 strap on the spine's west edge. The rows there draw VDD from the straps at
-142.8 and 164.7 um and VSS from those at 135.9 and 168.3 um. The stacks
+142.8 and 164.7 um and VSS from those at 135.9 and 168.3 um. The spine's M7
+carries the through traffic between the head and the lower bank rows, and a
+second strap pair in it made global routing fail in every placement tried
+(record "Top: the grid's via cuts and the spine's supply"). The stacks
 from M2 to M7 and the vias from M6 to M7 use a cut pitch of 0.078 um, and
 the vias from M8 to M9 one of 0.114 um, since the kit's via spacing rules
 need them.
