@@ -48,32 +48,21 @@ for {set row 0} {$row < $bank_rows} {incr row} {
   }
 }
 
-# The spine's mouths, where it meets a channel or a strip at either end of
-# a bank row, carry the row's pins out and the other rows' traffic past
-# them. Global routing filled the mouth under row 0 to some 130% of what
-# detailed routing can take, which left 50 to 90 violations there, and with
-# the walker's bank the other mouths and the banks' corners beside them
-# filled the same way; so every mouth counts for less on the lower layers,
-# from a little inside the spine to a few microns into the channel or strip.
-# M7 in the spine beside row 0 counts for less too, which sends the through
-# traffic onto M7 over the banks.
+# The mouth under row 0, where the spine meets the first channel, carries
+# the head's traffic to the three rows below and row 0's lanes into their
+# registers. Global routing filled it to some 130% of what detailed routing
+# can take, which left 50 to 90 violations there; so the mouth counts for
+# less on the lower layers, and M7 in the spine beside row 0 counts for
+# less too, which sends the through traffic onto M7 over the banks. Doing
+# the same at every mouth sent so much over the banks that M7 there filled.
 set row0 [[lindex $banks 0] getBBox]
 set row0_bottom [dbu_to_um [$row0 yMin]]
 set row0_top [dbu_to_um [$row0 yMax]]
 set spine_x0 [dbu_to_um [$row0 xMax]]
 set spine_x1 [dbu_to_um [[[lindex $banks 1] getBBox] xMin]]
-for {set row 0} {$row < $bank_rows} {incr row} {
-  set box [[lindex $banks [expr {2 * $row}]] getBBox]
-  set bottom [dbu_to_um [$box yMin]]
-  set top [dbu_to_um [$box yMax]]
-  foreach mouth [list [list [expr {$bottom - $mouth_depth}] [expr {$bottom + $mouth_overlap}]] \
-      [list [expr {$top - $mouth_overlap}] [expr {$top + $mouth_depth}]]] {
-    lassign $mouth y0 y1
-    foreach layer {M2 M3 M4 M5 M6} {
-      set_global_routing_region_adjustment [list $spine_x0 $y0 $spine_x1 $y1] -layer $layer \
-        -adjustment $mouth_adjustment
-    }
-  }
+foreach layer {M2 M3 M4 M5 M6} {
+  set_global_routing_region_adjustment [list $spine_x0 [expr {$row0_bottom - $mouth_depth}] \
+    $spine_x1 $row0_bottom] -layer $layer -adjustment $mouth_adjustment
 }
 set_global_routing_region_adjustment [list $spine_x0 [expr {$row0_bottom + 1.5}] $spine_x1 \
   [expr {$row0_top - 2.0}]] -layer M7 -adjustment $row0_spine_m7_adjustment
@@ -125,10 +114,10 @@ detailed_route {*}$detailed_route_options -output_drc $reports/route_drc.rpt -bo
   -top_routing_layer $route_top_layer -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
-# A further call goes on from the wires that are there, while the count does
-# not rise.
+# A further call goes on from the wires that are there, on the tracks and
+# without new starts, while the count does not rise.
 for {set call 2} {$violations > 0 && $call <= $route_calls} {incr call} {
-  detailed_route {*}$detailed_route_options -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -verbose 1
   set before $violations
   set violations [detailed_route_num_drvs]
@@ -139,12 +128,11 @@ report_wire_length -summary
 report_design_area
 
 # The database and DEF are written before extraction, which drops the
-# router's patches. A few violations are left to the repair stages and the
-# finish stage, whose first calls, in new sessions from the saved wires and
-# before the constraints are read, closed the last one where the calls here
-# had stopped at one.
-set route_eco_violations 10
-if {$violations > $route_eco_violations} {
+# router's patches. Violations up to the settings' count are left to the
+# repair stages and the finish stage, whose first calls, in new sessions
+# from the saved wires and before the constraints are read, closed the last
+# one where the calls here had stopped at one.
+if {$violations > $route_violations_passed} {
   write_db $build_dir/route_failed.odb
   error "route: $violations routing violations, see $reports/route_drc.rpt"
 }

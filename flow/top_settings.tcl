@@ -117,10 +117,16 @@ set spine_vertical_layers {M1 M3 M5 M7}
 set spine_middle {0.5 0.8}
 set spine_adjustment 0.5
 set mouth_depth 3.5
-set mouth_overlap 1.0
 set mouth_adjustment 0.4
 set row0_spine_m7_adjustment 0.7
 set route_calls 8
+# Violations that the route stage leaves to the repair and finish stages, and
+# those that the finish stage leaves for sign-off's routing and DRC checks to
+# judge. With the walker's bank the top does not route clean (record "Top:
+# routing with the walker's bank"), and the layout is written with what is
+# left so that sign-off reports it; the top is then not signed off.
+set route_violations_passed 50
+set routing_violations_left 50
 # Detailed routing starts only from global routes whose worst slacks at the
 # slow and fast corners are above the gate values.
 set route_congestion_iterations 100
