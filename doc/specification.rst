@@ -528,21 +528,18 @@ margin                           45 ps
 total limit                      595 ps
 ================================ ==========
 
-Inside a bank the SRAM clock pins do not join the register tree. A buffer
-beside the clock pin drives one buffer for each row of SRAMs, placed at the
-SRAM nearest the row's middle, and that drives a buffer at each SRAM's
-clock pin. The
-SRAMs are then clocked as early as the wire from the pin allows, 25 to
-30 ps ahead of the registers' mean at the slow corner and 1 to 10 ps ahead
-at the fast one, where wire counts for more of the delay. The register
-tree is built from 8x and 12x buffers, and the tree builder may copy a
-clock gate out to its leaves, so that a gated flop sees a gate in place of
-a leaf buffer. The bank's scan chains are threaded again after its tree,
-one leaf clock net after another. A chain link between two leaves would
-take their skew, and the derates on the part of the tree that they do not
-share, as a hold miss in the shift path. A trial tree at the slow corner
-checks the split before the floorplan is frozen, and the insertion check
-runs on each routed layout after it.
+Inside a bank the SRAM clock pins do not join the register tree. A root
+buffer beside the clock pin drives one buffer at each SRAM's clock pin, so
+the SRAMs are clocked as early as the wire from the pin allows. The register
+tree is built from 4x, 8x and 12x buffers, and the scan chains stay as they
+were stitched by location before it. A tree with one buffer for each row of
+SRAMs, copies of the clock gates at the leaves and chains threaded again by
+leaf clock net cut the bank's hold buffers from about 2,900 to 620, but it
+made the bank's outputs leave 12 to 20 ps later, and the top then no longer
+routed (records "Bank: clock tree, scan order and hold buffers" and "Top:
+routing with the walker's bank"), so the bank keeps the tree described
+here. A trial tree at the slow corner checks the split before the floorplan
+is frozen, and the insertion check runs on each routed layout after it.
 
 Top registers that exchange data with a bank (the request bus registers, the
 lane and credit spine registers, the response registers and the release and
