@@ -211,3 +211,31 @@ against 320 ps. Of the 170 buffers in front of flop inputs, 149 end at the
 select entries' data inputs, behind an AO32 gate, where those registers'
 leaves are among the latest at FF (125 to 140 ps). Their launching
 registers were not traced.
+
+Taken back for the top
+----------------------
+
+With the walker's RTL the bank was built with this tree and signed off
+(SIGNOFF PASS, 28 passed, figures in ``runs/signoff.csv`` at commit
+``87ccb47``), but the top then no longer routed. The bank's timing views
+gave the top later outputs than before, averaged over the pins at SS:
+
+=========================== ============= ============= =============
+Figure of the SS view       tree before   this tree     tree before,
+                            (frozen RTL)                walker's RTL
+=========================== ============= ============= =============
+lane words, clock to output 357.8 ps      377.7 ps      361.7 ps
+responses, clock to output  305.8 ps      318.1 ps      303.1 ps
+requests, setup             76.2 ps       86.4 ps       80.2 ps
+view's clock tree path      191.1 ps      206.1 ps      202.3 ps
+=========================== ============= ============= =============
+
+The top's setup repair put about 840 more repeaters into its channels and
+head strip, and its route ended with 85 to 242 violations at the spine's
+mouths (record "Top: routing with the walker's bank"). With the bank's tree
+as before and the walker's RTL, the top's route ended with 33. The bank's
+flow therefore builds its tree as before this work again, and its hold
+buffers and insertion are back near their former figures; the scan enable
+tree, the frozen outline and the further routing calls stay. A buffer
+between each flop that drives a port and its chain successor was tried on
+this tree (88 links) and took back only about 3 ps of the average.
