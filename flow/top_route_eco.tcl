@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] top_procs.tcl]
 # A session times one mode, so each mode has a stage: the functional mode
 # first, then the shift mode on its result.
 set mode $::env(TOP_ECO_MODE)
-set route_eco_violations 10
 set inputs [dict create func route.odb shift route_func.odb]
 set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC)]
 
@@ -32,7 +31,7 @@ proc route_again {file} {
 # judges the final layout.
 set violations [route_again $reports/eco_${mode}_route_drc.rpt]
 puts "eco $mode: $violations routing violations before the repair"
-if {$violations > $route_eco_violations} {
+if {$violations > $route_violations_passed} {
   write_db $build_dir/route_${mode}_failed.odb
   error "eco $mode: $violations routing violations, see $reports/eco_${mode}_route_drc.rpt"
 }
@@ -67,7 +66,7 @@ source $::env(ROUTED_REPAIR)
 # extraction, which drops the router's patches.
 set violations [detailed_route_num_drvs]
 puts "eco $mode: $violations routing violations after the repair"
-if {$violations > $route_eco_violations} {
+if {$violations > $route_violations_passed} {
   write_db $build_dir/route_${mode}_failed.odb
   error "eco $mode: $violations routing violations after the repair"
 }
