@@ -206,7 +206,16 @@ write_def $build_dir/final.def
 # Parasitics
 # The kit has one set of extraction rules, so the SPEF of every corner holds
 # the same values; each corner gets its file for the tools that ask so.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extraction keeps no parasitics from a layout with shorts; the stage
+# then writes no SPEF, and what reads one fails.
+foreach corner $spef_corners {
+  file delete -force $build_dir/coney_ptm_$corner.spef
+}
+set extracted [expr {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]}]
+if {!$extracted} {
+  puts "finish: no parasitics written and no final timing, the layout has faults ($message)"
+  exit 0
+}
 foreach corner $spef_corners {
   write_spef $build_dir/coney_ptm_$corner.spef
 }
