@@ -681,7 +681,10 @@ the hold buffers. The floorplan check holds the legally placed bank to
 53 +- 2 points. At commit ``c91d265`` the floorplan reported 53.0%, the
 legally placed bank 53.8% and the routed bank 54.8% (record "Bank: clock
 tree, scan order and hold buffers"). The walker's RTL change added about
-200 cells, and in the frozen outline the floorplan reports 53.2%.
+200 cells, and in the frozen outline the floorplan reports 53.2%. With the
+bank's clock tree as before that work (see Clocking), the legally placed
+bank reads 54.0% and the routed bank 55.5%, of which some 2,700 hold
+buffers take about 1.5 points (bank sign-off of the walker's RTL).
 
 .. image:: images/ptm_bank.png
    :width: 320
