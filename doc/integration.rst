@@ -15,7 +15,11 @@ behaviour at the ports is specified in `Coney-PTM interface
 Figures name the run that gave them, by its name in the Runs record. The
 top's layout figures come from the routed top of commit ``a6bb7e9`` (top
 route and top sign-off), the bank's from its sign-off at ``2349849``. A
-figure that no run records is marked as not measured.
+figure that no run records is marked as not measured. Release 1.0 rebuilt
+both levels from the RTL frozen at ``f1145c5``: its bank is signed off, but
+its top is not, since its route leaves shorts at the spine's mouths (top
+sign-off of the walker's RTL). The outline, pins, supplies, reset and scan
+described here are the same in both layouts.
 
 Outline and abstract
 --------------------
