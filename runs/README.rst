@@ -20,4 +20,11 @@ bank sign-off, rebuilt       ptm_bank     PASS       +71.6   0        +11.3    0
 top route, a6bb7e9           coney_ptm    routed     +69.9   0        +6.8     0         0     84%      top-route-closure
 top sign-off, a6bb7e9        coney_ptm    FAIL       +70.4   0        +6.2     n/a       30759 83.8%    top-signoff
 hand-off views, a6bb7e9      both, flat   hand-off   +39.4   n/a      +6.8     n/a       n/a   n/a      handoff-timing
+bank clock and hold c91d265  ptm_bank     sign-off   +97.2   0        +14.4    0         0     54.8%    bank-clock-hold
+bank signoff walker 87ccb47  ptm_bank     PASS       +97.9   0        +13.3    0         0     n/a      bank-clock-hold, taken back
+top scan enable e7cdc1a      coney_ptm    sign-off   +67.6   0        +6.7     0         0     n/a      top-scan-enable
+top grid laid in 6c0924f     coney_ptm    ir only    n/a     n/a      n/a      n/a       n/a   n/a      top-grid
+top routes walker's bank     coney_ptm    routed     n/a     n/a      n/a      n/a       33+   n/a      top-route-walker
+bank signoff walker 7d36e9e  ptm_bank     PASS       +71.5   0        +11.5    0         0     55.5%    bank-signoff
+top signoff walker c1c99e5   coney_ptm    FAIL       -51.8   n/a      -1.3 sh  n/a       29    83.8%    top-signoff
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
