@@ -63,3 +63,16 @@ clean checkout. ``make bank-signoff`` then gave::
 
 with the lock check passing and the figures of ``signoff.csv`` compared
 and unchanged (record, 21 of 21).
+
+Walker's RTL
+------------
+
+The bank was rebuilt from the RTL frozen at ``f1145c5`` in its frozen
+outline (146.61 by 121.50 um), first with the faster-hold clock tree
+(SIGNOFF PASS, setup +97.9 ps SS, hold +13.3 ps FF, record at ``87ccb47``)
+and, after that tree was taken back, with the tree as before (commit
+``a617eb1``): SIGNOFF PASS, 28 passed, setup +71.5 ps at SS, hold +11.5 ps
+at FF, 35.37 mW, die 17,813 um2, mutants and coverage passed, figures
+recorded at ``7d36e9e``. The walker's new cells and the frozen outline put
+the floorplan at 53.2%; the scan enable tree now reads 165.7 ps of slew on
+placement's estimate and passes the electrical check.

@@ -71,3 +71,44 @@ cell within 10 um of the PLL, the clock buffer 12.041 um from
 ``u_pll/clk_out``, routing on M1 to M7, 8 chains of the top's 5,872 scan
 flops and the banks' 32 chain ports. The bank's routed layout is at 55.3%
 utilization, over the check's band of 53 +- 2 points (placed 53.0%).
+
+Walker's RTL: the release's sign-off
+------------------------------------
+
+Both levels were rebuilt from the RTL frozen at ``f1145c5`` with the flow of
+commit ``c1c99e5``: the bank with its clock tree as before the clock and
+hold work, the top with the scan enable tree, the V6 cut pitch and the
+router's own options (records "Top: routing with the walker's bank" and
+"Bank: clock tree, scan order and hold buffers"). The top's route left 29
+violations, which the flow now passes on for sign-off to judge, and its
+finish stage wrote no parasitics. The bank's whole run gave SIGNOFF PASS
+(28 passed); the top's whole run (``signoff run signoff/coney_ptm.toml -j 8``,
+23 minutes) passed 22 checks::
+
+    FAIL  routing      3 of 12 items passed
+    FAIL  lvs          fail shorts: 23 shorts: _06065_ to net22140, ...
+    FAIL  slack        fail setup/func/SS: -0.051844 ns, in1_flit[43] to
+                       u_head.u_map.gen_match[1].writer_q[0]$_DFF_P_/D;
+                       5 of 13244 endpoints miss
+                       fail hold/shift/FF: -0.00126 ns, in0_flit[5] to
+                       u_head.u_ingress.gen_link[0].skid_flit_q[5]$_DFF_P_/D
+    FAIL  clocks       fail port_skew/func/SS/clk_core: 0.097736 ns (at most
+                       0.0588); 465 of 1043 port registers over
+    FAIL  electrical   fail slew/func/SS: worst clock_group_head/A 0.4429 ns
+                       (at most 0.32), clock_tree_node0/A 0.325 ns
+    OPEN  ir           fail drop/VSS: 2.1459 % (at most 1.5), 15 mV at
+                       load_slew27184 (147.879, 378)
+    FAIL  drc          nothing fails under the pending rows of V6.S.1-2-3
+                       and V0.M1.AUX.3 (366 of 1829 windows)
+
+The drc check failed only on those two rows, which are gone from
+``signoff/pending``; the V6 cut pitch cleared the 30,757 markers of the
+first run, and the two ``V0.M1.AUX.3`` markers did not come back in the
+windows judged. The scan enable tree's slew misses are gone. Structure,
+crossings, coverage, mutants, gatesim, power, levels and goals passed. The
+record check failed because the run was not told to record; a second run
+with ``--record`` wrote the figures to ``runs/signoff.csv``.
+
+Not traced: the late head register group behind the slew and port skew
+misses, and the setup misses on the link inputs, which the flow's own
+timing did not see, since the finish stage had no parasitics to time with.
