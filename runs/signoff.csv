@@ -3,21 +3,35 @@ coney_ptm,bench_bank_lookups_per_cycle,1
 coney_ptm,bench_bank_miss_lookups_per_cycle,0.5
 coney_ptm,bench_ingress_lookups_per_cycle,2
 coney_ptm,bench_ingress_to_lane_cycles,9
-coney_ptm,bench_retire_walk_cycles,966
-coney_ptm,bench_retire_walk_total_cycles,1006
-coney_ptm,cell_area_um2,4650.12
+coney_ptm,bench_retire_walk_cycles,2061
+coney_ptm,bench_retire_walk_saturated_dirty16_cycles,2059
+coney_ptm,bench_retire_walk_saturated_dirty16_total_cycles,9709
+coney_ptm,bench_retire_walk_saturated_dirty1_cycles,2057
+coney_ptm,bench_retire_walk_saturated_dirty1_total_cycles,2057
+coney_ptm,bench_retire_walk_saturated_dirty2_cycles,2061
+coney_ptm,bench_retire_walk_saturated_dirty2_total_cycles,2573
+coney_ptm,bench_retire_walk_saturated_dirty3_cycles,2060
+coney_ptm,bench_retire_walk_saturated_dirty3_total_cycles,3084
+coney_ptm,bench_retire_walk_saturated_dirty4_cycles,2059
+coney_ptm,bench_retire_walk_saturated_dirty4_total_cycles,3595
+coney_ptm,bench_retire_walk_saturated_dirty8_cycles,2061
+coney_ptm,bench_retire_walk_saturated_dirty8_total_cycles,5645
+coney_ptm,bench_retire_walk_total_cycles,2573
+coney_ptm,bench_retire_walk_uniform_cycles,900
+coney_ptm,bench_retire_walk_uniform_total_cycles,954
+coney_ptm,cell_area_um2,4799.3
 coney_ptm,core_area_um2,177699
 coney_ptm,die_area_um2,177699
 coney_ptm,excepted_endpoints,76
 coney_ptm,exceptions,13
-coney_ptm,hold_slack_ns,0.006247
+coney_ptm,hold_slack_ns,-0.00126
 coney_ptm,max_delays_ns,1.176
 coney_ptm,period_ns,20
-coney_ptm,power_mw,293.765
-coney_ptm,setup_slack_ns,0.070375
+coney_ptm,power_mw,294.777
+coney_ptm,setup_slack_ns,-0.051844
 coney_ptm,synth_cells,19294
 coney_ptm,timed_endpoints,27610
-coney_ptm,wire_length_um,610813
+coney_ptm,wire_length_um,624186
 ptm_bank,bench_bank_lookups_per_cycle,1
 ptm_bank,bench_bank_miss_lookups_per_cycle,0.5
 ptm_bank,bench_ingress_lookups_per_cycle,2

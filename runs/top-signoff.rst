@@ -106,8 +106,11 @@ The drc check failed only on those two rows, which are gone from
 first run, and the two ``V0.M1.AUX.3`` markers did not come back in the
 windows judged. The scan enable tree's slew misses are gone. Structure,
 crossings, coverage, mutants, gatesim, power, levels and goals passed. The
-record check failed because the run was not told to record; a second run
-with ``--record`` wrote the figures to ``runs/signoff.csv``.
+record check failed because the run was not told to record. A second run
+with ``--record`` and the updated ``signoff/pending`` (22 minutes) ended
+``SIGNOFF OPEN coney_ptm (not signed off): 23 passed; open: routing, ir,
+lvs, slack, clocks, electrical``, with drc passing, and wrote its figures
+to ``runs/signoff.csv``.
 
 Not traced: the late head register group behind the slew and port skew
 misses, and the setup misses on the link inputs, which the flow's own
