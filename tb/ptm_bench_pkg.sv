@@ -1049,7 +1049,7 @@ package ptm_bench_pkg;
           writebacks = 0;
           fill_word = -1;
           evict_word = -1;
-          foreach (lane_log_word[b][i]) begin
+          for (int i = 0; i < lane_log_word[b].size(); i++) begin
             word = lane_log_word[b][i];
             if (word[55:54] == LANE_WRITEBACK && word[46:39] == 0) begin
               if (first_writeback < 0) first_writeback = i;
@@ -1514,7 +1514,7 @@ package ptm_bench_pkg;
         last = -1;
         last_set = -1;
         count = 0;
-        foreach (lane_log_word[0][i])
+        for (int i = 0; i < lane_log_word[0].size(); i++)
           if (lane_log_word[0][i][55:54] == LANE_WRITEBACK) begin
             last = lane_log_cycle[0][i];
             last_set = lane_log_word[0][i][46:39];
@@ -1578,7 +1578,7 @@ package ptm_bench_pkg;
 
     // Cycle of bank b's first walker writeback of the set since the lane log started, or -1
     function longint first_writeback_of(int b, int set);
-      foreach (lane_log_word[b][i])
+      for (int i = 0; i < lane_log_word[b].size(); i++)
         if (lane_log_word[b][i][55:54] == LANE_WRITEBACK && lane_log_word[b][i][46:39] == set)
           return lane_log_cycle[b][i];
       return -1;
@@ -1591,7 +1591,7 @@ package ptm_bench_pkg;
       longint last [int];
       int     slots = 0;
       int     s;
-      foreach (lane_log_word[b][i]) begin
+      for (int i = 0; i < lane_log_word[b].size(); i++) begin
         if (lane_log_word[b][i][55:54] != LANE_WRITEBACK) continue;
         s = lane_log_word[b][i][46:39];
         if (last.exists(s) && lane_log_cycle[b][i] - last[s] <= 100 && lane_log_cycle[b][i] >= model.retire_accepted[tag]
@@ -1712,7 +1712,7 @@ package ptm_bench_pkg;
             offset = int'(model.retire_accepted[5] - accepted - first[b]);
             wb255 = first_writeback_of(b, 255);
             own255 = -1;
-            foreach (lane_log_word[b][i])
+            for (int i = 0; i < lane_log_word[b].size(); i++)
               if (lane_log_word[b][i][55:54] == LANE_WRITEBACK && lane_log_word[b][i][46:39] == 255
                   && lane_log_word[b][i][38:34] == 5)
                 own255 = lane_log_cycle[b][i];
