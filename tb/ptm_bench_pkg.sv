@@ -2474,6 +2474,19 @@ package ptm_bench_pkg;
       wait_quiet();
     endtask
 
+    // Every tag holds lines in every bank when rst_n falls, so each tag's line count has
+    // something to clear, and every count must read 0 after the reset
+    task counts_across_reset();
+      step("rst_n low with lines of every tag in every bank");
+      map_tags(1, NUM_TAGS - 1);
+      unmask_all();
+      for (int t = 0; t < NUM_TAGS; t++)
+        for (int b = 0; b < NUM_BANKS; b++) send(b % 2, lookup_flit(1'(t), b, 200 + t / 4, fresh_atag(), t));
+      wait_quiet();
+      pulse_reset("rst_n low with lines of every tag");
+      read_all_counts(0, NUM_TAGS - 1);
+    endtask
+
     task run_reset();
       real phase;
 
@@ -2483,6 +2496,7 @@ package ptm_bench_pkg;
       power_on();
       link_queue0.delete();
       audit_after_reset();
+      counts_across_reset();
 
       // rst_n falls in mid-traffic, once just after a core clock edge and once just before
       for (int k = 0; k < 2; k++) begin
