@@ -2609,6 +2609,41 @@ package ptm_bench_pkg;
       -> inputs_changed;
       in_reset_known = 1'b0;
       audit_after_reset();
+
+      // scan_clk stops in mid-traffic, just after a lane credit has gone in on every
+      // lane, and rst_n falls and rises before it runs again. The core leaves reset
+      // only at the second edge after the restart, so nothing in flight before the
+      // stop may reach a bank: every lane must again carry exactly its 16 credits' words.
+      step("test mode: rst_n low and high while scan_clk is stopped");
+      map_tags(1, 2);
+      gen_tags = '{1, 2};
+      gen_sets = 2;
+      gen_hit_percent = 80;
+      gen_write_percent = 20;
+      for (int b = 0; b < NUM_BANKS; b++) credit_hold[b] = 1'b1;
+      full_load(100);
+      for (int b = 0; b < NUM_BANKS; b++) credit_hold[b] = 1'b0;
+      full_load(1);
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (credit_last[b] != cycle)
+          bench_fail($sformatf("cycle %0d: lane %0d has no credit to return before the stop", cycle, b));
+      full_load(1);
+      to_dut.scan_run = 1'b0;
+      -> inputs_changed;
+      #2.0;
+      to_dut.rst_n = 1'b0;
+      -> inputs_changed;
+      reset_entered();
+      #0.1;
+      check_reset_outputs("test mode, rst_n low with scan_clk stopped");
+      #20.0;
+      to_dut.rst_n = 1'b1;
+      -> inputs_changed;
+      in_reset_known = 1'b0;
+      #20.0;
+      to_dut.scan_run = 1'b1;
+      -> inputs_changed;
+      audit_after_reset();
     endtask
 
     // ---------------------------------------------------------------------------
