@@ -34,9 +34,6 @@ $(HANDOFF_TOP)/coney_ptm.v: $(TOP_LAYOUT)/final.v
 $(HANDOFF_TOP)/coney_ptm_%.spef: $(TOP_LAYOUT)/final.odb
 	mkdir -p $(@D) && cp $(TOP_LAYOUT)/coney_ptm_$*.spef $@
 
-$(HANDOFF_TOP)/coney_ptm.%.sdc: constraints/coney_ptm.%.sdc
-	mkdir -p $(@D) && cp $< $@
-
 $(HANDOFF_TOP)/coney_ptm.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(HANDOFF_MODES),constraints/coney_ptm.$(mode).sdc)
 	mkdir -p $(@D)
 	python3 flow/handoff_budgets.py --design coney_ptm $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/coney_ptm.$(mode).sdc) \
@@ -81,13 +78,45 @@ $(HANDOFF_BANK)/ptm_bank.lef $(HANDOFF_BANK)/ptm_bank.spef $(foreach corner,$(HA
 		$(HANDOFF_BANK)/%: $(BANK_BUILD)/%
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_BANK)/ptm_bank.%.sdc: constraints/ptm_bank.%.sdc
-	mkdir -p $(@D) && cp $< $@
-
 $(HANDOFF_BANK)/ptm_bank.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(HANDOFF_MODES),constraints/ptm_bank.$(mode).sdc)
 	mkdir -p $(@D)
 	python3 flow/handoff_budgets.py --design ptm_bank $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/ptm_bank.$(mode).sdc) \
 		--section 'Coney-PTM specification, section "Timing budgets"' --out $@
+
+# Constraints
+# Each mode's constraints are read in the layout tool with the routed
+# database and the hand-off parasitics at every corner, and written back
+# whole, so that the hand-off SDC names the register from which the port
+# budgets count and sources nothing. The SRAM views are loaded at the top
+# too, where only the derates on their cells need them.
+handoff_sdc_libs = $(call own_cell_libs,$(call uc,$(1))) $(OWN_SRAM_LIBS)
+at_corner = $(strip $(subst %,$(2),$(1)))
+# $(call handoff_sdc_env,SPEF,LIBERTY), % standing for the corner
+handoff_sdc_env = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_sdc_libs,$(corner)) $(call at_corner,$(2),$(corner))" HANDOFF_SPEF_$(corner)=$(call at_corner,$(1),$(corner)))
+
+# The hand-off file is then evaluated once more in the same way, and must
+# give the same commands as the block's own constraints did.
+# $(call handoff_sdc_write,DESIGN,MODE,DATABASE,SPEF,LIBERTY,SDC,WRITTEN)
+handoff_sdc_write = $(call handoff_sdc_env,$(4),$(5)) HANDOFF_DATABASE=$(3) HANDOFF_SDC=$(6) HANDOFF_WRITTEN=$(7) \
+	HANDOFF_THREADS=$(HANDOFF_THREADS) $(call lay_out,flow/handoff_sdc.tcl) >> $(HANDOFF_LOGS)/$(1).$(2).sdc.log 2>&1 \
+	|| { tail -n 20 $(HANDOFF_LOGS)/$(1).$(2).sdc.log; exit 1; }
+
+# $(call handoff_sdc,DESIGN,MODE,DATABASE,SPEF,LIBERTY)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).sdc: $(3) $(foreach corner,$(HANDOFF_CORNERS),$(call at_corner,$(4) $(5),$(corner))) \
+		constraints/$(1).$(2).sdc flow/handoff_sdc.tcl flow/handoff_sdc.py flow/bank_common.tcl
+	mkdir -p $$(@D) $(HANDOFF_LOGS) $(HANDOFF_WORK)
+	rm -f $$@ $(HANDOFF_LOGS)/$(1).$(2).sdc.log
+	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),constraints/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).written.sdc)
+	python3 flow/handoff_sdc.py make --written $(HANDOFF_WORK)/$(1).$(2).written.sdc \
+		--constraints constraints/$(1).$(2).sdc --design $(1) --mode $(2) --out $(HANDOFF_WORK)/$(1).$(2).sdc
+	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),$(HANDOFF_WORK)/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).again.sdc)
+	python3 flow/handoff_sdc.py compare $(HANDOFF_WORK)/$(1).$(2).written.sdc $(HANDOFF_WORK)/$(1).$(2).again.sdc
+	cp $(HANDOFF_WORK)/$(1).$(2).sdc $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,coney_ptm,$(mode),$(TOP_LAYOUT)/final.odb,$(HANDOFF_TOP)/coney_ptm_%.spef,\
+	$(HANDOFF_BANK)/ptm_bank_%.lib $(HANDOFF_PLL)/ptm_pll_%.lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,ptm_bank,$(mode),$(BANK_BUILD)/final.odb,$(HANDOFF_BANK)/ptm_bank.spef,)))
 
 # PLL views, as the analog team's black box is described to the layout
 HANDOFF_PLL_VIEWS := $(addprefix $(HANDOFF_PLL)/,ptm_pll.lef $(foreach corner,$(HANDOFF_CORNERS),ptm_pll_$(corner).lib) \
