@@ -13,7 +13,8 @@ HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-views handoff-readback handoff-timing test-handoff-checks
+.PHONY: handoff handoff-views handoff-readback handoff-timing test-handoff-checks handoff-sdc-coney_ptm \
+	handoff-sdc-ptm_bank
 
 # coney_ptm views
 # The layout, netlist and parasitics are the routed top's; the GDS has the
@@ -172,6 +173,29 @@ HANDOFF_READBACK += $(HANDOFF_LOGS)/gds_$(1).txt
 endef
 $(eval $(call handoff_gds,coney_ptm,$(HANDOFF_TOP)/coney_ptm.gds,$(TOP_LAYOUT)/final.def,--child ptm_bank 8))
 $(eval $(call handoff_gds,ptm_bank,$(HANDOFF_BANK)/ptm_bank.gds,$(BANK_BUILD)/final.def,))
+
+# Each hand-off SDC in a fresh session of OpenSTA at each corner, with the
+# hand-off netlist, parasitics and timing views only
+# $(call handoff_sdc_readback,DESIGN,MODE,CORNER,NETLIST,SPEF,LIBERTY)
+define handoff_sdc_readback
+$(HANDOFF_LOGS)/readback_$(1)_$(2)_sdc_$(3).txt: $(HANDOFF)/$(1)/$(1).$(2).sdc $(4) $(5) $(6) flow/handoff_sdc_readback.tcl
+	mkdir -p $$(@D)
+	READBACK_SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc READBACK_TOP=$(1) READBACK_NETLISTS="$(strip $(4))" \
+		READBACK_SPEF=$(strip $(5)) READBACK_LIBERTY="$$(call handoff_sdc_libs,$(3)) $(strip $(6))" \
+		$(OWN_CHECKS_STA) flow/handoff_sdc_readback.tcl > $$@.log 2>&1; \
+		status=$$$$?; grep '^readback:' $$@.log; test $$$$status -eq 0 && mv $$@.log $$@
+HANDOFF_SDC_READBACK_$(1) += $(HANDOFF_LOGS)/readback_$(1)_$(2)_sdc_$(3).txt
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_readback,coney_ptm,$(mode),$(corner),\
+	$(HANDOFF_TOP)/coney_ptm.v,$(HANDOFF_TOP)/coney_ptm_$(corner).spef,\
+	$(HANDOFF_BANK)/ptm_bank_$(corner).lib $(HANDOFF_PLL)/ptm_pll_$(corner).lib))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_readback,ptm_bank,$(mode),$(corner),\
+	$(HANDOFF_BANK)/ptm_bank.v,$(HANDOFF_BANK)/ptm_bank.spef,))))
+HANDOFF_READBACK += $(HANDOFF_SDC_READBACK_coney_ptm) $(HANDOFF_SDC_READBACK_ptm_bank)
+
+# The constraints of one level and their read-back
+handoff-sdc-coney_ptm: $(HANDOFF_SDC_READBACK_coney_ptm)
+handoff-sdc-ptm_bank: $(HANDOFF_SDC_READBACK_ptm_bank)
 
 handoff-readback: $(HANDOFF_READBACK)
 
