@@ -14,7 +14,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-views handoff-readback handoff-timing test-handoff-checks handoff-sdc-coney_ptm \
-	handoff-sdc-ptm_bank
+	handoff-sdc-ptm_bank test-handoff-sdc
 
 # coney_ptm views
 # The layout, netlist and parasitics are the routed top's; the GDS has the
@@ -250,10 +250,26 @@ handoff: handoff-views handoff-readback handoff-timing
 
 # The read-back checks on the views and on broken copies of them, which
 # they must fail
+# $(call handoff_sdc_cases,DESIGN,NETLIST,SPEF,LIBERTY): the constraints'
+# cases on the functional mode at SS
+handoff_sdc_cases = --sta '$(OWN_CHECKS_STA)' --own-sdc constraints/$(1).func.sdc \
+	--handoff-sdc $(HANDOFF)/$(1)/$(1).func.sdc --written-sdc $(HANDOFF_WORK)/$(1).func.written.sdc \
+	--again-sdc $(HANDOFF_WORK)/$(1).func.again.sdc --handoff-top $(1) --handoff-netlist $(2) --handoff-spef $(3) \
+	--handoff-liberty $(call handoff_sdc_libs,ss) $(4)
+
 test-handoff-checks: $(HANDOFF_TOP)/coney_ptm.lef $(HANDOFF_TOP)/coney_ptm_shift_ss.lib $(HANDOFF_TOP)/coney_ptm.gds \
-		$(HANDOFF_TIMING)/coney_ptm/summary.txt tests/cases/handoff/bad_inputs.py
+		$(HANDOFF_TIMING)/coney_ptm/summary.txt $(HANDOFF_TOP)/coney_ptm.func.sdc $(HANDOFF_TOP)/coney_ptm.v \
+		tests/cases/handoff/bad_inputs.py
 	python3 tests/cases/handoff/bad_inputs.py --work $(HANDOFF)/tests --reader '$(call read_back,)' \
 		--tech-lef $(TECH_LEF) --lef $(HANDOFF_TOP)/coney_ptm.lef --liberty $(HANDOFF_TOP)/coney_ptm_shift_ss.lib \
 		--def $(TOP_LAYOUT)/final.def --gds $(HANDOFF_TOP)/coney_ptm.gds --other-def $(BANK_BUILD)/final.def \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds-python $(GDS_PYTHON) --sdc constraints/coney_ptm.func.sdc \
-		--reports $(HANDOFF_TIMING)/coney_ptm/func_ss
+		--reports $(HANDOFF_TIMING)/coney_ptm/func_ss \
+		$(call handoff_sdc_cases,coney_ptm,$(HANDOFF_TOP)/coney_ptm.v,$(HANDOFF_TOP)/coney_ptm_ss.spef,\
+		$(HANDOFF_BANK)/ptm_bank_ss.lib $(HANDOFF_PLL)/ptm_pll_ss.lib)
+
+# The constraints' cases alone on the bank's hand-off SDC, which needs only
+# the routed bank
+test-handoff-sdc: $(HANDOFF_BANK)/ptm_bank.func.sdc $(HANDOFF_BANK)/ptm_bank.v tests/cases/handoff/bad_inputs.py
+	python3 tests/cases/handoff/bad_inputs.py --work $(HANDOFF)/tests_ptm_bank --group constraints \
+		$(call handoff_sdc_cases,ptm_bank,$(HANDOFF_BANK)/ptm_bank.v,$(HANDOFF_BANK)/ptm_bank.spef,)
