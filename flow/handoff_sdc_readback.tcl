@@ -52,6 +52,7 @@ read_spef $::env(READBACK_SPEF)
 # Every port delay that the file sets is recorded as it reaches the timer,
 # and a file that still sources one stops at its source line.
 set port_delays [dict create]
+set reference_pins [dict create]
 proc record_delay {direction call operation} {
   global port_delays
   lassign [lrange $call 1 end] pin edges clock clock_edge reference source network sides add delay
@@ -62,7 +63,12 @@ proc record_delay {direction call operation} {
   }
   set edges [expr {$edges eq "rise_fall" ? {rise fall} : [list $edges]}]
   set sides [expr {$sides in {min_max all} ? {min max} : [list $sides]}]
-  set from [expr {$reference in {NULL ""} ? "[get_name $clock] edge" : [get_full_name $reference]}]
+  if {$reference in {NULL ""}} {
+    set from "[get_name $clock] edge"
+  } else {
+    set from [get_full_name $reference]
+    dict set ::reference_pins $from [list [get_name $clock] $clock_edge]
+  }
   foreach edge $edges {
     foreach side $sides {
       dict set port_delays $direction $port $edge,$side $from
@@ -129,6 +135,25 @@ foreach direction {input output} {
     } else {
       dict incr counts $direction
     }
+  }
+}
+
+# Reference registers
+# A port delay counts from its reference pin's arrival of the clock edge, so
+# a pin that the clock does not reach at that edge leaves the port untimed.
+dict for {pin edge} $reference_pins {
+  lassign $edge clock clock_edge
+  set object [get_pins $pin]
+  if {![get_property $object is_register_clock]} {
+    fault "the reference pin $pin is no register clock pin"
+    continue
+  }
+  set mark [expr {$clock_edge eq "rise" ? "^" : "v"}]
+  with_output_to_variable arrivals [list report_arrival $object]
+  set line ""
+  regexp -line "^\\($clock \\$mark\\) r (\\S+) f (\\S+)" $arrivals line
+  if {$line eq "" || [regexp -- {r ---:--- f ---:---} $line]} {
+    fault "$clock does not reach the reference pin $pin at its $clock_edge edge"
   }
 }
 

@@ -164,6 +164,16 @@ def constraints(cases, args):
     readback("port delay removed",
              cases.copy(sdc, "no_delay.sdc", first_line(r"^set_input_delay .* -max .*\n")), True,
              r"input \S+ has no max rise, max fall delay")
+    readback("reference pin off the clock",
+             cases.copy(sdc, "off_clock.sdc", lambda text: re.sub(r"(-reference_pin \[get_pins \{[^}]*)/CLK\}", r"\1/D}",
+                                                                 text)),
+             True, r"the reference pin \S+/D is no register clock pin")
+    def hold_reference(text):
+        pin = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", text).group(1)
+        return header_and(f"set_case_analysis 0 [get_pins {{{pin}}}]")(text)
+
+    readback("reference register that the clock does not reach",
+             cases.copy(sdc, "held_reference.sdc", hold_reference), True, r"does not reach the reference pin")
     readback("unknown port",
              cases.copy(sdc, "unknown_port.sdc", lambda text: re.sub(r"^(set_load .*\[get_ports \{)[^}]+",
                                                                     r"\1no_such_port", text, count=1, flags=re.M)),
