@@ -85,11 +85,14 @@ $(HANDOFF_BANK)/ptm_bank.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(H
 		--section 'Coney-PTM specification, section "Timing budgets"' --out $@
 
 # Constraints
-# Each mode's constraints are read in the layout tool with the routed
-# database and the hand-off parasitics at every corner, and written back
-# whole, so that the hand-off SDC names the register from which the port
-# budgets count and sources nothing. The SRAM views are loaded at the top
-# too, where only the derates on their cells need them.
+# Each mode's constraints are read in OpenROAD with the hand-off netlist,
+# views and parasitics at every corner, and written back whole, so that the
+# hand-off SDC names the register from which the port budgets count and
+# sources nothing. OpenROAD propagates the clocks as OpenSTA does: in shift
+# mode the layout tool chose a register behind a clock gate, whose rising
+# edge OpenSTA stops with scan_en held high, so OpenSTA timed no port of
+# the bank in that mode. The SRAM views are loaded at the top too, where
+# only the derates on their cells need them.
 handoff_sdc_libs = $(call own_cell_libs,$(call uc,$(1))) $(OWN_SRAM_LIBS)
 at_corner = $(strip $(subst %,$(2),$(1)))
 # $(call handoff_sdc_env,SPEF,LIBERTY), % standing for the corner
@@ -97,27 +100,29 @@ handoff_sdc_env = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOF
 
 # The hand-off file is then evaluated once more in the same way, and must
 # give the same commands as the block's own constraints did.
-# $(call handoff_sdc_write,DESIGN,MODE,DATABASE,SPEF,LIBERTY,SDC,WRITTEN)
-handoff_sdc_write = $(call handoff_sdc_env,$(4),$(5)) HANDOFF_DATABASE=$(3) HANDOFF_SDC=$(6) HANDOFF_WRITTEN=$(7) \
-	HANDOFF_THREADS=$(HANDOFF_THREADS) $(call lay_out,flow/handoff_sdc.tcl) >> $(HANDOFF_LOGS)/$(1).$(2).sdc.log 2>&1 \
+# $(call handoff_sdc_write,DESIGN,MODE,NETLIST,LEFS,SPEF,LIBERTY,SDC,WRITTEN)
+handoff_sdc_write = $(call handoff_sdc_env,$(5),$(6)) HANDOFF_DESIGN=$(1) HANDOFF_NETLIST=$(3) HANDOFF_LEFS="$(strip $(4))" \
+	HANDOFF_SDC=$(7) HANDOFF_WRITTEN=$(8) $(call read_back,flow/handoff_sdc.tcl) >> $(HANDOFF_LOGS)/$(1).$(2).sdc.log 2>&1 \
 	|| { tail -n 20 $(HANDOFF_LOGS)/$(1).$(2).sdc.log; exit 1; }
 
-# $(call handoff_sdc,DESIGN,MODE,DATABASE,SPEF,LIBERTY)
+# $(call handoff_sdc,DESIGN,MODE,NETLIST,LEFS,SPEF,LIBERTY)
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1).$(2).sdc: $(3) $(foreach corner,$(HANDOFF_CORNERS),$(call at_corner,$(4) $(5),$(corner))) \
+$(HANDOFF)/$(1)/$(1).$(2).sdc: $(3) $(4) $(foreach corner,$(HANDOFF_CORNERS),$(call at_corner,$(5) $(6),$(corner))) \
 		constraints/$(1).$(2).sdc flow/handoff_sdc.tcl flow/handoff_sdc.py flow/bank_common.tcl
 	mkdir -p $$(@D) $(HANDOFF_LOGS) $(HANDOFF_WORK)
 	rm -f $$@ $(HANDOFF_LOGS)/$(1).$(2).sdc.log
-	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),constraints/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).written.sdc)
+	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),$(6),constraints/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).written.sdc)
 	python3 flow/handoff_sdc.py make --written $(HANDOFF_WORK)/$(1).$(2).written.sdc \
 		--constraints constraints/$(1).$(2).sdc --design $(1) --mode $(2) --out $(HANDOFF_WORK)/$(1).$(2).sdc
-	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),$(HANDOFF_WORK)/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).again.sdc)
+	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),$(6),$(HANDOFF_WORK)/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).again.sdc)
 	python3 flow/handoff_sdc.py compare $(HANDOFF_WORK)/$(1).$(2).written.sdc $(HANDOFF_WORK)/$(1).$(2).again.sdc
 	cp $(HANDOFF_WORK)/$(1).$(2).sdc $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,coney_ptm,$(mode),$(TOP_LAYOUT)/final.odb,$(HANDOFF_TOP)/coney_ptm_%.spef,\
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,coney_ptm,$(mode),$(HANDOFF_TOP)/coney_ptm.v,\
+	$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_BANK)/ptm_bank.lef $(HANDOFF_PLL)/ptm_pll.lef,$(HANDOFF_TOP)/coney_ptm_%.spef,\
 	$(HANDOFF_BANK)/ptm_bank_%.lib $(HANDOFF_PLL)/ptm_pll_%.lib)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,ptm_bank,$(mode),$(BANK_BUILD)/final.odb,$(HANDOFF_BANK)/ptm_bank.spef,)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,ptm_bank,$(mode),$(HANDOFF_BANK)/ptm_bank.v,\
+	$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),$(HANDOFF_BANK)/ptm_bank.spef,)))
 
 # PLL views, as the analog team's black box is described to the layout
 HANDOFF_PLL_VIEWS := $(addprefix $(HANDOFF_PLL)/,ptm_pll.lef $(foreach corner,$(HANDOFF_CORNERS),ptm_pll_$(corner).lib) \

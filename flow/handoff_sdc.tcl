@@ -1,19 +1,21 @@
-# One mode's constraints as they evaluate on a level's routed layout
+# One mode's constraints as they evaluate on a level's routed netlist and parasitics
 
 set corners $::env(HANDOFF_CORNERS)
 set sdc_file $::env(HANDOFF_SDC)
 set written_sdc $::env(HANDOFF_WRITTEN)
-set_thread_count $::env(HANDOFF_THREADS)
 
-# Corners, database and parasitics
+# Views, netlist and parasitics at every corner
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env(HANDOFF_LIBERTY_$corner) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(HANDOFF_DATABASE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_DESIGN)
 foreach corner $corners {
   read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
 }
@@ -31,7 +33,7 @@ read_constraints $sdc_file
 
 foreach corner $corners {
   puts [format "handoff sdc %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 file mkdir [file dirname $written_sdc]
 write_sdc -digits 4 $written_sdc
