@@ -183,13 +183,13 @@ $(eval $(call handoff_gds,ptm_bank,$(HANDOFF_BANK)/ptm_bank.gds,$(BANK_BUILD)/fi
 # hand-off netlist, parasitics and timing views only
 # $(call handoff_sdc_readback,DESIGN,MODE,CORNER,NETLIST,SPEF,LIBERTY)
 define handoff_sdc_readback
-$(HANDOFF_LOGS)/readback_$(1)_$(2)_sdc_$(3).txt: $(HANDOFF)/$(1)/$(1).$(2).sdc $(4) $(5) $(6) flow/handoff_sdc_readback.tcl
+$(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1).$(2).sdc $(4) $(5) $(6) flow/handoff_sdc_readback.tcl
 	mkdir -p $$(@D)
 	READBACK_SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc READBACK_TOP=$(1) READBACK_NETLISTS="$(strip $(4))" \
 		READBACK_SPEF=$(strip $(5)) READBACK_LIBERTY="$$(call handoff_sdc_libs,$(3)) $(strip $(6))" \
 		$(OWN_CHECKS_STA) flow/handoff_sdc_readback.tcl > $$@.log 2>&1; \
 		status=$$$$?; grep '^readback:' $$@.log; test $$$$status -eq 0 && mv $$@.log $$@
-HANDOFF_SDC_READBACK_$(1) += $(HANDOFF_LOGS)/readback_$(1)_$(2)_sdc_$(3).txt
+HANDOFF_SDC_READBACK_$(1) += $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).txt
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_readback,coney_ptm,$(mode),$(corner),\
 	$(HANDOFF_TOP)/coney_ptm.v,$(HANDOFF_TOP)/coney_ptm_$(corner).spef,\
