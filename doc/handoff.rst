@@ -21,7 +21,7 @@ File                           Contents
 ``coney_ptm_shift_*.lib``      timing view of the shift mode at each corner
 ``coney_ptm.v``                routed netlist, the banks and the PLL as instances
 ``coney_ptm_{ss,tt,ff}.spef``  extracted parasitics of the top's own nets
-``coney_ptm.{func,shift}.sdc`` constraints of each mode
+``coney_ptm.{func,shift}.sdc`` constraints of each mode as evaluated on the routed layout
 ``coney_ptm.budgets.txt``      the port budgets of both modes, listed from the constraints
 ``ptm_bank/``
 ``ptm_bank.gds``               the routed bank alone
@@ -29,12 +29,13 @@ File                           Contents
 ``ptm_bank_{ss,tt,ff}.lib``    timing view at each corner
 ``ptm_bank.v``                 routed netlist
 ``ptm_bank.spef``              extracted parasitics
-``ptm_bank.{func,shift}.sdc``  constraints of each mode
+``ptm_bank.{func,shift}.sdc``  constraints of each mode as evaluated on the routed layout
 ``ptm_bank.budgets.txt``       the bank's port budgets and where they are derived
 ``ptm_pll/``                   the PLL's abstract, timing views and behavioural model
 ``timing/``                    flat timing reports and their summaries
 ``logs/``                      the logs of the views and of each read-back
-``work/``                      the top's constraints without drivers, for its timing views
+``work/``                      the top's constraints without drivers, for its timing views,
+                               and each level's constraints as OpenROAD wrote them
 ============================== ===========================================================
 
 The PLL's layout comes from the analog team, so the PLL and the banks' SRAMs
@@ -73,9 +74,58 @@ in phase with the block's port registers, as the integration notes say.
 In the shift mode the core runs on ``scan_clk``, so the shift views time
 every port against it.
 
-The constraints count most port delays from the mean clock arrival at the
-block's registers. They find that register with ``at_mean_arrival`` from the
-SDC procedures of the sign-off command, which a tool must load to read them.
+Constraints
+-----------
+
+The project's own constraints count most port delays from the mean clock
+arrival at the block's registers, which a procedure of the sign-off command
+finds on the routed clock tree. The hand-off SDCs hold the result instead,
+so they source nothing and name no other file. OpenROAD reads the hand-off
+netlist with its abstracts and Liberty views and its parasitics at SS, TT
+and FF, then the level's constraints of one mode, and writes them back with
+``write_sdc``. Each port delay that counted from the mean arrival now names
+one register clock pin as ``-reference_pin``: the register whose clock
+arrival stands nearest the mean at all three corners, macros left out. The
+delays of the top's ``rst_n`` and ``pll_mult`` still count from the ideal
+clock edge. The file sets propagated clocks, and the chip should time the
+block with them.
+
+The constraints are evaluated in OpenROAD, and not in the layout tool,
+because the two propagate clocks through the kit's clock gates differently.
+With ``scan_en`` held high, OpenSTA passes no rising edge through the
+gates, whose Liberty views have conditional falling arcs from the clock
+beside the plain one, while the layout tool passes both edges. In shift
+mode the layout tool chose a register behind a gate, which OpenSTA never
+clocks on its rising edge, so OpenSTA timed no port of the bank in that
+mode.
+
+What ``write_sdc`` writes back differs in form from the project's file,
+and the script that makes the hand-off file adds what it cannot write:
+
+======================= ==================================================================
+Constraint              In the hand-off SDC
+======================= ==================================================================
+units                   ``set_units -time ps -capacitance fF``, added from the first line
+                        of the project's file, since ``write_sdc`` writes none
+clocks                  as in the project's file, with ``set_propagated_clock`` on each;
+                        neither level has a generated clock
+case analysis           as in the project's file, with the comments of its paragraph
+exceptions              as in the project's file, with the comments of their paragraph
+port delays             one line for each port and minimum or maximum, with ``-add_delay``
+drivers and loads       ``BUFx2_ASAP7_75t_R`` with no input transition on every input and
+                        10 fF on every output, one line for each port
+derates                 5% early and late as one command for cells and nets, and 10% on
+                        the cells of the SRAMs and the PLL
+======================= ==================================================================
+
+``write_sdc`` names a library cell with the library of each corner loaded
+(``ptm_pll_ss/ptm_pll`` and so on), which a session of one corner cannot
+find. The script writes ``*/ptm_pll`` instead, drops the repeats and the
+library of a driving cell, and carries the comments over. The bank's own
+constraints leave the drivers out when its timing views are written; the
+hand-off file always has them, so a timing view written from it must leave
+them out as the project's do. The hand-off file is then evaluated once more
+in the same way and must give the same commands as the project's file.
 
 Read-back and timing
 --------------------
@@ -85,8 +135,20 @@ timing view in a fresh session. Each checks the outline against the DEF's
 die, every signal pin on the outline, the supply pins and their layers, the
 closed layers, the same pins in the abstract and the timing view, and the
 arcs by kind. ``logs/gds_*.txt`` come from KLayout, which found the top cell
-and its outline equal to the die, and the eight banks in the top. The flat
-timing check read the netlists, parasitics and constraints.
+and its outline equal to the die, and the eight banks in the top.
+
+``logs/sdc_*.txt`` come from OpenSTA, which read each hand-off SDC in a
+fresh session at each corner with the hand-off netlist, parasitics and
+Liberty views only. There ``source`` stops the read. Each checks that the
+file runs no ``source`` and names no file, that it reads without a warning,
+and that every input but the clock pins and the pins held by case analysis,
+and every output, has a minimum and a maximum delay at both edges. Each
+reference pin must be a register clock pin that its clock reaches at the
+referenced edge. The read-back counts no unconstrained endpoints: in shift
+mode OpenSTA gives the registers behind a clock gate no rising clock edge,
+and 4,105 of the bank's endpoints were unconstrained in that mode with its
+hand-off SDC. The flat timing check read the netlists, parasitics and
+constraints.
 
 ``timing/coney_ptm/summary.txt`` holds the worst setup and hold paths of the
 whole block with every bank linked in, in both modes at SS, TT and FF, and

@@ -156,7 +156,10 @@ provide that clock to them.
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 The budget outside is counted from the mean clock arrival at the block's
-registers. An input must arrive at the pin within the budget after the
+registers. The hand-off SDCs give that arrival as the clock arrival at one
+register, named as the ``-reference_pin`` of each port delay, the one
+nearest the mean at SS, TT and FF (Coney-PTM hand-off views, section
+"Constraints"). An input must arrive at the pin within the budget after the
 clock edge. An output reaches the pin at most the rest of the cycle, less
 the setup uncertainty, after the edge, which leaves the budget to the wire
 and the partner's setup. Hold is checked with no delay outside, so an input
@@ -306,7 +309,8 @@ Liberty             timing views of ``coney_ptm`` and ``ptm_bank`` at SS, TT and
                     FF, and the PLL's views
 netlist             routed Verilog of ``coney_ptm`` and ``ptm_bank``
 SPEF                extracted parasitics of both levels for each corner
-SDC                 constraints of both levels in the ``func`` and ``shift`` modes
+SDC                 constraints of both levels in the ``func`` and ``shift`` modes, as
+                    evaluated on the routed layout; they source no other file
 =================== ================================================================
 
 The kit has one set of extraction rules, so the SPEF of each corner comes
