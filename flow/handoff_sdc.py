@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes a block's hand-off SDC from the constraints that the layout tool wrote back."""
+"""Makes a block's hand-off SDC from the constraints that OpenROAD wrote back."""
 
 import argparse
 import fnmatch
@@ -132,8 +132,8 @@ def make(written, constraints, design, mode):
         f"# {design}, {MODES[mode]}, as evaluated on the routed layout "
         f"(times in {units.group(1)}, capacitance in {units.group(2)})",
         "#",
-        "# Written back by the layout tool from the block's own constraints, with the",
-        "# routed database and its extracted parasitics loaded at every corner. Port",
+        "# Written back by OpenROAD from the block's own constraints, with the routed",
+        "# netlist, its views and its extracted parasitics loaded at every corner. Port",
         "# delays count from the register clock pin given as -reference_pin. The units",
         "# and the comments before clocks, case analysis and exceptions were added.",
         "",
