@@ -27,4 +27,5 @@ top grid laid in 6c0924f     coney_ptm    ir only    n/a     n/a      n/a      n
 top routes walker's bank     coney_ptm    routed     n/a     n/a      n/a      n/a       33+   n/a      top-route-walker
 bank signoff walker 7d36e9e  ptm_bank     PASS       +71.5   0        +11.5    0         0     55.5%    bank-signoff
 top signoff walker c1c99e5   coney_ptm    FAIL       -51.8   n/a      -1.3 sh  n/a       29    83.8%    top-signoff
+hand-off SDCs, bank 2172aae  ptm_bank     hand-off   +65.9   n/a      +12.4    n/a       n/a   n/a      handoff-sdc
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
