@@ -159,8 +159,8 @@ dict for {pin edge} $reference_pins {
 
 # Whole constraints
 # Unconstrained endpoints are not counted: with scan_en held high, OpenSTA
-# finds no path from the clock pin of the kit's scan flops, so most
-# endpoints of the shift mode are unconstrained whatever the file says.
+# gives the registers behind a clock gate no rising clock edge, so thousands
+# of endpoints of the shift mode are unconstrained whatever the file says.
 with_output_to_variable setup_report {check_setup -no_clock -loops -generated_clocks}
 foreach line [split [string trim $setup_report] "\n"] {
   if {[string trim $line] ne ""} {
@@ -174,9 +174,8 @@ puts [format "readback: %s: clocks %s, %d inputs and %d outputs with delays, %d 
 dict for {reference count} $references {
   puts "readback: $count port delays count from $reference"
 }
-foreach corner_check {max min} {
-  puts [format "readback: worst %s slack %.1f ps" [expr {$corner_check eq "max" ? "setup" : "hold"}] \
-    [worst_slack -$corner_check]]
+foreach {check side} {setup max hold min} {
+  puts [format "readback: worst %s slack %.1f ps" $check [worst_slack -$side]]
 }
 
 stop_on_faults
