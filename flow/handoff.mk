@@ -13,7 +13,8 @@ HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-views handoff-readback handoff-timing test-handoff-checks
+.PHONY: handoff handoff-views handoff-readback handoff-timing test-handoff-checks handoff-sdc-coney_ptm \
+	handoff-sdc-ptm_bank test-handoff-sdc
 
 # coney_ptm views
 # The layout, netlist and parasitics are the routed top's; the GDS has the
@@ -33,9 +34,6 @@ $(HANDOFF_TOP)/coney_ptm.v: $(TOP_LAYOUT)/final.v
 # The finish stage writes one SPEF a corner beside the final database.
 $(HANDOFF_TOP)/coney_ptm_%.spef: $(TOP_LAYOUT)/final.odb
 	mkdir -p $(@D) && cp $(TOP_LAYOUT)/coney_ptm_$*.spef $@
-
-$(HANDOFF_TOP)/coney_ptm.%.sdc: constraints/coney_ptm.%.sdc
-	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_TOP)/coney_ptm.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(HANDOFF_MODES),constraints/coney_ptm.$(mode).sdc)
 	mkdir -p $(@D)
@@ -81,13 +79,50 @@ $(HANDOFF_BANK)/ptm_bank.lef $(HANDOFF_BANK)/ptm_bank.spef $(foreach corner,$(HA
 		$(HANDOFF_BANK)/%: $(BANK_BUILD)/%
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_BANK)/ptm_bank.%.sdc: constraints/ptm_bank.%.sdc
-	mkdir -p $(@D) && cp $< $@
-
 $(HANDOFF_BANK)/ptm_bank.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(HANDOFF_MODES),constraints/ptm_bank.$(mode).sdc)
 	mkdir -p $(@D)
 	python3 flow/handoff_budgets.py --design ptm_bank $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/ptm_bank.$(mode).sdc) \
 		--section 'Coney-PTM specification, section "Timing budgets"' --out $@
+
+# Constraints
+# Each mode's constraints are read in OpenROAD with the hand-off netlist,
+# views and parasitics at every corner, and written back whole, so that the
+# hand-off SDC names the register from which the port budgets count and
+# sources nothing. OpenROAD propagates the clocks as OpenSTA does: in shift
+# mode the layout tool chose a register behind a clock gate, whose rising
+# edge OpenSTA stops with scan_en held high, so OpenSTA timed no port of
+# the bank in that mode. The SRAM views are loaded at the top too, where
+# only the derates on their cells need them.
+handoff_sdc_libs = $(call own_cell_libs,$(call uc,$(1))) $(OWN_SRAM_LIBS)
+at_corner = $(strip $(subst %,$(2),$(1)))
+# $(call handoff_sdc_env,SPEF,LIBERTY), % standing for the corner
+handoff_sdc_env = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_sdc_libs,$(corner)) $(call at_corner,$(2),$(corner))" HANDOFF_SPEF_$(corner)=$(call at_corner,$(1),$(corner)))
+
+# The hand-off file is then evaluated once more in the same way, and must
+# give the same commands as the block's own constraints did.
+# $(call handoff_sdc_write,DESIGN,MODE,NETLIST,LEFS,SPEF,LIBERTY,SDC,WRITTEN)
+handoff_sdc_write = $(call handoff_sdc_env,$(5),$(6)) HANDOFF_DESIGN=$(1) HANDOFF_NETLIST=$(3) HANDOFF_LEFS="$(strip $(4))" \
+	HANDOFF_SDC=$(7) HANDOFF_WRITTEN=$(8) $(call read_back,flow/handoff_sdc.tcl) >> $(HANDOFF_LOGS)/$(1).$(2).sdc.log 2>&1 \
+	|| { tail -n 20 $(HANDOFF_LOGS)/$(1).$(2).sdc.log; exit 1; }
+
+# $(call handoff_sdc,DESIGN,MODE,NETLIST,LEFS,SPEF,LIBERTY)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).sdc: $(3) $(4) $(foreach corner,$(HANDOFF_CORNERS),$(call at_corner,$(5) $(6),$(corner))) \
+		constraints/$(1).$(2).sdc flow/handoff_sdc.tcl flow/handoff_sdc.py flow/bank_common.tcl
+	mkdir -p $$(@D) $(HANDOFF_LOGS) $(HANDOFF_WORK)
+	rm -f $$@ $(HANDOFF_LOGS)/$(1).$(2).sdc.log
+	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),$(6),constraints/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).written.sdc)
+	python3 flow/handoff_sdc.py make --written $(HANDOFF_WORK)/$(1).$(2).written.sdc \
+		--constraints constraints/$(1).$(2).sdc --design $(1) --mode $(2) --out $(HANDOFF_WORK)/$(1).$(2).sdc
+	$$(call handoff_sdc_write,$(1),$(2),$(3),$(4),$(5),$(6),$(HANDOFF_WORK)/$(1).$(2).sdc,$(HANDOFF_WORK)/$(1).$(2).again.sdc)
+	python3 flow/handoff_sdc.py compare $(HANDOFF_WORK)/$(1).$(2).written.sdc $(HANDOFF_WORK)/$(1).$(2).again.sdc
+	cp $(HANDOFF_WORK)/$(1).$(2).sdc $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,coney_ptm,$(mode),$(HANDOFF_TOP)/coney_ptm.v,\
+	$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_BANK)/ptm_bank.lef $(HANDOFF_PLL)/ptm_pll.lef,$(HANDOFF_TOP)/coney_ptm_%.spef,\
+	$(HANDOFF_BANK)/ptm_bank_%.lib $(HANDOFF_PLL)/ptm_pll_%.lib)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,ptm_bank,$(mode),$(HANDOFF_BANK)/ptm_bank.v,\
+	$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),$(HANDOFF_BANK)/ptm_bank.spef,)))
 
 # PLL views, as the analog team's black box is described to the layout
 HANDOFF_PLL_VIEWS := $(addprefix $(HANDOFF_PLL)/,ptm_pll.lef $(foreach corner,$(HANDOFF_CORNERS),ptm_pll_$(corner).lib) \
@@ -144,6 +179,29 @@ endef
 $(eval $(call handoff_gds,coney_ptm,$(HANDOFF_TOP)/coney_ptm.gds,$(TOP_LAYOUT)/final.def,--child ptm_bank 8))
 $(eval $(call handoff_gds,ptm_bank,$(HANDOFF_BANK)/ptm_bank.gds,$(BANK_BUILD)/final.def,))
 
+# Each hand-off SDC in a fresh session of OpenSTA at each corner, with the
+# hand-off netlist, parasitics and timing views only
+# $(call handoff_sdc_readback,DESIGN,MODE,CORNER,NETLIST,SPEF,LIBERTY)
+define handoff_sdc_readback
+$(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1).$(2).sdc $(4) $(5) $(6) flow/handoff_sdc_readback.tcl
+	mkdir -p $$(@D)
+	READBACK_SDC=$(HANDOFF)/$(1)/$(1).$(2).sdc READBACK_TOP=$(1) READBACK_NETLISTS="$(strip $(4))" \
+		READBACK_SPEF=$(strip $(5)) READBACK_LIBERTY="$$(call handoff_sdc_libs,$(3)) $(strip $(6))" \
+		$(OWN_CHECKS_STA) flow/handoff_sdc_readback.tcl > $$@.log 2>&1; \
+		status=$$$$?; grep '^readback:' $$@.log; test $$$$status -eq 0 && mv $$@.log $$@
+HANDOFF_SDC_READBACK_$(1) += $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).txt
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_readback,coney_ptm,$(mode),$(corner),\
+	$(HANDOFF_TOP)/coney_ptm.v,$(HANDOFF_TOP)/coney_ptm_$(corner).spef,\
+	$(HANDOFF_BANK)/ptm_bank_$(corner).lib $(HANDOFF_PLL)/ptm_pll_$(corner).lib))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_readback,ptm_bank,$(mode),$(corner),\
+	$(HANDOFF_BANK)/ptm_bank.v,$(HANDOFF_BANK)/ptm_bank.spef,))))
+HANDOFF_READBACK += $(HANDOFF_SDC_READBACK_coney_ptm) $(HANDOFF_SDC_READBACK_ptm_bank)
+
+# The constraints of one level and their read-back
+handoff-sdc-coney_ptm: $(HANDOFF_SDC_READBACK_coney_ptm)
+handoff-sdc-ptm_bank: $(HANDOFF_SDC_READBACK_ptm_bank)
+
 handoff-readback: $(HANDOFF_READBACK)
 
 # Flat timing
@@ -197,10 +255,26 @@ handoff: handoff-views handoff-readback handoff-timing
 
 # The read-back checks on the views and on broken copies of them, which
 # they must fail
+# $(call handoff_sdc_cases,DESIGN,NETLIST,SPEF,LIBERTY): the constraints'
+# cases on the functional mode at SS
+handoff_sdc_cases = --sta '$(OWN_CHECKS_STA)' --own-sdc constraints/$(1).func.sdc \
+	--handoff-sdc $(HANDOFF)/$(1)/$(1).func.sdc --written-sdc $(HANDOFF_WORK)/$(1).func.written.sdc \
+	--again-sdc $(HANDOFF_WORK)/$(1).func.again.sdc --handoff-top $(1) --handoff-netlist $(2) --handoff-spef $(3) \
+	--handoff-liberty $(call handoff_sdc_libs,ss) $(4)
+
 test-handoff-checks: $(HANDOFF_TOP)/coney_ptm.lef $(HANDOFF_TOP)/coney_ptm_shift_ss.lib $(HANDOFF_TOP)/coney_ptm.gds \
-		$(HANDOFF_TIMING)/coney_ptm/summary.txt tests/cases/handoff/bad_inputs.py
+		$(HANDOFF_TIMING)/coney_ptm/summary.txt $(HANDOFF_TOP)/coney_ptm.func.sdc $(HANDOFF_TOP)/coney_ptm.v \
+		tests/cases/handoff/bad_inputs.py
 	python3 tests/cases/handoff/bad_inputs.py --work $(HANDOFF)/tests --reader '$(call read_back,)' \
 		--tech-lef $(TECH_LEF) --lef $(HANDOFF_TOP)/coney_ptm.lef --liberty $(HANDOFF_TOP)/coney_ptm_shift_ss.lib \
 		--def $(TOP_LAYOUT)/final.def --gds $(HANDOFF_TOP)/coney_ptm.gds --other-def $(BANK_BUILD)/final.def \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds-python $(GDS_PYTHON) --sdc constraints/coney_ptm.func.sdc \
-		--reports $(HANDOFF_TIMING)/coney_ptm/func_ss
+		--reports $(HANDOFF_TIMING)/coney_ptm/func_ss \
+		$(call handoff_sdc_cases,coney_ptm,$(HANDOFF_TOP)/coney_ptm.v,$(HANDOFF_TOP)/coney_ptm_ss.spef,\
+		$(HANDOFF_BANK)/ptm_bank_ss.lib $(HANDOFF_PLL)/ptm_pll_ss.lib)
+
+# The constraints' cases alone on the bank's hand-off SDC, which needs only
+# the routed bank
+test-handoff-sdc: $(HANDOFF_BANK)/ptm_bank.func.sdc $(HANDOFF_BANK)/ptm_bank.v tests/cases/handoff/bad_inputs.py
+	python3 tests/cases/handoff/bad_inputs.py --work $(HANDOFF)/tests_ptm_bank --group constraints \
+		$(call handoff_sdc_cases,ptm_bank,$(HANDOFF_BANK)/ptm_bank.v,$(HANDOFF_BANK)/ptm_bank.spef,)
