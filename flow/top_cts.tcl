@@ -38,13 +38,17 @@ set mux [$root_driver getInst]
 set mux_twin [string map {_ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_SL} [[$mux getMaster] getName]]
 $mux swapMaster [[ord::get_db] findMaster $mux_twin]
 
-# The rows in the spine, held since the floorplan, are for the tree's
-# buffers.
+# The rows in the spine beside the banks, held since the floorplan, are for
+# the tree's buffers. Those of the spine's mouths stay held.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] >= [[[lindex $banks 0] getBBox] xMax] &&
-      [$box xMax] <= [[[lindex $banks 1] getBBox] xMin]} {
-    odb::dbBlockage_destroy $blockage
+  if {[$blockage isSoft] || [$box xMin] < [[[lindex $banks 0] getBBox] xMax] ||
+      [$box xMax] > [[[lindex $banks 1] getBBox] xMin]} continue
+  foreach bank $banks {
+    if {[$box yMin] >= [[$bank getBBox] yMin] && [$box yMax] <= [[$bank getBBox] yMax]} {
+      odb::dbBlockage_destroy $blockage
+      break
+    }
   }
 }
 

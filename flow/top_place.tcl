@@ -29,6 +29,22 @@ foreach blockage [$block getBlockages] {
 }
 estimate_parasitics -placement
 
+# Mouths of the spine
+# The spine's wires turn into each channel at its top edge, under the bank
+# corners, where the repair's buffers also gathered; routing closed there
+# with no room to spare. The top rows of each mouth are kept free of cells,
+# around the taps and end caps, which stay.
+set banks [instances_of $bank_master]
+set spine_x0 [dbu_to_um [[[lindex $banks 0] getBBox] xMax]]
+set spine_x1 [dbu_to_um [[[lindex $banks 1] getBBox] xMin]]
+set mouths {}
+for {set row 1} {$row < $bank_rows} {incr row} {
+  set channel_top [dbu_to_um [[[lindex $banks [expr {2 * $row - 2}]] getBBox] yMin]]
+  lappend mouths [list [expr {$spine_x0 - $mouth_margin}] [expr {$channel_top - $mouth_free_depth}] \
+    [expr {$spine_x1 + $mouth_margin}] $channel_top]
+}
+puts "place: [block_free_sites $mouths] blockages at the spine's mouths"
+
 # Repair
 # The layout tool's own settings come first; its database keeps them for
 # the later stages.

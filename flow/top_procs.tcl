@@ -251,3 +251,44 @@ proc clock_sinks {net} {
   }
   return $sinks
 }
+
+# Placement blockages over the free sites of every row within the boxes
+# (x0 y0 x1 y1 in um), split around fixed cells; returns their count
+proc block_free_sites {boxes} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  set count 0
+  foreach box $boxes {
+    lassign [lmap value $box {um_to_dbu $value}] x0 y0 x1 y1
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} continue
+      set start [expr {max($x0, [$row_box xMin])}]
+      set end [expr {min($x1, [$row_box xMax])}]
+      set cuts {}
+      foreach cell $fixed {
+        if {[$cell yMin] != [$row_box yMin] || [$cell xMax] <= $start || [$cell xMin] >= $end} continue
+        lappend cuts [list [$cell xMin] [$cell xMax]]
+      }
+      foreach cut [lsort -integer -index 0 $cuts] {
+        if {[lindex $cut 0] > $start} {
+          create_blockage -region [list [dbu_to_um $start] [dbu_to_um [$row_box yMin]] \
+            [dbu_to_um [lindex $cut 0]] [dbu_to_um [$row_box yMax]]]
+          incr count
+        }
+        set start [expr {max($start, [lindex $cut 1])}]
+      }
+      if {$end > $start} {
+        create_blockage -region [list [dbu_to_um $start] [dbu_to_um [$row_box yMin]] \
+          [dbu_to_um $end] [dbu_to_um [$row_box yMax]]]
+        incr count
+      }
+    }
+  }
+  return $count
+}

@@ -104,6 +104,8 @@ set lane_register_span 24.0
 set lane_register_gap 6.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set place_setup_margin 20
+set mouth_margin 1.5
+set mouth_free_depth 2.0
 set threads $::env(THREADS)
 
 # Trial clock tree
