@@ -326,11 +326,13 @@ dict for {name root} $group_roots {
   foreach net $candidates {
     move_input $root $net
     set arrival [group_arrival $root]
-    if {$arrival <= $target - $balance_tolerance} break
+    set slew [get_property [sta_pin [$root findITerm A]] slew_max_rise]
+    puts [format "clock balance: group %-6s on %s at %.1f ps, input slew %.1f ps" $name [$net getName] $arrival $slew]
+    if {$arrival <= $target - $balance_tolerance && $slew <= $group_input_slew} break
   }
-  if {$arrival > $target - $balance_tolerance} {
-    error [format "clock: group %s arrives at %.1f ps even from the trunk's start, after the target of %.1f ps" \
-      $name $arrival $target]
+  if {$arrival > $target - $balance_tolerance || $slew > $group_input_slew} {
+    error [format "clock: group %s finds no point on the trunk before the target of %.1f ps with an input slew within %.1f ps" \
+      $name $target $group_input_slew]
   }
   puts [format "clock balance: group %-6s hangs on %s, at %.1f ps for %.1f ps" $name [$net getName] $arrival $target]
 }

@@ -150,6 +150,11 @@ set clock_max_slew 60
 set insertion_limit 595.0
 set chain_buffer BUFx4_ASAP7_75t_R
 set balance_tolerance 5.0
+# A group's root hangs only where its input slew, on placement estimates, stays
+# within this. The head group on the H-tree's root, 290 um away, read 129 ps
+# here and 443 ps at sign-off, whose extraction of the trunk's wide wire the
+# estimate on M5 does not follow.
+set group_input_slew 70.0
 set balance_stage_gap 20.0
 set balance_passes 3
 set group_root_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
