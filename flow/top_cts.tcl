@@ -432,6 +432,15 @@ proc report_tree {file} {
 }
 report_tree $reports/cts_tree.rpt
 
+# The spine's rows beside the banks are the tree's alone: the repairs'
+# buffers had filled them, and their short rails, far from a VSS strap,
+# gave the die's largest drop.
+set islands {}
+foreach bank [lmap index {0 2 4 6} {lindex $banks $index}] {
+  lappend islands [list $spine_west [dbu_to_um [[$bank getBBox] yMin]] $spine_east [dbu_to_um [[$bank getBBox] yMax]]]
+}
+puts "clock: [block_free_sites $islands -all] blockages keep the spine's rows beside the banks to the tree"
+
 # Constraints on the built tree
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

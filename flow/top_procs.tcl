@@ -253,12 +253,14 @@ proc clock_sinks {net} {
 }
 
 # Placement blockages over the free sites of every row within the boxes
-# (x0 y0 x1 y1 in um), split around fixed cells; returns their count
-proc block_free_sites {boxes} {
+# (x0 y0 x1 y1 in um), split around fixed cells, or around every cell with
+# -all; returns their count
+proc block_free_sites {boxes {around fixed}} {
   set block [ord::get_db_block]
+  set kept [expr {$around eq "-all" ? {FIRM LOCKED COVER PLACED} : {FIRM LOCKED COVER}}]
   set fixed {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    if {[$inst getPlacementStatus] in $kept && ![[$inst getMaster] isBlock]} {
       lappend fixed [$inst getBBox]
     }
   }
