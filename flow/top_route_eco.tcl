@@ -51,6 +51,133 @@ proc report_corners {stage} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corners routed
 
+if {$mode eq "func"} {
+  # Clock trim
+  # On the routed wires the groups' clock arrivals part from the estimates
+  # on which they were balanced, the trunk's most: its rule of twice the
+  # width is written at the least width where the layers' tables lack that
+  # width. The head group, with most registers and the link ports, sets the
+  # time here; the other groups' clock buffers, from the chain down, take
+  # the faster threshold voltage that brings their registers nearest it at
+  # the slow corner. Every flavour of a cell has the same outline and pins,
+  # so the wires stay. The trim comes ahead of both modes' repairs, which
+  # then time the clock as it stays.
+  unset_dont_touch [get_cells clock_*]
+  set block [ord::get_db_block]
+
+  # The buffers and inverters of a clock net's tree, down to the registers
+  proc tree_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} continue
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend cells {*}[tree_cells [$output getNet]]
+        }
+      }
+    }
+    return $cells
+  }
+
+  proc group_mean {root} {
+    set sum 0.0
+    set count 0
+    foreach iterm [clock_sinks [[$root findITerm Y] getNet]] {
+      set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+      incr count
+    }
+    return [expr {$sum / $count}]
+  }
+
+  proc set_flavour {cells vt} {
+    foreach inst $cells {
+      set name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_$vt twin] || $twin eq $name} continue
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+    }
+  }
+
+  set target [group_mean [$block findInst clock_group_$clock_trim_reference]]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_group_* $name] || $name eq "clock_group_$clock_trim_reference"} continue
+    set chain {}
+    set net [[$inst findITerm A] getNet]
+    while {[string match clock_chain_* [[set driver [[net_driver $net] getInst]] getName]]} {
+      set chain [linsert $chain 0 $driver]
+      set net [[$driver findITerm A] getNet]
+    }
+    set cells [concat $chain $inst [tree_cells [[$inst findITerm Y] getNet]]]
+    set masters [lmap cell $cells {[$cell getMaster] getName}]
+    set before [group_mean $inst]
+
+    # Trials: the first k cells in a faster flavour, from the chain's start
+    set best [list [expr {abs($before - $target)}] R 0]
+    foreach vt {L SL} {
+      for {set k 1} {$k <= [llength $cells]} {incr k} {
+        set_flavour [lrange $cells 0 [expr {$k - 1}]] $vt
+        set gap [expr {abs([group_mean $inst] - $target)}]
+        if {$gap < [lindex $best 0]} {
+          set best [list $gap $vt $k]
+        }
+        foreach cell $cells master $masters {
+          $cell swapMaster [[ord::get_db] findMaster $master]
+        }
+        if {$k > [llength $chain] + 1 && $k < [llength $cells]} {
+          set k [expr {[llength $cells] - 1}]
+        }
+      }
+    }
+    lassign $best gap vt count
+    if {$count > 0} {
+      set_flavour [lrange $cells 0 [expr {$count - 1}]] $vt
+    }
+    puts [format "clock trim: %-22s %.1f ps, now %.1f ps with %d of %d cells in %s, for %.1f ps" $name \
+      $before [group_mean $inst] $count [llength $cells] $vt $target]
+  }
+
+  # Clock gates' own trees
+  # A gate's tree can reach across the head strip: on the routed wires the
+  # entry registers of one response buffer came out at 626 ps at the slow
+  # corner, 118 ps after the head group's mean and over the insertion limit.
+  # A gate whose latest register lies more than the allowance after the head
+  # group's mean takes the faster flavour for every buffer of its tree, if
+  # that brings the register sooner.
+  set gate_trim_allowance 40.0
+  proc latest_sink {net} {
+    set latest 0.0
+    foreach iterm [clock_sinks $net] {
+      set latest [expr {max($latest, [get_property [sta_pin $iterm] arrival_max_rise])}]
+    }
+    return $latest
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || ![llength [clock_sinks $net]]} continue
+    set before [latest_sink $net]
+    if {$before <= $target + $gate_trim_allowance} continue
+    set cells [tree_cells $net]
+    set masters [lmap cell $cells {[$cell getMaster] getName}]
+    set_flavour $cells SL
+    set after [latest_sink $net]
+    if {$after >= $before} {
+      foreach cell $cells master $masters {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+      }
+      set after $before
+    }
+    puts [format "clock trim: gate %s, latest register %.1f ps, now %.1f ps with %d cells in SL" \
+      [$inst getName] $before $after [llength $cells]]
+  }
+  set_dont_touch [get_cells clock_*]
+  report_corners trimmed
+}
+
 # Repair
 # On the routed wires sign-off found hold misses of up to 24 ps at FF on
 # the banks' inputs, which the repair on global routes had given 35 ps in
