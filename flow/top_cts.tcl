@@ -38,13 +38,17 @@ set mux [$root_driver getInst]
 set mux_twin [string map {_ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_SL} [[$mux getMaster] getName]]
 $mux swapMaster [[ord::get_db] findMaster $mux_twin]
 
-# The rows in the spine, held since the floorplan, are for the tree's
-# buffers.
+# The rows in the spine beside the banks, held since the floorplan, are for
+# the tree's buffers. Those of the spine's mouths stay held.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] >= [[[lindex $banks 0] getBBox] xMax] &&
-      [$box xMax] <= [[[lindex $banks 1] getBBox] xMin]} {
-    odb::dbBlockage_destroy $blockage
+  if {[$blockage isSoft] || [$box xMin] < [[[lindex $banks 0] getBBox] xMax] ||
+      [$box xMax] > [[[lindex $banks 1] getBBox] xMin]} continue
+  foreach bank $banks {
+    if {[$box yMin] >= [[$bank getBBox] yMin] && [$box yMax] <= [[$bank getBBox] yMax]} {
+      odb::dbBlockage_destroy $blockage
+      break
+    }
   }
 }
 
@@ -322,11 +326,13 @@ dict for {name root} $group_roots {
   foreach net $candidates {
     move_input $root $net
     set arrival [group_arrival $root]
-    if {$arrival <= $target - $balance_tolerance} break
+    set slew [get_property [sta_pin [$root findITerm A]] slew_max_rise]
+    puts [format "clock balance: group %-6s on %s at %.1f ps, input slew %.1f ps" $name [$net getName] $arrival $slew]
+    if {$arrival <= $target - $balance_tolerance && $slew <= $group_input_slew} break
   }
-  if {$arrival > $target - $balance_tolerance} {
-    error [format "clock: group %s arrives at %.1f ps even from the trunk's start, after the target of %.1f ps" \
-      $name $arrival $target]
+  if {$arrival > $target - $balance_tolerance || $slew > $group_input_slew} {
+    error [format "clock: group %s finds no point on the trunk before the target of %.1f ps with an input slew within %.1f ps" \
+      $name $target $group_input_slew]
   }
   puts [format "clock balance: group %-6s hangs on %s, at %.1f ps for %.1f ps" $name [$net getName] $arrival $target]
 }
@@ -425,6 +431,15 @@ proc report_tree {file} {
   puts [exec cat $file]
 }
 report_tree $reports/cts_tree.rpt
+
+# The spine's rows beside the banks are the tree's alone: the repairs'
+# buffers had filled them, and their short rails, far from a VSS strap,
+# gave the die's largest drop.
+set islands {}
+foreach bank [lmap index {0 2 4 6} {lindex $banks $index}] {
+  lappend islands [list $spine_west [dbu_to_um [[$bank getBBox] yMin]] $spine_east [dbu_to_um [[$bank getBBox] yMax]]]
+}
+puts "clock: [block_free_sites $islands -all] blockages keep the spine's rows beside the banks to the tree"
 
 # Constraints on the built tree
 # Port delays now count from the registers' mean clock arrival.
