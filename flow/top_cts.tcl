@@ -236,6 +236,17 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 set_dont_touch [get_cells {clock_trunk_* clock_tree_* clock_bank_row* clock_group_*}]
+
+# The trunk and the H-tree stay where they stand. The legalization after
+# the repair on global routes had moved the H-tree's root 21.6 um up into a
+# channel, which made the lower bank rows' clock 10 to 20 ps late and put
+# the root under the largest drop of the die.
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_tree_* [$inst getName]] ||
+      [string match clock_bank_row* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 set_wire_rc -clock -layer $clock_wire_layer
 # The clock gates' own trees come first, so that the group trees then see
 # the time behind each gate and balance the gated registers with the rest.

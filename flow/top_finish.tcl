@@ -31,7 +31,12 @@ set_dont_touch [get_cells clock_*]
 set block [ord::get_db_block]
 
 # Fill
-# Every row is filled, since the layout deck checks the rows whole.
+# Every row is filled, since the layout deck checks the rows whole; the
+# placement blockages of the spine's mouths and rows go first, or their
+# sites stay empty and the rows' n-wells part from their taps.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 global_connect
 check_placement
