@@ -187,7 +187,7 @@ foreach bank $banks {
   set south_top [expr {min($south_top, [dbu_to_um [[$bank getBBox] yMin]])}]
 }
 set parent_nets [dict create root $root_net_h node0 [lindex $node_nets 0] node1 [lindex $node_nets 1]]
-set stops [list [list head $spine_x [expr {$head_bottom + $register_root_offset}] node0]]
+set stops [list [list head $spine_x [expr {$head_bottom + $head_root_offset}] node0]]
 for {set row 0} {$row + 1 < $bank_rows} {incr row} {
   set top [dbu_to_um [[[lindex $banks [expr {2 * $row}]] getBBox] yMin]]
   set bottom [dbu_to_um [[[lindex $banks [expr {2 * $row + 2}]] getBBox] yMax]]

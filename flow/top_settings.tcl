@@ -143,6 +143,9 @@ set repair_corners {ss ff}
 # The register trees are RVT like the banks' own, so that their delay and
 # the chains' follow the banks' internal latency from corner to corner.
 set register_root_offset 2.0
+# The head group's root and chain stand clear of the head mouth, where the
+# spine's wires enter the head strip and most routing violations were.
+set head_root_offset 8.0
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_slew 60
