@@ -43,6 +43,10 @@ for {set row 1} {$row < $bank_rows} {incr row} {
   lappend mouths [list [expr {$spine_x0 - $mouth_margin}] [expr {$channel_top - $mouth_free_depth}] \
     [expr {$spine_x1 + $mouth_margin}] $channel_top]
 }
+# The head strip's bottom rows, where the spine enters it
+set head_bottom [dbu_to_um [[[lindex $banks 0] getBBox] yMax]]
+lappend mouths [list [expr {$spine_x0 - $mouth_margin}] $head_bottom [expr {$spine_x1 + $mouth_margin}] \
+  [expr {$head_bottom + $mouth_free_depth}]]
 puts "place: [block_free_sites $mouths] blockages at the spine's mouths"
 
 # Repair
