@@ -84,12 +84,22 @@ def paragraphs(lines):
 
 
 def find_notes(text, explained):
+    """The comments of the commands that give a written one. The writer joins
+    commands that differ only in their objects, such as two set_max_delay of
+    one value, so each object may come from another command."""
     name, flags, names = key(text)
-    for (other_name, other_flags, patterns), notes in explained:
-        if other_name != name or other_flags != flags or not names:
-            continue
-        if all(any(glob_match(item, pattern) for pattern in patterns) for item in names):
-            return notes
+    candidates = [(patterns, notes) for (other_name, other_flags, patterns), notes in explained
+                  if other_name == name and other_flags == flags]
+    found = []
+    for item in names:
+        sources = [notes for patterns, notes in candidates if any(glob_match(item, pattern) for pattern in patterns)]
+        if not sources:
+            break
+        if sources[0] not in found:
+            found.append(sources[0])
+    else:
+        if names:
+            return tuple(line for notes in found for line in notes)
     raise SdcError(f"no command of the constraints gives the written '{text}'")
 
 

@@ -18,18 +18,21 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-# Bank views: the bank flow's abstract once it exists, else a placeholder of
-# the planned outline made from the bank's port list
+# Bank views: the bank flow's abstract and timing views, which make builds
+# ahead of the top's layout. A placeholder of the planned outline, made from
+# the bank's port list, stands in only when asked for with
+# TOP_BANK_PLACEHOLDER=1, for trials of the top before the bank exists. The
+# choice must not hang on which files a build folder holds: from a clean
+# checkout the top was laid out around the placeholder's outline.
 BANK_ABSTRACT_LEF ?= build/ptm_bank/ptm_bank.lef
 BANK_ABSTRACT_LIB ?= build/ptm_bank/ptm_bank_ss.lib
-ifneq ($(wildcard $(BANK_ABSTRACT_LEF)),)
-ifneq ($(wildcard $(BANK_ABSTRACT_LIB)),)
+ifeq ($(TOP_BANK_PLACEHOLDER),1)
+BANK_LEF := $(TOP_LAYOUT)/placeholder/ptm_bank.lef
+BANK_LIB := $(TOP_LAYOUT)/placeholder/ptm_bank.lib
+else
 BANK_LEF := $(BANK_ABSTRACT_LEF)
 BANK_LIB := $(BANK_ABSTRACT_LIB)
 endif
-endif
-BANK_LEF ?= $(TOP_LAYOUT)/placeholder/ptm_bank.lef
-BANK_LIB ?= $(TOP_LAYOUT)/placeholder/ptm_bank.lib
 
 TOP_FLOW := flow/top_settings.tcl flow/top_procs.tcl $(LAYOUT_SETTINGS) $(DETAILED_ROUTE_OPTIONS)
 TOP_VIEWS := $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB) $(PLL_LEF) $(PLL_SLOW_LIB)
