@@ -28,4 +28,9 @@ top routes walker's bank     coney_ptm    routed     n/a     n/a      n/a      n
 bank signoff walker 7d36e9e  ptm_bank     PASS       +71.5   0        +11.5    0         0     55.5%    bank-signoff
 top signoff walker c1c99e5   coney_ptm    FAIL       -51.8   n/a      -1.3 sh  n/a       29    83.8%    top-signoff
 hand-off SDCs, bank 2172aae  ptm_bank     hand-off   +65.9   n/a      +12.4    n/a       n/a   n/a      handoff-sdc
+bench tests for survivors    coney_ptm    bench      n/a     n/a      n/a      n/a       n/a   n/a      bench-mutants
+top mouths and tree (a)-(l)  coney_ptm    routed     n/a     n/a      n/a      0         0+    n/a      top-route-mouths
+top sign-off (e), a8799b7    coney_ptm    OPEN       pass    0        pass     0         0     n/a      top-route-mouths
+top sign-off (k), 6ec10d4    coney_ptm    OPEN       +19.7   0        +3.4     0         0     n/a      top-route-mouths
+release make signoff 86017c8 both         sign-off   +19.7   0        +3.4     0         0     n/a      top-route-mouths, README
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
