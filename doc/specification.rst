@@ -549,6 +549,23 @@ view gives its clock pin (about 200 ps at SS and 110 ps at FF). Those
 registers are then clocked together with the bank's flops, and the boundary
 needs no hold buffers.
 
+As built, the top tree has two trunk repeaters, an H-tree root midway
+between two nodes, a tap at each bank row, and a register group for the
+head strip, each channel and the south strip. Each group's root hangs on
+the latest point of the trunk or H-tree from which it still reaches the
+banks' registers in time, with an input slew of at most 70 ps on placement
+estimates, and a chain of buffers makes up the rest; the head group hangs
+on the second trunk repeater and stands 8 um into the head strip, clear of
+the spine's mouth. The trunk and H-tree buffers are fixed where the tree
+puts them. On the routed wires the other groups' buffers take a faster
+threshold voltage until their registers meet the head group's mean, ahead
+of the routed repairs. In the release layout the latest bank register is
+at 591.3 ps at SS by the banks' timing views and 598.5 ps with the banks
+timed flat, over the limit, because the banks' own trees take up to 218
+ps, and the banks' registers stand 46.7 ps (SS) and 73.1 ps (FF) after the
+top registers' mean (record "Top: routing at the spine's mouths, the head's
+clock and the trim").
+
 Clock gates are instantiated only through ``ptm_clock_gate``, a wrapper of
 ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``, on wide register
 groups with a natural enable (map entries, tag table entries, queue entries,
@@ -728,6 +745,13 @@ order 0, 2, 4, 6, 7, 5, 3, 1 from west to east, so that the west banks'
 lanes run from the west edge inwards and the east banks' from the spine
 outwards and no lane crosses another.
 
+The spine's wires turn into the channels and the head strip at the bank
+corners. The channel rows within 2 um of the bank above, and the head
+strip's rows within 2 um of the banks below, are kept free of cells from
+1.5 um west of the spine to 1.5 um east of it, and the spine's rows beside
+the banks hold only the clock tree's buffers. With cells there, detailed
+routing left up to 29 violations at those corners.
+
 Vertical wiring
 ~~~~~~~~~~~~~~~
 
@@ -794,7 +818,11 @@ need them.
 
 Static IR drop may reach 2% on each rail, core and PLL supplies. Because the
 drops of the two levels add, we share it out as 0.5% inside a bank (3.5 mV
-of the nominal 0.7 V) and 1.5% at the top (10.5 mV).
+of the nominal 0.7 V) and 1.5% at the top (10.5 mV). The release layout
+meets the bank's share (0.42%) and the top's on VDD and ``VDD_PLL``, but
+its VSS drop reaches 2.03% at the trunk's second repeater, which stands at
+the spine's edge in the first channel, 9 um from the nearest VSS strap
+whose stacks reach the channel's rows.
 
 ================================ ============ ==============================
 Load                             Power        Note
