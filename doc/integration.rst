@@ -12,14 +12,13 @@ behaviour at the ports is specified in `Coney-PTM interface
 <interface.rst>`_, and the design in `Coney-PTM specification
 <specification.rst>`_.
 
-Figures name the run that gave them, by its name in the Runs record. The
-top's layout figures come from the routed top of commit ``a6bb7e9`` (top
-route and top sign-off), the bank's from its sign-off at ``2349849``. A
-figure that no run records is marked as not measured. Release 1.0 rebuilt
-both levels from the RTL frozen at ``f1145c5``: its bank is signed off, but
-its top is not, since its route leaves shorts at the spine's mouths (top
-sign-off of the walker's RTL). The outline, pins, supplies, reset and scan
-described here are the same in both layouts.
+Figures name the run that gave them, by its name in the Runs record. They
+come from the release 1.0 layouts, built by ``make signoff`` from a clean
+checkout of commit ``86017c8`` with the RTL frozen at ``f1145c5``, and
+their sign-off runs (record "Top: routing at the spine's mouths, the head's
+clock and the trim"). The bank is signed off. The top's sign-off is open
+on its static VSS drop alone. A figure that no run records is marked as not
+measured.
 
 Outline and abstract
 --------------------
@@ -101,24 +100,25 @@ and the VSS site next to it lands on the PLL's ground stripes.
 ======== ====== ============== ===================================== =====================
 Net      Bumps  Feed points    Where                                 Drop, top sign-off
 ======== ====== ============== ===================================== =====================
-VDD      71     321 on M9      the whole block                       1.33%
-VSS      72     288 on M9      the whole block, one on the PLL       2.63% (18.4 mV)
+VDD      71     321 on M9      the whole block                       1.26%
+VSS      72     288 on M9      the whole block, one on the PLL       2.03% (14.2 mV)
 VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.06) um   0.0009%
 ======== ====== ============== ===================================== =====================
 
 The bump and feed point counts are those of the plan made from the routed
-top of commit ``a6bb7e9``. For 32 copies the chip provides 4,608 bump sites,
+release top. For 32 copies the chip provides 4,608 bump sites,
 32 of them for ``VDD_PLL``.
 
 The static drop allowed is 2% on each rail, from the bumps to the cells,
 shared as 0.5% inside a bank and 1.5% at the top. The bank meets its share
-(0.456% on VDD and 0.449% on VSS, bank sign-off). At the top VSS is over its
-share, at the short rows of the clock tree in the spine (147.8, 244.6 um),
-and this stands open. The chip's own drop above the bumps is not part of
+(0.42% at most, bank sign-off). At the top VSS is over its share, at the
+trunk's second clock repeater (144.9, 404.5 um), which stands at the spine's
+edge in the first channel, and this stands open. The chip's own drop above the bumps is not part of
 these figures and is not measured.
 
-On the bench's workload one copy draws 293.8 mW, 286.2 mW of it in the banks
-and the PLL (top sign-off), so 32 copies draw about 9.4 W. The PLL takes
+On the bench's workload one copy draws 295.1 mW, 287 mW of it in the banks
+(8 x 35.37 mW) and the PLL (4 mW, release sign-off), so 32 copies draw about
+9.4 W. The PLL takes
 4 mW of this on ``VDD_PLL``, the analog team's figure.
 
 PLL reference, straps and bypass
@@ -177,13 +177,17 @@ Ports                           Mode         Outside      Inside
 scan and every other port       shift        4,000 ps     on ``scan_clk`` (10 ns)
 =============================== ============ ============ ==================================
 
-In the top sign-off the worst setup slack was +70.4 ps at SS in the
-functional mode and +517.0 ps in shift, and hold +6.2 ps at FF in both.
-Flat timing of both levels gave +39.4 ps of setup at SS and +6.8 ps of hold
-at FF (+372.5 and +12.2 ps in shift), the project's own check on that
-layout. The registers on port paths stood within 35.1 ps of the mean clock
-arrival (top sign-off), and -17.5 to +12.6 ps at SS in the top's clock
-report. The slack of each port path alone is not recorded.
+In the release sign-off of the top the worst setup slack was +19.7 ps at SS
+in the functional mode, on ``in0_flit[40]`` into the map, and +643.0 ps in
+shift, and hold +3.4 ps at FF in both, on a request bus bit into
+``u_bank1``. The registers on port paths stood within 12.4 ps (SS), 27.6 ps
+(TT) and 43.2 ps (FF) of the mean clock arrival, against 58.8 ps. The
+hand-off's flat timing of both levels, on the hand-off SDCs, gave +17.6 ps
+of setup at SS and +9.9 ps of hold at FF (+489.8 and +10.5 ps in shift).
+The project's own flat check, which counts the banks' registers into the
+mean clock arrival, reads -15.8 ps at SS on ``in0_flit[40]``, since the
+banks' registers stand 46.7 ps after the top's. The slack of each port
+path alone is not recorded.
 
 The ``ptm_bank`` views carry the bank's own budgets, its share of each
 boundary cycle with the top. From the bank's port, 600 ps are outside on the
@@ -331,8 +335,8 @@ figures are estimates of the analog team's. These figures rest on them.
   as those views.
 * The SRAMs' power is a fixed estimate, 3 mW for each tag SRAM and 1.5 mW
   for each age SRAM (15 mW a bank, 120 mW for the block), and the PLL's
-  4 mW is the analog team's. The power figures (293.8 mW a copy, bank
-  35.27 mW) and every static drop above are estimates that rest on them.
+  4 mW is the analog team's. The power figures (295.1 mW a copy, bank
+  35.37 mW) and every static drop above are estimates that rest on them.
 * LVS treats the SRAMs and the PLL as black boxes, and the GDS has no layout
   for them, so the chip must merge their layouts from their providers before
   its own DRC and LVS.
