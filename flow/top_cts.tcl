@@ -83,6 +83,29 @@ foreach bank $banks {
 }
 set spine_x [expr {($spine_west + $spine_east) / 2}]
 set channel_x [expr {$spine_west - $register_root_offset}]
+
+# A trunk repeater in a channel stands midway between the nearest VDD and
+# VSS straps west of the spine, whose via stacks reach the channel's rows;
+# at the spine's edge the nearest VSS stack was 9 um away, and the trunk's
+# second repeater, which switches the trunk's whole lower half, gave the
+# die's largest VSS drop.
+set strap_x [dict create]
+foreach net {VDD VSS} {
+  set best ""
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} continue
+      set x [dbu_to_um [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+      if {$x < $spine_west && ($best eq "" || $x > $best)} {
+        set best $x
+      }
+    }
+  }
+  dict set strap_x $net $best
+}
+set trunk_channel_x [expr {([dict get $strap_x VDD] + [dict get $strap_x VSS]) / 2}]
+puts [format "clock: trunk repeaters in the channels at x %.2f um, between the straps at %.2f (VDD) and %.2f (VSS)" \
+  $trunk_channel_x [dict get $strap_x VDD] [dict get $strap_x VSS]]
 set row_y {}
 for {set row 0} {$row < $bank_rows} {incr row} {
   set y_sum 0.0
@@ -139,7 +162,7 @@ for {set repeater 0} {$repeater < $repeaters} {incr repeater} {
     }
     set y $best
     if {$y < [lindex $bank_tops 0]} {
-      set x $channel_x
+      set x $trunk_channel_x
     }
   }
   set net [add_buffer clock_trunk_$repeater $trunk_repeater $x $y $net]
