@@ -556,13 +556,14 @@ the latest point of the trunk or H-tree from which it still reaches the
 banks' registers in time, with an input slew of at most 70 ps on placement
 estimates, and a chain of buffers makes up the rest; the head group hangs
 on the second trunk repeater and stands 8 um into the head strip, clear of
-the spine's mouth. The trunk and H-tree buffers are fixed where the tree
-puts them. On the routed wires the other groups' buffers take a faster
+the spine's mouth. The trunk's repeaters in the channels stand between
+the nearest VDD and VSS straps (see Power and IR). The trunk and H-tree
+buffers are fixed where the tree puts them. On the routed wires the other groups' buffers take a faster
 threshold voltage until their registers meet the head group's mean, ahead
 of the routed repairs. In the release layout the latest bank register is
-at 591.3 ps at SS by the banks' timing views and 598.5 ps with the banks
+at 594.1 ps at SS by the banks' timing views and 601.3 ps with the banks
 timed flat, over the limit, because the banks' own trees take up to 218
-ps, and the banks' registers stand 46.7 ps (SS) and 73.1 ps (FF) after the
+ps, and the banks' registers stand 43.9 ps (SS) and 71.1 ps (FF) after the
 top registers' mean (record "Top: routing at the spine's mouths, the head's
 clock and the trim").
 
@@ -819,10 +820,12 @@ need them.
 Static IR drop may reach 2% on each rail, core and PLL supplies. Because the
 drops of the two levels add, we share it out as 0.5% inside a bank (3.5 mV
 of the nominal 0.7 V) and 1.5% at the top (10.5 mV). The release layout
-meets the bank's share (0.42%) and the top's on VDD and ``VDD_PLL``, but
-its VSS drop reaches 2.03% at the trunk's second repeater, which stands at
-the spine's edge in the first channel, 9 um from the nearest VSS strap
-whose stacks reach the channel's rows.
+meets the bank's share (0.42%) and the top's on VDD (1.26%) and
+``VDD_PLL``, but its VSS drop reaches 1.81% at a repeater in the spine's
+mouth under bank row 2, whose rows reach VSS only through the channel's
+rails. The clock trunk's repeaters stand in the channels midway between the
+nearest VDD and VSS straps west of the spine; at the spine's edge, 9 um from
+the nearest VSS stack, the second repeater had given a VSS drop of 2.03%.
 
 ================================ ============ ==============================
 Load                             Power        Note

@@ -58,6 +58,8 @@ into the head strip
 spine kept free of cells                                  sign-off below
 (l) (k), channel stops between the nearest    110         not pursued
 VDD and VSS straps west of the spine
+(m) (k), the trunk's channel repeaters alone  0           0 at finish;
+between those straps                                      release layout
 ============================================= =========== =================
 
 In (d) and (e) the head group hangs on the trunk's second repeater through
@@ -157,6 +159,40 @@ own trees take up to 218 ps behind their clock pins, against 211 ps in
 their views) and setup -15.8 ps at SS on a link input, since the flat mean
 clock arrival counts the banks' registers, which stand 46.7 ps after the
 top's.
+
+The layout (m)
+--------------
+
+(m) is (k) with the trunk's repeaters in the channels moved from the
+spine's edge (x 144.9 um) to midway between the nearest VDD and VSS straps
+west of the spine (143.1 and 135.9 um), whose via stacks reach the
+channel's rows; the groups' roots stay where they were. It routed with no
+violation at the first detailed routing call. A first sign-off of power and
+IR alone passed every rail, but it ran in a folder without the bank's own
+sign-off run and so counted the banks with no power (12.1 mW in all). The
+whole sign-off, which counts each bank with the 35.37 mW of its own run,
+reads::
+
+    fail drop/VSS: 1.8081 % (at most 1.5), 12.7 mV at rebuffer19807 (150.066, 137.16)
+
+The trunk's repeater is no longer the worst point. The drop now peaks at a
+repeater in the spine's mouth under bank row 2, whose rows reach VSS only
+through the channel's rails, since the spine's stacks stop at the mouths.
+(l) had moved the groups' roots with the repeaters and did not route.
+Against (k), the latest bank register came 2.8 ps later: 594.1 ps at SS by
+the banks' views and 601.3 ps in the own flat insertion check. The flat
+timing check reads -15.8 ps at SS as before.
+
+============================== ========== ========== ==========
+Figure                          (k)        (m)        limit
+============================== ========== ========== ==========
+routing violations at finish    0          0          0
+setup, SS (flow)                +20.8 ps   +19.3 ps   >= 0
+VDD drop, bench activity        1.26%      1.26%      1.5%
+VSS drop, bench activity        2.03%      1.81%      1.5%
+insertion, banks' views, SS     591.3 ps   594.1 ps   595 ps
+insertion, flat, SS             598.5 ps   601.3 ps   595 ps
+============================== ========== ========== ==========
 
 Not checked
 -----------
