@@ -14,7 +14,7 @@ behaviour at the ports is specified in `Coney-PTM interface
 
 Figures name the run that gave them, by its name in the Runs record. They
 come from the release 1.0 layouts, built by ``make signoff`` from a clean
-checkout of commit ``86017c8`` with the RTL frozen at ``f1145c5``, and
+checkout of commit ``ea70afc`` with the RTL frozen at ``f1145c5``, and
 their sign-off runs (record "Top: routing at the spine's mouths, the head's
 clock and the trim"). The bank is signed off. The top's sign-off is open
 on its static VSS drop alone. A figure that no run records is marked as not
@@ -101,7 +101,7 @@ and the VSS site next to it lands on the PLL's ground stripes.
 Net      Bumps  Feed points    Where                                 Drop, top sign-off
 ======== ====== ============== ===================================== =====================
 VDD      71     321 on M9      the whole block                       1.26%
-VSS      72     288 on M9      the whole block, one on the PLL       2.03% (14.2 mV)
+VSS      72     288 on M9      the whole block, one on the PLL       1.81% (12.7 mV)
 VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.06) um   0.0009%
 ======== ====== ============== ===================================== =====================
 
@@ -111,9 +111,9 @@ release top. For 32 copies the chip provides 4,608 bump sites,
 
 The static drop allowed is 2% on each rail, from the bumps to the cells,
 shared as 0.5% inside a bank and 1.5% at the top. The bank meets its share
-(0.42% at most, bank sign-off). At the top VSS is over its share, at the
-trunk's second clock repeater (144.9, 404.5 um), which stands at the spine's
-edge in the first channel, and this stands open. The chip's own drop above the bumps is not part of
+(0.42% at most, bank sign-off). At the top VSS is over its share, at a
+repeater in the spine's mouth under bank row 2 (150.1, 137.2 um), and this
+stands open. The chip's own drop above the bumps is not part of
 these figures and is not measured.
 
 On the bench's workload one copy draws 295.1 mW, 287 mW of it in the banks
@@ -177,16 +177,16 @@ Ports                           Mode         Outside      Inside
 scan and every other port       shift        4,000 ps     on ``scan_clk`` (10 ns)
 =============================== ============ ============ ==================================
 
-In the release sign-off of the top the worst setup slack was +19.7 ps at SS
-in the functional mode, on ``in0_flit[40]`` into the map, and +643.0 ps in
-shift, and hold +3.4 ps at FF in both, on a request bus bit into
-``u_bank1``. The registers on port paths stood within 12.4 ps (SS), 27.6 ps
-(TT) and 43.2 ps (FF) of the mean clock arrival, against 58.8 ps. The
-hand-off's flat timing of both levels, on the hand-off SDCs, gave +17.6 ps
-of setup at SS and +9.9 ps of hold at FF (+489.8 and +10.5 ps in shift).
+In the release sign-off of the top the worst setup slack was +14.0 ps at SS
+in the functional mode, on ``in0_flit[38]`` into the map, and +601.2 ps in
+shift, and hold +7.0 ps at FF in both, on a request valid bit into
+``u_bank1``. The registers on port paths stood within 14.0 ps (SS), 24.8 ps
+(TT) and 41.1 ps (FF) of the mean clock arrival, against 58.8 ps. The
+hand-off's flat timing of both levels, on the hand-off SDCs, gave +16.9 ps
+of setup at SS and +9.6 ps of hold at FF (+443.7 and +14.1 ps in shift).
 The project's own flat check, which counts the banks' registers into the
-mean clock arrival, reads -15.8 ps at SS on ``in0_flit[40]``, since the
-banks' registers stand 46.7 ps after the top's. The slack of each port
+mean clock arrival, reads -15.8 ps at SS on ``in0_flit[38]``, since the
+banks' registers stand 43.9 ps after the top's. The slack of each port
 path alone is not recorded.
 
 The ``ptm_bank`` views carry the bank's own budgets, its share of each

@@ -33,4 +33,6 @@ top mouths and tree (a)-(l)  coney_ptm    routed     n/a     n/a      n/a      0
 top sign-off (e), a8799b7    coney_ptm    OPEN       pass    0        pass     0         0     n/a      top-route-mouths
 top sign-off (k), 6ec10d4    coney_ptm    OPEN       +19.7   0        +3.4     0         0     n/a      top-route-mouths
 release make signoff dfda53e both         sign-off   +19.7   0        +3.4     0         0     n/a      release-1.0
+top (m), trunk by the straps coney_ptm    OPEN       +14.0   0        +7.0     0         0     n/a      top-route-mouths
+release make signoff ea70afc both         sign-off   +14.0   0        +7.0     0         0     n/a      release-1.0
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
