@@ -28,6 +28,10 @@ Own checks::
     reset_check: PASS: 12 of 12 control outputs known after reset
     scan_check: PASS: 40 of 40 chains shift 200 or more bits intact
 
+In the same clone, ``make handoff`` then built every hand-off view, read
+each back and ran the flat timing of both levels (exit status 0), and
+``make test-handoff-checks`` ended ``test: PASS``.
+
 Figures of the run, against the README's table:
 
 ================================ ================= =================
