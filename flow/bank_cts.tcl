@@ -39,12 +39,19 @@ if {![llength $sram_clock_pins]} {
 
 # Register tree
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew
+# Copies of the clock gates go to the leaves, so a gated flop sees a gate in
+# place of a leaf buffer and not both.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
+    -clone_clock_gates
 report_cts -out_file $build_dir/reports/cts.rpt
 
 # SRAM branch
-# A root buffer beside the clock port drives one buffer at each SRAM's
-# clock pins, which load 25 fF each.
+# A root buffer beside the clock port drives a row driver for each row of
+# SRAMs, through repeaters where the run is long, and the row driver drives
+# one buffer at each SRAM's clock pins, which load 25 fF each. An unbuffered star from the port was
+# wire-bound: at the fast corner the far SRAMs were clocked about 40 ps
+# after the registers that write them, and their inputs took most of the
+# hold buffers.
 proc clock_buffer {name master x y input_net} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -57,22 +64,177 @@ proc clock_buffer {name master x y input_net} {
 }
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set branch_net [clock_buffer clock_sram_root $sram_clock_root_buffer \
-    [expr {[microns [$port_box xMax]] + $sram_clock_buffer_offset}] [microns [$port_box yMin]] $clock_net]
+set root_x [expr {[microns [$port_box xMax]] + $sram_clock_buffer_offset}]
+set root_y [microns [$port_box yMin]]
+set root_net [clock_buffer clock_sram_root $sram_clock_root_buffer $root_x $root_y $clock_net]
+
+# Rows: SRAMs whose clock pins lie within sram_clock_row_span of each other in y
 set by_macro [dict create]
 foreach iterm $sram_clock_pins {
     dict lappend by_macro [$iterm getInst] $iterm
 }
+set rows {}
 dict for {macro iterms} $by_macro {
     lassign [[lindex $iterms 0] getAvgXY] found x y
-    set name "clock_sram_[string map {. _} [$macro getName]]"
-    set net [clock_buffer $name $sram_clock_buffer \
-        [expr {[microns $x] - $sram_clock_buffer_offset}] [microns $y] $branch_net]
-    foreach iterm $iterms {
-        $iterm connect $net
+    set x [expr {[microns $x] - $sram_clock_buffer_offset}]
+    set y [microns $y]
+    set placed 0
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        if {abs([lindex $rows $index 0 2] - $y) <= $sram_clock_row_span} {
+            lset rows $index [concat [lindex $rows $index] [list [list $macro $x $y]]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend rows [list [list $macro $x $y]]
     }
 }
-puts "clock: [llength $sram_clock_pins] SRAM clock pins on [dict size $by_macro] branch buffers"
+
+set row_index 0
+foreach row $rows {
+    # The row driver stands at the SRAM nearest the row's middle.
+    set middle [expr {[tcl::mathop::+ {*}[lmap item $row {lindex $item 1}]] / [llength $row]}]
+    set nearest [lindex [lsort -real -index 0 [lmap item $row {
+        list [expr {abs([lindex $item 1] - $middle)}] {*}[lrange $item 1 2]
+    }]] 0]
+    lassign $nearest -> row_x row_y
+    set length [expr {abs($row_x - $root_x) + abs($row_y - $root_y)}]
+    set steps [expr {max(1, int(ceil($length / $sram_clock_repeater_distance)))}]
+    set net $root_net
+    for {set step 1} {$step <= $steps} {incr step} {
+        set x [expr {$root_x + ($row_x - $root_x) * $step / $steps}]
+        set y [expr {$root_y + ($row_y - $root_y) * $step / $steps}]
+        set net [clock_buffer clock_sram_row${row_index}_$step $sram_clock_buffer $x $y $net]
+    }
+    foreach item $row {
+        lassign $item macro x y
+        set name "clock_sram_[string map {. _} [$macro getName]]"
+        set macro_net [clock_buffer $name $sram_clock_buffer $x $y $net]
+        foreach iterm [dict get $by_macro $macro] {
+            $iterm connect $macro_net
+        }
+    }
+    incr row_index
+}
+puts "clock: [llength $sram_clock_pins] SRAM clock pins on [dict size $by_macro] branch buffers in [llength $rows] rows"
+
+# Scan chains in clock order
+# The chains were stitched by location before the tree, so a link often
+# joined flops of two leaf nets and took their skew as a hold miss at the
+# fast corner. Each chain is now threaded
+# again through its own flops one clock net after another: the nets' centres
+# run east along the south half of the chain's band and back west along the
+# north half, where the chain's ports are, and the flops of a net follow in
+# the same direction.
+proc scan_input {iterm} {
+    return [expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] &&
+        [[$iterm getMTerm] getName] eq "SI"}]
+}
+
+# The next load along the chain from a net: a scan input, or the input of
+# the buffer at a scan output port, through any buffers and inverters that
+# repair put on the way. Chains may invert anywhere, since SDFH has only QN.
+proc scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[scan_input $iterm]} {
+                return $iterm
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            foreach bterm [$output getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return $iterm
+                }
+            }
+            lappend nets $output
+        }
+    }
+    error "scan: chain broken after net [$net getName]"
+}
+
+proc clock_net_of {inst} {
+    return [[$inst findITerm CLK] getNet]
+}
+
+set relinked 0
+set old_nets {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set iterm [scan_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set head_net [$iterm getNet]
+    set flops {}
+    while {[scan_input $iterm]} {
+        set inst [$iterm getInst]
+        lappend flops $inst
+        set iterm [scan_successor [[$inst findITerm QN] getNet]]
+    }
+    set tail $iterm
+
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [clock_net_of $inst] [list $inst {*}[centre $inst]]
+    }
+    set ys [lmap inst $flops {lindex [centre $inst] 1}]
+    set middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set keyed {}
+    dict for {net items} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+        set north [expr {$y > $middle}]
+        set order [lsort -real -index 1 [expr {$north ? "-decreasing" : "-increasing"}] $items]
+        lappend keyed [list $north [expr {$north ? -$x : $x}] $order]
+    }
+    set order {}
+    foreach entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] {
+        lappend order {*}[lmap item [lindex $entry 2] {lindex $item 0}]
+    }
+
+    foreach inst $flops {
+        lappend old_nets [[$inst findITerm SI] getNet]
+        [$inst findITerm SI] disconnect
+    }
+    lappend old_nets [$tail getNet]
+    $tail disconnect
+    set net $head_net
+    set index 0
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN "scan_order_${chain}_$index"]
+        incr index
+    }
+    $tail connect $net
+    incr relinked [llength $order]
+    puts "scan: chain $chain threaded again through [llength $order] flops on [dict size $groups] clock nets"
+}
+
+# Buffers and inverters left without loads by the new links go.
+set removed 0
+while {[llength $old_nets]} {
+    set old_nets [lassign $old_nets net]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loaded 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            set loaded 1
+        }
+    }
+    if {$loaded || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+    lappend old_nets [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "scan: $relinked flops threaded again, $removed buffers and inverters without loads removed"
+
 global_connect
 detailed_placement
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -114,14 +114,20 @@ set repair_setup_margin 0
 # libraries' own aim of 38 ps it saves a level of buffers and about 40 ps of
 # insertion. The tree gets no skew limit: with one, the builder balanced
 # the gated branches by another level of buffers, while the port registers
-# stayed within 10 ps of the mean arrival either way.
+# stayed within 10 ps of the mean arrival either way. The 4x buffer is left
+# out, because as a leaf under a clock gate it took about 60 ps at SS.
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_slew 60
 set sram_clock_root_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer_offset 2.0
+set sram_clock_row_span 20
+# Repeaters every 50 to 100 um clocked the far tag SRAMs 24 to 40 ps later at
+# SS than one long wire to the row driver: the cells cost more than the wire
+# saved. This distance leaves the present bank without repeaters.
+set sram_clock_repeater_distance 200
 
 # Repair after the tree
 set cts_setup_margin 20
