@@ -37,6 +37,14 @@ if {![llength $sram_clock_pins]} {
     error "clock: no SRAM clock pin on [$clock_net getName]"
 }
 
+# Clock cells
+# SLVT is barred from repair but taken by the tree, its SRAM branch and the
+# clock gates. The builder sizes the gates among the SLVT ones alone.
+set slvt_clock_cells [concat $clock_root_buffer $clock_buffers $clock_gates \
+    $sram_clock_root_buffer $sram_clock_buffer]
+unset_dont_use $slvt_clock_cells
+set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
+
 # Register tree
 set_wire_rc -clock -layer $clock_wire_layer
 # Copies of the clock gates go to the leaves, so a gated flop sees a gate in
@@ -44,6 +52,30 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
     -clone_clock_gates
 report_cts -out_file $build_dir/reports/cts.rpt
+
+# Clock gates by load
+# Each gate takes the smallest SLVT gate whose delay at the slow corner,
+# on its own load, comes within clock_gate_delay_slack of the strongest's.
+estimate_parasitics -placement
+set gate_sizes {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set input [get_pins -of_objects $gate -filter "name == CLK"]
+    set delays {}
+    foreach master $clock_gates {
+        replace_cell $gate $master
+        lappend delays [expr {[get_property $output arrival_max] - [get_property $input arrival_max]}]
+    }
+    set best [tcl::mathfunc::min {*}$delays]
+    foreach master $clock_gates delay $delays {
+        if {$delay <= $best + $clock_gate_delay_slack} {
+            replace_cell $gate $master
+            dict incr gate_sizes $master
+            break
+        }
+    }
+}
+puts "clock: gates sized [lsort -stride 2 -index 0 $gate_sizes]"
 
 # SRAM branch
 # A root buffer beside the clock port drives a row driver for each row of
@@ -253,6 +285,7 @@ foreach corner $repair_corners {
 # Repair
 # Setup and hold together at both corners; the SRAM inputs need hold
 # buffers at every corner.
+set_dont_use $dont_use
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin

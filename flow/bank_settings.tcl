@@ -7,30 +7,31 @@ set netlist $::env(BANK_NETLIST)
 set design ptm_bank
 set sdc_files [dict create func constraints/ptm_bank.func.sdc shift constraints/ptm_bank.shift.sdc]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [lmap vt {R L} {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set cell_lefs [lmap vt {R L SL} {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
 set tag_sram fakeram_256x128
 set age_sram fakeregfile_128x64
 set macro_lefs [lmap macro [list $tag_sram $age_sram] {string cat $platform_dir/lef/$macro.lef}]
 set slow_libs {}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
         lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
 lappend slow_libs $platform_dir/lib/NLDM/$tag_sram.lib $platform_dir/lib/NLDM/$age_sram.lib
-set dont_use {DFFHQx4_* DFFL* DHL* DLL* *xp*_ASAP7_* *x1p*_ASAP7_*}
+# SLVT is kept for the clock tree, which names its cells itself.
+set dont_use {DFFHQx4_* DFFL* DHL* DLL* *xp*_ASAP7_* *x1p*_ASAP7_* *_ASAP7_75t_SL}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set threads $::env(THREADS)
 
 # Corners
-# Each corner reads RVT and LVT with the SRAM views, which are typical only
-# and serve every corner. Repair after the tree sees the slow and the fast
+# Each corner reads RVT, LVT and SLVT with the SRAM views, which are typical
+# only and serve every corner. Repair after the tree sees the slow and the fast
 # corner together; a timing view is written with one corner alone.
 set corner_libs [dict create]
 foreach {corner kit_corner} {ss SS tt TT ff FF} {
     set libs {}
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
             lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date.lib[expr {$group eq "SEQ" ? "" : ".gz"}]
         }
@@ -117,11 +118,13 @@ set repair_setup_margin 0
 # stayed within 10 ps of the mean arrival either way. The 4x buffer is left
 # out, because as a leaf under a clock gate it took about 60 ps at SS.
 set clock_wire_layer M5
-set clock_root_buffer BUFx24_ASAP7_75t_R
-set clock_buffers {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_gates {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set clock_gate_delay_slack 2
 set clock_max_slew 60
-set sram_clock_root_buffer BUFx12f_ASAP7_75t_R
-set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_root_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_buffer_offset 2.0
 set sram_clock_row_span 20
 # Repeaters every 50 to 100 um clocked the far tag SRAMs 24 to 40 ps later at
@@ -145,5 +148,5 @@ set route_calls 5
 
 # Finish
 # Each threshold voltage has its own fillers, which continue its implant.
-set fill_cells [concat {*}[lmap vt {R L} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set physical_cells [list $tap_cell {*}$fill_cells]

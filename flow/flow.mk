@@ -148,9 +148,9 @@ bank-finish: $(BANK_BUILD)/final.odb
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_VERSION := $(shell $(GDS_PYTHON) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>&1)
 BANK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-BANK_CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BANK_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BANK_EMPTY_CELLS := fakeram_* fakeregfile_*
 
 $(BANK_BUILD)/stamps/gds: stamp-check $(BANK_BUILD)/final.def
