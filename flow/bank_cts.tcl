@@ -39,26 +39,151 @@ if {![llength $sram_clock_pins]} {
 
 # Clock cells
 # SLVT is barred from repair but taken by the tree, its SRAM branch and the
-# clock gates. The builder sizes the gates among the SLVT ones alone.
-set slvt_clock_cells [concat $clock_root_buffer $clock_buffers $clock_gates \
+# clock gates. No RVT or LVT gate may stand in for an SLVT one later.
+set slvt_clock_cells [concat $clock_root_buffer $clock_root_drive $clock_buffers $clock_gates \
     $sram_clock_root_buffer $sram_clock_buffer]
 unset_dont_use $slvt_clock_cells
 set_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
 
+proc clock_buffer {name master x y input_net} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# A net that the flow keeps (the scan enable tree) takes a new pin all the same.
+proc connect_kept {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
+
+# Loads as {iterm x y}, halved across their longer side until each group
+# has at most limit loads within span microns
+proc split_by_location {items limit span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] < 2 || ([llength $items] <= $limit && max($width, $height) <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $items] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 $half-1] $limit $span] \
+        [split_by_location [lrange $sorted $half end] $limit $span]]
+}
+
+# Clock gates at their flops
+# The tree builder copied none of the gates, hung each on a leaf and built
+# a tree of its own behind the two gates of 672 and 736 flops, two levels
+# deeper than the ungated flops. Each gate is now copied once for each group
+# of its flops and stands at the group's centre, so it drives them directly.
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+        }
+    }
+    if {![llength $loads]} continue
+    set kept [$output isDoNotTouch]
+    $output setDoNotTouch 0
+    set copy $gate
+    foreach group [split_by_location $loads $clock_gate_fanout $clock_gate_span] {
+        if {$copy eq ""} {
+            incr copies
+            set name "[$gate getName]_copy$copies"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                connect_kept [$copy findITerm $pin] [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $net
+            }
+            $net setDoNotTouch $kept
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+        $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $copy setPlacementStatus PLACED
+        set copy ""
+    }
+    $output setDoNotTouch $kept
+}
+global_connect
+detailed_placement
+puts "clock: $copies copies of clock gates"
+
 # Register tree
+# The gates are leaves of the tree and keep the strongest SLVT drive while
+# it is built, so the builder balances on their delay and puts no buffers
+# behind them.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+foreach gate $gates {
+    replace_cell $gate [lindex $clock_gates end]
+}
+set_dont_touch $gates
+set_cts_config -leaf_gates $gates
 set_wire_rc -clock -layer $clock_wire_layer
-# Copies of the clock gates go to the leaves, so a gated flop sees a gate in
-# place of a leaf buffer and not both.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew \
-    -clone_clock_gates
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_slew $clock_max_slew
 report_cts -out_file $build_dir/reports/cts.rpt
+
+# Root
+# The builder puts the root beside the clock port, where it drives a
+# single buffer some 40 um in. That buffer's loads move to the root, which
+# takes a larger size, so the way from the port to the first branches loses
+# a stage of about 25 ps.
+proc input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+set root_pins [input_pins $clock_net]
+if {[llength $root_pins] != 1} {
+    error "clock: [llength $root_pins] cells on the clock port's net, not the root alone"
+}
+set root [[lindex $root_pins 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+set first_pins [input_pins $root_net]
+if {[llength $first_pins] == 1} {
+    set first [[lindex $first_pins 0] getInst]
+    set first_net [[$first findITerm Y] getNet]
+    foreach iterm [input_pins $first_net] {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $first_net
+    replace_cell [get_cells [$root getName]] $clock_root_drive
+    puts "clock: the root drives the first branches as a $clock_root_drive"
+}
 
 # Clock gates by load
 # Each gate takes the smallest SLVT gate whose delay at the slow corner,
 # on its own load, comes within clock_gate_delay_slack of the strongest's.
+# The gates stay untouched by repair after that.
+unset_dont_touch $gates
 estimate_parasitics -placement
 set gate_sizes {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+foreach gate $gates {
     set output [get_pins -of_objects $gate -filter "direction == output"]
     set input [get_pins -of_objects $gate -filter "name == CLK"]
     set delays {}
@@ -75,6 +200,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
         }
     }
 }
+set_dont_touch $gates
 puts "clock: gates sized [lsort -stride 2 -index 0 $gate_sizes]"
 
 # SRAM branch
@@ -84,16 +210,6 @@ puts "clock: gates sized [lsort -stride 2 -index 0 $gate_sizes]"
 # wire-bound: at the fast corner the far SRAMs were clocked about 40 ps
 # after the registers that write them, and their inputs took most of the
 # hold buffers.
-proc clock_buffer {name master x y input_net} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-    return $net
-}
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {[microns [$port_box xMax]] + $sram_clock_buffer_offset}]

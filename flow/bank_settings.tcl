@@ -111,16 +111,25 @@ set repair_setup_margin 0
 # Clock wires are estimated on M5, which has about a third of the resistance
 # that the platform assumes for clocks. The slew aim at the registers holds
 # at the slow corner, where the tree is built; the sign-off limit of 60 ps
-# holds at the typical corner, where sign-off then read 41 ps. Against the
-# libraries' own aim of 38 ps it saves a level of buffers and about 40 ps of
-# insertion. The tree gets no skew limit: with one, the builder balanced
-# the gated branches by another level of buffers, while the port registers
-# stayed within 10 ps of the mean arrival either way. The 4x buffer is left
-# out, because as a leaf under a clock gate it took about 60 ps at SS.
+# holds at the typical corner. The tree gets no skew limit: with one, the
+# builder balanced by another level of buffers.
+#
+# Every clock cell is SLVT, about 1.4% of the bank's cells. Each clock gate
+# is copied for every group of up to 32 of its flops within 30 um and drives
+# them directly. While the tree is built every gate is the 8x gate; after it,
+# each takes the smallest SLVT gate within 2 ps of the 8x gate's delay on its
+# load. The 8x gate's clock pin loads 5.9 fF against 2.2 fF of the 5x gate,
+# but trees built on 5x gates came out 5 to 15 ps later. Groups of 24 to 40
+# flops within 22 to 35 um gave a latest register sink of 170 to 188 ps at
+# SS on the routed bank, a spread of the builder's placement rather than a
+# trend; the values below gave the earliest.
 set clock_wire_layer M5
-set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_root_drive BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_gates {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set clock_gate_fanout 32
+set clock_gate_span 30
 set clock_gate_delay_slack 2
 set clock_max_slew 60
 set sram_clock_root_buffer BUFx12f_ASAP7_75t_SL
