@@ -56,8 +56,16 @@ proc clock_buffer {name master x y input_net} {
     return $net
 }
 
-# A net that the flow keeps (the scan enable tree) takes a new pin all the same.
+# Nets that the flow keeps (the scan enable tree) take and give up pins all
+# the same.
 proc connect_kept {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $kept
+    }
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
@@ -80,12 +88,32 @@ proc split_by_location {items limit span} {
         [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
+# The net at the far end of a chain of buffers ahead of a net
+proc buffered_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # Clock gates at their flops
 # The tree builder copied none of the gates, hung each on a leaf and built
 # a tree of its own behind the two gates of 672 and 736 flops, two levels
 # deeper than the ungated flops. Each gate is now copied once for each group
 # of its flops and stands at the group's centre, so it drives them directly.
+# A gate takes its scan enable from the scan enable tree's net at one of its
+# flops: on the gate's own net, 110 copies spread over the bank read 1.07 ns
+# of slew, and the flow keeps that tree from repair.
 set copies 0
+set enable_nets [dict create]
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set output [[$gate findITerm GCLK] getNet]
@@ -116,6 +144,17 @@ foreach gate [$block getInsts] {
             }
             $net setDoNotTouch $kept
         }
+        set enable [$copy findITerm SE]
+        dict set enable_nets [$enable getNet] 1
+        set source [buffered_source [$enable getNet]]
+        foreach item $group {
+            set flop_enable [[[lindex $item 0] getInst] findITerm SE]
+            if {$flop_enable ne "NULL" && [$flop_enable getNet] ne "NULL" &&
+                [buffered_source [$flop_enable getNet]] eq $source} {
+                connect_kept $enable [$flop_enable getNet]
+                break
+            }
+        }
         set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
         $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -124,9 +163,36 @@ foreach gate [$block getInsts] {
     }
     $output setDoNotTouch $kept
 }
+
+# Buffers of the scan enable tree left without loads go.
+set removed 0
+set nets [dict keys $enable_nets]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loaded 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            set loaded 1
+        }
+    }
+    if {$loaded || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    foreach object [list $driver $net $input] {
+        $object setDoNotTouch 0
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $input setDoNotTouch 1
+    lappend nets $input
+    incr removed
+}
 global_connect
 detailed_placement
-puts "clock: $copies copies of clock gates"
+puts "clock: $copies copies of clock gates, $removed scan enable buffers without loads removed"
 
 # Register tree
 # The gates are leaves of the tree and keep the strongest SLVT drive while
