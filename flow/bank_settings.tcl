@@ -142,8 +142,14 @@ set sram_clock_row_span 20
 set sram_clock_repeater_distance 200
 
 # Repair after the tree
+# The hold margin covers the flow's hold estimate against sign-off's routed
+# hold at FF. On the layout of a664fc9, with both estimates taken again on
+# the final netlist, sign-off read at most 6.2 ps less than the global-route
+# estimate, and 6.3 ps less than the placement estimate, at every end that
+# they put under 30 ps (3.0 ps at the 99th percentile). 7 ps covers that;
+# the former 15 ps padded ends that met hold already.
 set cts_setup_margin 20
-set hold_margin 15
+set hold_margin 7
 
 # Routing
 # Detailed routing starts only from global routes whose worst setup slack at
