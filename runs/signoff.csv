@@ -52,16 +52,16 @@ ptm_bank,bench_retire_walk_saturated_dirty8_total_cycles,5645
 ptm_bank,bench_retire_walk_total_cycles,2573
 ptm_bank,bench_retire_walk_uniform_cycles,900
 ptm_bank,bench_retire_walk_uniform_total_cycles,954
-ptm_bank,cell_area_um2,3446.51
+ptm_bank,cell_area_um2,3347.22
 ptm_bank,core_area_um2,17524.7
 ptm_bank,die_area_um2,17813.1
 ptm_bank,excepted_endpoints,8
 ptm_bank,exceptions,8
-ptm_bank,hold_slack_ns,0.01147
+ptm_bank,hold_slack_ns,0.010715
 ptm_bank,max_delays_ns,0.4
 ptm_bank,period_ns,1.176
-ptm_bank,power_mw,35.3727
-ptm_bank,setup_slack_ns,0.071474
+ptm_bank,power_mw,36.2451
+ptm_bank,setup_slack_ns,0.08414
 ptm_bank,synth_cells,17714
-ptm_bank,timed_endpoints,19446
-ptm_bank,wire_length_um,198109
+ptm_bank,timed_endpoints,19690
+ptm_bank,wire_length_um,207398
