@@ -9,7 +9,7 @@ clock cell from RVT and LVT, and carried 2,732 hold buffers. We brought the
 hold work back, built the tree, its SRAM branch and the clock gates from
 SLVT cells, let each clock gate drive its own flops, and derived the hold
 margin from sign-off. The latest register sink now stands at 170.8 ps and
-the bank carries 274 hold buffers.
+the bank carries 273 hold buffers.
 
 Every figure below comes from ``make bank-backend THREADS=4`` (or 6) at the
 commit named, then the own checks ``make check-clock-insertion`` and
@@ -34,7 +34,8 @@ driver and wire to the root     29.3     BUFx2 on the port (constraints)
 root                            61.4     BUFx24_ASAP7_75t_R, 11 loads
 wire to the gate                15.7
 clock gate                      27.6     ICGx8DC_ASAP7_75t_L
-buffer                          46.5     BUFx12f_ASAP7_75t_R, 11 loads
+wire                            0.5
+buffer                          46.0     BUFx12f_ASAP7_75t_R, 11 loads
 wire                            18.2
 leaf                            57.7     BUFx12f_ASAP7_75t_R, 32 flops
 wire to the flop                5.8
@@ -42,11 +43,12 @@ latest sink                     262.2
 =============================== ======== ===============================
 
 Two things kept the tree slow. Each RVT cell costs 45 to 60 ps at SS on
-these loads. And the tree builder copied none of the 80 clock gates, even
-with ``-clone_clock_gates``: it hung each gate on a leaf of the tree and
-built a tree of its own behind the gates of ``u_compare`` and ``u_select``
-(736 and 672 flops), so gated flops sat two levels deeper than ungated ones
-and the builder padded the rest to match.
+these loads. And the tree builder copied none of the 80 clock gates, with
+``-clone_clock_gates`` (``b0bd3e7``, ``6bdcb45``) or without: it took each
+gate as a sink and built a tree of its own behind the gates of
+``u_compare`` and ``u_select`` (736 and 672 flops), so their flops sat
+behind the gate and two more buffers, and the builder balanced the rest of
+the tree to them.
 
 Fix
 ---
@@ -57,8 +59,9 @@ Commit       Change
 ``b0bd3e7``  the hold work of ``c91d265`` again: SRAM branch by rows, chains
              threaded by leaf net after the tree, 8x and 12x buffers
 ``6bdcb45``  the bank flow reads SLVT at every corner and bars it from
-             synthesis and repair; the tree, the SRAM branch and the gates
-             are SLVT; SLVT fillers and GDS in the GDS merge
+             repair (synthesis reads RVT and LVT as before); the tree, the
+             SRAM branch and the gates are SLVT; SLVT fillers, LEF and GDS
+             in the GDS merge
 ``aecb0d6``  each clock gate is copied for every group of up to 32 of its
              flops within 30 um and stands at the group's centre; the gates
              are the tree's leaves at the 8x SLVT gate while it is built and
@@ -72,8 +75,8 @@ Commit       Change
 The gates' drive is chosen after the tree by swapping each gate through the
 SLVT gates ICGx2 to ICGx5 and ICGx8DC on its own load and keeping the
 smallest whose delay at SS is within 2 ps of the best. On these loads (up to
-32 flops, 10 to 25 fF) that is the 8x gate for 200 gates and the 2x gate
-for the 2 gates of one or two flops. The RTL wrapper still instantiates the
+32 flops) that is the 8x gate for 200 gates and the 2x gate for the 2 gates
+of one or two flops. The RTL wrapper still instantiates the
 1x RVT gate; the flow replaces it, and the equivalence check of sign-off
 proves the copies.
 
@@ -104,17 +107,19 @@ latest sink                     170.8
 Trees tried
 -----------
 
-Each row was routed through the flow from the same legal placement. The
-gate copies' group size and span, the root and the gates' drive were varied;
-the hand-built trees put a buffer at the centre of each group of leaves,
-level by level, with the root beside the port.
+Each row was routed through the flow's stages from the same legal
+placement. The rows without a commit were scratch runs, with the gate
+copies' group size and span, the root and the gates' drive set through the
+environment in a copy of the settings that was not committed; the
+hand-built trees put a buffer at the centre of each group of leaves, level
+by level, with the root beside the port.
 
 ============================================================= =========== ==========
-Tree                                                          Latest      Registers
+Tree                                                          Latest      Spread
 ============================================================= =========== ==========
-as released (``3eb17b1``)                                     262.2       228 to 262
+as released (``3eb17b1``)                                     262.2       34.0 ps
 hold work back (``b0bd3e7``)                                  267.5       n/a
-SLVT cells, builder as before (``6bdcb45``)                   208.6       176 to 209
+SLVT cells, builder as before (``6bdcb45``)                   208.6       32.6 ps
 hand-built levels over copied gates and leaf buffers          204.6-228.2 47 to 78 ps
 gate copies as leaves, root as built                          183.7-203.3 17 to 28 ps
 gate copies as leaves, root folded (about 20 runs)            170.2-187.8 20 to 31 ps
@@ -148,7 +153,7 @@ placement, estimate < 30 ps      3,450   -0.1    +3.1    +6.3
 
 The ends that lie far from the margin do not matter to repair. Among those
 that the estimate puts under 30 ps, sign-off reads at most 6.3 ps less, so a
-margin of 7 ps keeps every end at or above 0 ps in sign-off. On the layout
+margin of 7 ps would have kept each of them at 0.7 ps or more in sign-off. On the layout
 of ``3bfff8b``, repaired to 7 ps, the same comparison gave at most 5.7 ps
 (global route) and 4.9 ps (placement) at the ends under 30 ps, and
 sign-off's worst hold at FF was 10.7 ps, in both modes.
@@ -201,12 +206,14 @@ without loads were removed).
 Timing views
 ------------
 
-The SS view's figures are averages over the pins, each taken from the
-view's first arc at the first point of its table (no clock slew, the
-smallest load); the same reading of the released view gives the first
-column. The record's earlier figures for the request setup (76.2 and
-80.2 ps) were not found at any point of that view's tables, so only this
-reading is compared here.
+The SS view's figures are averages over the pins (``lane_data``,
+``rsp_data``, ``rq0_*`` and ``rq1_*``), each taken from the pin's first arc
+at the first point of its table (no clock slew, the smallest load). Read so,
+the released view gives the figures that record "Bank: clock tree, scan
+order and hold buffers" lists for the walker's RTL and the tree before
+(361.7, 303.1 and 202.3 ps), but 26.5 ps for the request setup, where that
+record has 80.2 ps; we found no point of the tables that gives 80.2 ps, so
+the request setup is compared by this reading alone.
 
 =========================== =============== ===============
 Figure of the SS view       ``3eb17b1``     ``3bfff8b``
@@ -229,7 +236,7 @@ Sign-off
 
 The whole sign-off of ``3bfff8b`` (``signoff run signoff/ptm_bank.toml --out
 build/signoff/ptm_bank -j 6``) passed 28 checks and failed only ``record``,
-whose figures then were those of the released bank: cell area 3,347.2
+against the bank's row in ``runs/signoff.csv``: cell area 3,347.2
 against 3,446.5 um2, power 36.25 against 35.37 mW and wire length 207,400
 against 198,100 um. Run again with ``--record`` it gave::
 
@@ -265,7 +272,12 @@ further.
 Not checked
 -----------
 
-The top was not rebuilt on these views, so whether its route closes, and
-what its request paths make of the 51 ps, is open. The 170 ps aim is met
-only within the spread of the builder's placement, and the SRAM inputs'
-hold buffers were not worked on.
+The top was not rebuilt on these views. Whether its route closes, what its
+request paths make of the 51 ps, and where the banks' registers now stand
+against the top's (43.9 ps after them at SS with the released views) are
+open, as are the own checks at the top level. The insertion split of the
+specification was not derived again. The 170 ps aim is missed by 0.8 ps,
+well within the spread of the builder's placement, so another netlist or
+placement may land on either side of it. The SRAM inputs' hold buffers and
+the SRAMs' clock arrival at FF were not worked on, and the rise in power
+was not split by cause.
