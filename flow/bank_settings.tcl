@@ -119,7 +119,7 @@ set repair_setup_margin 0
 # them directly. While the tree is built every gate is the 8x gate; after it,
 # each takes the smallest SLVT gate within 2 ps of the 8x gate's delay on its
 # load. The 8x gate's clock pin loads 5.9 fF against 2.2 fF of the 5x gate,
-# but trees built on 5x gates came out 5 to 15 ps later. Groups of 24 to 40
+# but trees built on 5x gates came out 10 to 15 ps later. Groups of 24 to 40
 # flops within 22 to 35 um gave a latest register sink of 170 to 188 ps at
 # SS on the routed bank, a spread of the builder's placement rather than a
 # trend; the values below gave the earliest.
