@@ -226,19 +226,19 @@ set root_pins [input_pins $clock_net]
 if {[llength $root_pins] != 1} {
     error "clock: [llength $root_pins] cells on the clock port's net, not the root alone"
 }
-set root [[lindex $root_pins 0] getInst]
-set root_net [[$root findITerm Y] getNet]
-set first_pins [input_pins $root_net]
+set tree_root [[lindex $root_pins 0] getInst]
+set tree_root_net [[$tree_root findITerm Y] getNet]
+set first_pins [input_pins $tree_root_net]
 if {[llength $first_pins] == 1} {
     set first [[lindex $first_pins 0] getInst]
     set first_net [[$first findITerm Y] getNet]
     foreach iterm [input_pins $first_net] {
         $iterm disconnect
-        $iterm connect $root_net
+        $iterm connect $tree_root_net
     }
     odb::dbInst_destroy $first
     odb::dbNet_destroy $first_net
-    replace_cell [get_cells [$root getName]] $clock_root_drive
+    replace_cell [get_cells [$tree_root getName]] $clock_root_drive
     puts "clock: the root drives the first branches as a $clock_root_drive"
 }
 
@@ -276,7 +276,6 @@ puts "clock: gates sized [lsort -stride 2 -index 0 $gate_sizes]"
 # wire-bound: at the fast corner the far SRAMs were clocked about 40 ps
 # after the registers that write them, and their inputs took most of the
 # hold buffers.
-
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr {[microns [$port_box xMax]] + $sram_clock_buffer_offset}]
 set root_y [microns [$port_box yMin]]
