@@ -104,6 +104,43 @@ foreach net {VDD VSS} {
   dict set strap_x $net $best
 }
 set trunk_channel_x [expr {([dict get $strap_x VDD] + [dict get $strap_x VSS]) / 2}]
+
+# The H-tree's buffers stand midway between the VDD and VSS straps over the
+# spine's own rows. At the spine's centre the root drew its ground over
+# 4.9 um of rail and gave the die's second largest drop.
+set short_x0 $spine_east
+set short_x1 $spine_west
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[dbu_to_um [$box xMin]] < $spine_west || [dbu_to_um [$box xMax]] > $spine_east} continue
+  set short_x0 [expr {min($short_x0, [dbu_to_um [$box xMin]])}]
+  set short_x1 [expr {max($short_x1, [dbu_to_um [$box xMax]])}]
+}
+set spine_straps [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} continue
+      set x [dbu_to_um [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+      if {$x > $short_x0 && $x < $short_x1} {
+        dict lappend spine_straps $net $x
+      }
+    }
+  }
+}
+if {![dict exists $spine_straps VDD] || ![dict exists $spine_straps VSS]} {
+  error "clock: the spine's rows have no VDD and VSS strap pair for the H-tree"
+}
+set tree_x ""
+foreach vdd [lsort -unique -real [dict get $spine_straps VDD]] {
+  foreach vss [lsort -unique -real [dict get $spine_straps VSS]] {
+    if {$tree_x eq "" || abs($vdd - $vss) < $pair_gap} {
+      set pair_gap [expr {abs($vdd - $vss)}]
+      set tree_x [expr {($vdd + $vss) / 2}]
+    }
+  }
+}
+puts [format "clock: H-tree buffers at x %.2f um, between the spine's straps" $tree_x]
 puts [format "clock: trunk repeaters in the channels at x %.2f um, between the straps at %.2f (VDD) and %.2f (VSS)" \
   $trunk_channel_x [dict get $strap_x VDD] [dict get $strap_x VSS]]
 set row_y {}
@@ -171,18 +208,18 @@ for {set repeater 0} {$repeater < $repeaters} {incr repeater} {
 
 # H-tree: the root buffer, a node buffer between each pair of rows, and a
 # tap at each row that drives the row's two bank clock pins
-set root_net_h [add_buffer clock_tree_root $trunk_repeater $spine_x $tree_root_y $net]
+set root_net_h [add_buffer clock_tree_root $trunk_repeater $tree_x $tree_root_y $net]
 lappend trunk_nets $root_net_h
 set node_nets {}
 foreach y $node_y index {0 1} {
-  set node_net [add_buffer clock_tree_node$index $trunk_repeater $spine_x $y $root_net_h]
+  set node_net [add_buffer clock_tree_node$index $trunk_repeater $tree_x $y $root_net_h]
   lappend node_nets $node_net
   lappend trunk_nets $node_net
 }
 set tap_nets {}
 for {set row 0} {$row < $bank_rows} {incr row} {
   set node_net [lindex $node_nets [expr {$row / 2}]]
-  set tap_net [add_buffer clock_bank_row$row $tap_buffer $spine_x [lindex $row_y $row] $node_net]
+  set tap_net [add_buffer clock_bank_row$row $tap_buffer $tree_x [lindex $row_y $row] $node_net]
   foreach iterm $bank_pins {
     if {[instance_index [$iterm getInst]] / 2 == $row} {
       $iterm connect $tap_net

@@ -53,8 +53,8 @@ pdngen -dont_add_pins
 # pdngen joins every M2 rail to every M7 strap it crosses with a stack of
 # vias, whose pads on M3 to M6 shut the vertical tracks under the strap in
 # each row. Where the spine meets a channel or a strip, every wire into a
-# bank row's pins passes, so the stacks in the channels go; the rails there
-# take their supply from the stacks further along the channel. In the strips
+# bank row's pins passes, so the stacks there go, and the rails take their
+# supply from the stacks further along the channel. In the strips
 # above and below the banks the rows within the stack clearance of the
 # banks' edge lose them too. The short rows of the clock tree in the spine
 # keep theirs.
@@ -73,7 +73,37 @@ foreach row [$block getRows] {
   if {[$box yMin] >= $banks_y1 + $clearance || [$box yMax] <= $banks_y0 - $clearance} continue
   lappend wide_rows [list [$box yMin] [$box yMax]]
 }
+# The straps that cross the spine's own rows keep their stacks in the
+# channels, since the rails of a channel's mouth otherwise reached a VSS
+# stack only 14 to 18 um away along the channel, and the mouths' repeaters
+# gave the die's largest drop. Those columns are closed to wires along the
+# spine by the stacks beside the banks already.
+set short_x0 $spine_x1
+set short_x1 $spine_x0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $spine_x0 || [$box xMax] > $spine_x1} continue
+  set short_x0 [expr {min($short_x0, [$box xMin])}]
+  set short_x1 [expr {max($short_x1, [$box xMax])}]
+}
+set channels {}
+foreach lower $banks {
+  set top [[$lower getBBox] yMax]
+  set bottom ""
+  foreach upper $banks {
+    set y [[$upper getBBox] yMin]
+    if {$y > $top && ($bottom eq "" || $y < $bottom)} {
+      set bottom $y
+    }
+  }
+  if {$bottom ne ""} {
+    lappend channels [list $top $bottom]
+  }
+}
+set channels [lsort -unique $channels]
+
 set removed 0
+set kept 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -88,6 +118,18 @@ foreach net {VDD VSS} {
         }
       }
       if {!$in_wide_row} continue
+      if {$centre > $short_x0 && $centre < $short_x1} {
+        set in_channel 0
+        foreach span $channels {
+          if {$y > [lindex $span 0] && $y < [lindex $span 1]} {
+            set in_channel 1
+          }
+        }
+        if {$in_channel} {
+          incr kept
+          continue
+        }
+      }
       if {[$box isVia]} {
         set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
@@ -100,7 +142,7 @@ foreach net {VDD VSS} {
     }
   }
 }
-puts "spine: $removed via stack shapes between M2 and M7 removed"
+puts "spine: $removed via stack shapes between M2 and M7 removed, $kept kept in the channels"
 
 # PLL ground
 # pdngen keeps every core strap off the PLL, so its VSS stripes on M9 are
