@@ -16,6 +16,51 @@ set_dont_use $dont_use
 set reports $build_dir/reports
 file mkdir $reports
 
+# Global-route use of each layer where the spine meets a channel or a strip:
+# the guides' wire across each mouth, in tracks, against the layer's tracks
+# there. A guide counts for the share of the mouth it runs through, along
+# the layer's direction.
+proc report_mouth_usage {guide_file report_file mouths layers} {
+  set tech [ord::get_db_tech]
+  set demand [dict create]
+  set channel [open $guide_file]
+  set net ""
+  while {[gets $channel line] >= 0} {
+    set fields [split [string trim $line]]
+    if {[llength $fields] != 5} continue
+    lassign $fields x0 y0 x1 y1 name
+    set layer [$tech findLayer $name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    foreach mouth $mouths {
+      lassign $mouth mouth_name mx0 my0 mx1 my1
+      set ox [expr {min($x1, $mx1) - max($x0, $mx0)}]
+      set oy [expr {min($y1, $my1) - max($y0, $my0)}]
+      if {$ox <= 0 || $oy <= 0} continue
+      set share [expr {$vertical ? double($oy) / ($my1 - $my0) : double($ox) / ($mx1 - $mx0)}]
+      set key "$mouth_name $name"
+      dict set demand $key [expr {([dict exists $demand $key] ? [dict get $demand $key] : 0.0) + $share}]
+    }
+  }
+  close $channel
+  set out [open $report_file w]
+  puts $out [format "%-8s %-6s %10s %10s %8s" mouth layer demand tracks use]
+  foreach mouth $mouths {
+    lassign $mouth mouth_name mx0 my0 mx1 my1
+    foreach name $layers {
+      set layer [$tech findLayer $name]
+      set pitch [$layer getPitch]
+      if {$pitch <= 0} continue
+      set across [expr {[$layer getDirection] eq "VERTICAL" ? $mx1 - $mx0 : $my1 - $my0}]
+      set tracks [expr {double($across) / $pitch}]
+      set used [expr {[dict exists $demand "$mouth_name $name"] ? [dict get $demand "$mouth_name $name"] : 0.0}]
+      puts $out [format "%-8s %-6s %10.1f %10.1f %7.0f%%" $mouth_name $name $used $tracks \
+        [expr {100.0 * $used / $tracks}]]
+    }
+  }
+  close $out
+  puts [exec cat $report_file]
+}
+
 proc report_corners {stage} {
   global repair_corners
   foreach corner $repair_corners {
@@ -91,6 +136,31 @@ check_placement
 global_connect
 estimate_parasitics -global_routing
 report_corners repaired
+
+# Mouths' use of each layer, from the guides that detailed routing follows
+set mouths {}
+set bank_boxes [lsort -integer -index 1 [lmap bank $banks {
+  set box [$bank getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set mouth_x0 [[[lindex $banks 0] getBBox] xMax]
+set mouth_x1 [[[lindex $banks 1] getBBox] xMin]
+set bank_y0 [lindex $bank_boxes 0 1]
+set bank_y1 [lindex $bank_boxes end 3]
+lappend mouths [list south $mouth_x0 [expr {$bank_y0 - [um_to_dbu $south_height]}] $mouth_x1 $bank_y0]
+set index 0
+foreach lower [lsort -unique -integer -decreasing [lmap box $bank_boxes {lindex $box 3}]] {
+  set above [lmap box $bank_boxes {expr {[lindex $box 1] > $lower ? [lindex $box 1] : [continue]}}]
+  if {![llength $above]} continue
+  lappend mouths [list channel$index $mouth_x0 $lower $mouth_x1 [tcl::mathfunc::min {*}$above]]
+  incr index
+}
+lappend mouths [list head $mouth_x0 $bank_y1 $mouth_x1 [expr {$bank_y1 + [um_to_dbu $channel_height]}]]
+write_guides $build_dir/route.guide
+lassign [split $signal_layers -] first_layer last_layer
+set layer_names [routing_layer_names]
+report_mouth_usage $build_dir/route.guide $reports/route_mouths.rpt $mouths \
+  [lrange $layer_names [lsearch $layer_names $first_layer] [lsearch $layer_names $last_layer]]
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
   > $reports/global_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/global_route_hold.rpt
