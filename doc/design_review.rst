@@ -370,3 +370,239 @@ lane port at least two edges before the ``RETIRE`` response can leave, with
 the count cleared before any later ``COUNT_READ``. In none of the cases did
 a line have two owners, a refill overtake its way's writeback, the bank
 deadlock or the walker lose its set op in every four head issues.
+
+Clocking and supply changes
+---------------------------
+
+This review took the changes to "Clocking" and "Power and IR" made for the
+next release, read with "Timing budgets", "Floorplan" and "Scan", the
+requirements, the records "Bank: clock tree, scan order and hold buffers",
+"Top: routing at the spine's mouths, the head's clock and the trim", "Top:
+the grid's via cuts and the spine's supply" and "Release 1.0: make signoff
+from a clean checkout", the sign-off limits, the bank's functional
+constraints, the top's shift constraints, the timing figures of the
+integration notes and the flow changes in work at the time. The cases were
+worked by hand from the figures of those records and from the kit's Liberty
+tables for buffer and flop delays at SS and FF, and nothing was built or run
+for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The latest sink at SS. The split gives the top 380 ps, but its stated
+       basis reads up to 382.6 ps at the bank pins, so the release's tree
+       already overruns its share. The bank's 170 ps, flat, rests on no
+       record. The recorded trees were RVT, 229 to 270 ps by the own check,
+       which counts the constraints' 19.8 ps driver on the clock pin.
+       Scaling the cells of the 229 ps tree to SLVT (0.62 to 0.67 of RVT at
+       SS in the kit's tables) gives about 145 ps flat. The first SLVT tree
+       that the bank flow built (commit ``6bdcb45``, by its commit message,
+       with no record yet) reads 209 ps by the own check. Less the driver
+       and with the 7.2 ps by which flat timing exceeded the views in layout
+       (m), that is about 196 ps flat. With 382.6 ps at the pin the latest
+       register comes to about 579 ps. That is within 595 ps, but the 16 ps
+       left are less than the 28 ps of spread that the margin is meant to
+       cover.
+     - Moderate
+     - Give both shares in the same terms (flat, behind the tap) from
+       recorded runs. The top takes at least its measured 382.6 ps, and with
+       the plan's 28 ps of margin (20 + 8 ps) about 184 ps remain for the
+       bank.
+     - ``make check-clock-insertion`` at the top (595 ps, flat). The bank's
+       share is not yet covered (U2).
+   * - U2
+     - The own insertion check holds the bank to 200 ps, counted from its
+       clock pin with the constraints' 19.8 ps driver, while the plan's 170
+       ps is flat, behind the tap. A bank at 195 ps by the check passes it
+       and still stands about 12 ps over the plan's share.
+     - Minor
+     - State the bank's share in the check's terms (about 20 ps above the
+       flat figure, for the driver) and set the check's limit to it.
+     - ``make check-clock-insertion`` at the bank, once changed.
+   * - U3
+     - The balance at FF. The banks' RVT tree read 209.8 ps at SS and 114.5
+       to 126 ps at FF at ``c91d265``, which leaves 10 to 30 ps of it in
+       wire. Their cells in SLVT keep 0.65 of the RVT delay at SS and about
+       0.71 at FF, and a group that makes up the same SS delay in LVT cells
+       (0.53 to 0.61 of it at FF) comes out within a few ps of them. What is
+       left is the wire. Each 10 ps more of wire in the banks' tree than in
+       the group's puts the banks about 4 ps later at FF, since the wire
+       does not speed up. The trim works at SS only. A BUFx4 changed from
+       LVT to RVT adds 17.6 ps at SS and only 7.4 ps at FF, and one changed
+       to SLVT takes 11.0 and 4.7 ps, so a trim of D at SS leaves 0.58 D at
+       FF where the offset came from the routed wires. For trims up to 10 ps
+       we expect the banks between about 5 ps before and 15 ps after the top
+       registers' mean at FF, against 71.1 ps in release 1.0. The plan
+       states no figure for this gap, though the bank's constraints assume
+       one (inputs change at least 30 ps after the mean, with 42 to 48 ps of
+       clock to output at FF).
+     - Minor
+     - State the bound, the banks at most 15 ps after the top registers'
+       mean at FF, and have the top's clock report print the FF gap as it
+       prints the SS gap.
+     - Sign-off ``slack`` (hold at FF) and ``clocks``. The FF gap itself is
+       not yet covered.
+   * - U4
+     - A faster bank shortens the reach from the taps. By the plan's own
+       figures (latest 170 ps, all within 25 ps) the banks' registers stand
+       145 to 170 ps after their pins at SS, and a group hung on a tap has
+       that long from the tap to its registers. The head group holds most of
+       the top's registers, spread along the head strip up to about 150 um
+       west of the spine, north of bank row 0's tap. Its root and three
+       levels at 40 to 50 ps each (LVT at SS) and its wire need about 170 to
+       200 ps. It then hangs on the trunk or the H-tree again, makes up the
+       rest in cells and comes out early at FF, as in release 1.0.
+     - Moderate
+     - Count the levels of each group against the banks' insertion before
+       the flow is changed. For a group that cannot hang on a tap, state its
+       expected FF gap and the hold buffers that it costs at the boundary.
+     - Top clock report (where each group hangs). Not yet covered.
+   * - U5
+     - Hold at the bank boundary. At FF a top register launches 40 to 45 ps
+       after its clock (SDFHx1, early derate). With the banks up to 15 ps
+       later (U3), a short top-to-bank path changes at least 25 to 30 ps
+       after the banks' mean, at or just under the bank's 30 ps, so a few
+       paths take a few ps of buffers. In release 1.0, against 71.1 ps, the
+       worst hold after repair was +7.0 ps, on a request valid bit into
+       ``u_bank1``. Bank-to-top paths keep the bank's clock to output and
+       pass. Shift uses the same tree from the bypass mux on and times the
+       scan inputs in both modes alike, so it gives the same list. At SS the
+       clock to output is 84 ps and every case passes. The trim stays ahead
+       of both modes' repairs, as it has since layout (e), so the 1.3 ps
+       shift miss of ``c1c99e5`` does not return.
+     - None
+     - None needed.
+     - Sign-off ``slack`` in func and shift at SS and FF.
+       ``make check-flat-timing``.
+   * - U6
+     - The SRAMs that stand earlier by design. At ``c91d265`` they were
+       clocked 25 to 30 ps before the registers' mean at SS and 1 to 10 ps
+       at FF. The SRAM branch is about 130 ps of cells and 52 ps of wire at
+       SS, and the register tree about 178 ps of cells and 32 ps of wire.
+       Both in SLVT, the SRAMs come about 11 ps ahead at SS and 2 ps behind
+       at FF, since only the cells speed up. The SRAM views ask for 50 ps of
+       hold at every corner, so the SRAM write inputs, with 281 of the 619
+       hold buffers at ``c91d265``, keep their buffers. "Few hold buffers"
+       holds for the registers only.
+     - Minor
+     - Aim the SRAM branch 20 to 30 ps ahead of the registers at FF (moved
+       so, 104 and 15 of the 395 SRAM inputs of the record stayed under the
+       margin), or state that the SRAM inputs keep their buffers.
+     - Sign-off ``slack`` (hold at FF) on the bank. Hold buffer count in the
+       bank's run record.
+   * - U7
+     - The tree with threaded chains and copied gates was taken back because
+       the top no longer routed, and the plan drops that record. Against the
+       tree before it, on the walker's RTL, its views gave lane words 12.2
+       ps later and responses 11.2 ps later relative to the view's clock
+       tree path, and request setup 6.2 ps more. The top's registers follow
+       the banks' mean, so the SLVT tree does not win these back. They cost
+       about 840 setup repeaters and 85 to 242 routing violations at the
+       mouths. A buffer behind each port flop's chain link took back only 3
+       ps.
+     - Serious
+     - Find the cause before the tree is taken again (the port flops' clock
+       arrival against the mean, or their placement). Route the top on the
+       new bank views before the plan is frozen, and say in the plan what
+       the bank's outputs may cost the top.
+     - Top route on the SLVT bank's views, not yet run. Sign-off ``slack``
+       and ``routing``.
+   * - U8
+     - The SLVT share. A bank of about 20,000 cells has some 200 clock cells
+       (1%). Even 500 SLVT clock cells at the top would be 2.6% of its
+       19,294 synthesized cells. The whole block then reads about 1.2%
+       against 25%. Repair uses no SLVT at either level.
+     - None
+     - None needed.
+     - ``make check-slvt``.
+   * - U9
+     - The drop at the channels' mouths. The worst cell of release 1.0
+       (150.07 um, 12.7 mV) drew VSS over 14.2 and 18.2 um of rail, 223 ohm
+       in effect at 27.9 ohm per um (the 18 nm M1 and M2 rails in parallel,
+       70.4 and 46.2 ohm per um). With the stacks of the strap at 157.5 um
+       kept it draws over 14.2 and 7.4 um (136 ohm), and the worst point of
+       the new gap, the spine's west edge at 146.7 um, over 10.8 um each way
+       (151 ohm). Of the 12.7 mV about 3.7 mV lie above the rails (the
+       flow's estimate at a stack in the grid record). The rest falls to 4.0 to 6.1 mV,
+       so the mouths read 7.7 to 9.8 mV (1.1 to 1.4%) against 10.5 mV. VDD
+       has stacks 11.1 um apart there.
+     - None
+     - None needed.
+     - Sign-off ``ir``.
+   * - U10
+     - The head strip's mouth keeps no stacks. Its rows draw VSS from 135.9
+       and 168.3 um, the 32.4 um gap that gave the channel 12.7 mV, and a
+       cell at the spine's centre sees 226 ohm, as the worst cell of release
+       1.0 did. The head group's root stands there and switches the whole
+       head tree. It was the worst VDD point of the route-stage sign-off of
+       ``58d6143`` (1.17%), and the flow's estimate there put the head
+       mouth's VSS highest (21.0 mV against 17.7 mV in the first channel).
+       Sign-off names only the worst point, so no record shows the head
+       mouth under 10.5 mV. Once the channels pass, it is the likely worst
+       place. The south strip keeps no stacks either, though the plan's
+       reason (the head's traffic to all four rows) does not hold there and
+       the lanes run on M7 over the bank columns.
+     - Serious
+     - Read each mouth's drop on layout (m) before the change. Stand the
+       head group's root and chain between a VDD and a VSS strap whose
+       stacks reach the head strip, as done for the trunk's repeaters, or
+       keep the two spine straps' stacks in the head strip's rows above the
+       turning wires. Keep the stacks in the south strip, or state why not.
+     - Sign-off ``ir`` (worst point only). The drop at each mouth is not yet
+       covered.
+   * - U11
+     - The kept stacks take tracks at every channel mouth. A 12 um channel
+       has 44 rows, so each strap column loses 22 of the 250 M4 tracks and
+       22 of the 187 M6 tracks across the mouth, 9 and 12%. Nearly every
+       wire that turns towards an east bank crosses the column at 157.5 um.
+       The last strap that kept its stacks at the mouths (146.0 um) had 105
+       of 666 routing violations on its own column, and two earlier changes
+       in where the groups hang (a chain's first stage at its tap point)
+       left 224 and 474 violations. Hanging the groups on the taps adds
+       clock wires along the spine to the mouths as well.
+     - Moderate
+     - Route the changed grid and tree together before the plan is frozen,
+       and compare the mouths' use per layer with layout (m).
+     - The route stage's violation count and its mouth report (in work). Not
+       yet covered.
+   * - U12
+     - The H-tree between the straps and the PLL's supply. The root at the
+       spine's centre drew VSS over 4.9 um of rail (137 ohm). Midway between
+       the straps at 153.9 and 157.5 um it is 1.8 um from each (50 ohm), and
+       so are the nodes and taps. A root that legalization pushes into the
+       second channel's mouth, as in layout (e) (2.30%), now finds the kept
+       stacks there, and the buffers are fixed anyway. ``VDD_PLL`` read
+       0.0009% and uses none of the changed straps.
+     - None
+     - None needed.
+     - Sign-off ``ir``.
+   * - U13
+     - Scan shift through the changed tree. At ``c91d265`` 299 of 4,324
+       links crossed leaf nets and 59 scan inputs came under the 15 ps
+       margin at FF before repair, in both modes alike (the worst end of all
+       at -8.0 ps). SLVT cells shorten the leaves' skew, and within a bank
+       no lockup is needed. Top chains that cross groups take the groups' FF
+       residuals of U3, about 12 ps for two groups trimmed 10 ps opposite
+       ways, against 40 ps of clock to output, and pass after repair. Every
+       copied clock gate adds a test enable load on ``scan_en``, whose nets
+       the flow does not repair. Its worst slew read 294 ps at SS with
+       copied gates, against 320 ps.
+     - Minor
+     - Repair or report the ``scan_en`` nets after the tree, since every
+       copy adds a load to them.
+     - ``make check-scan-sim``. Sign-off ``slack`` (shift, FF) and
+       ``electrical``.
+   * - U14
+     - "Floorplan" still reads the bank's utilization "with the bank's clock
+       tree as before that work (see Clocking)", some 2,700 hold buffers
+       included, while "Clocking" now describes the other tree.
+     - Minor
+     - Bring the bank's figures in "Floorplan" to the tree that is built.
+     - Floorplan check on the rebuilt bank.
