@@ -82,16 +82,21 @@ foreach bank $banks {
   }
 }
 set spine_x [expr {($spine_west + $spine_east) / 2}]
-set channel_x [expr {$spine_west - $register_root_offset}]
 
 # A trunk repeater in a channel stands midway between the nearest VDD and
 # VSS straps west of the spine, whose via stacks reach the channel's rows;
 # at the spine's edge the nearest VSS stack was 9 um away, and the trunk's
 # second repeater, which switches the trunk's whole lower half, gave the
 # die's largest VSS drop.
+# The register groups' roots stand likewise between the nearest pair east
+# of the spine, which lie 3.6 um apart; at the spine's west edge the roots of
+# the south strip and the lowest channel gave the largest VSS drops once the
+# mouths kept their stacks.
 set strap_x [dict create]
+set east_x [dict create]
 foreach net {VDD VSS} {
   set best ""
+  set best_east ""
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} continue
@@ -99,11 +104,18 @@ foreach net {VDD VSS} {
       if {$x < $spine_west && ($best eq "" || $x > $best)} {
         set best $x
       }
+      if {$x > $spine_east && ($best_east eq "" || $x < $best_east)} {
+        set best_east $x
+      }
     }
   }
   dict set strap_x $net $best
+  dict set east_x $net $best_east
 }
 set trunk_channel_x [expr {([dict get $strap_x VDD] + [dict get $strap_x VSS]) / 2}]
+set channel_x [expr {([dict get $east_x VDD] + [dict get $east_x VSS]) / 2}]
+puts [format "clock: register group roots at x %.2f um, between the straps at %.2f (VDD) and %.2f (VSS)" \
+  $channel_x [dict get $east_x VDD] [dict get $east_x VSS]]
 
 # The H-tree's buffers stand midway between the VDD and VSS straps over the
 # spine's own rows. At the spine's centre the root drew its ground over
@@ -247,7 +259,7 @@ foreach bank $banks {
   set south_top [expr {min($south_top, [dbu_to_um [[$bank getBBox] yMin]])}]
 }
 set parent_nets [dict create root $root_net_h node0 [lindex $node_nets 0] node1 [lindex $node_nets 1]]
-set stops [list [list head $spine_x [expr {$head_bottom + $head_root_offset}] node0]]
+set stops [list [list head $channel_x [expr {$head_bottom + $head_root_offset}] node0]]
 for {set row 0} {$row + 1 < $bank_rows} {incr row} {
   set top [dbu_to_um [[[lindex $banks [expr {2 * $row}]] getBBox] yMin]]
   set bottom [dbu_to_um [[[lindex $banks [expr {2 * $row + 2}]] getBBox] yMax]]
@@ -286,9 +298,12 @@ dict for {name pins} $groups {
 
 # Register trees
 # Each group gets a tree of its own, and so does each clock gate's output.
+# The gates, which the RTL wrapper names in their smallest RVT size, take
+# the trees' SLVT cell with the drive for a tree's root.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster $clock_gate]
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} {
     lappend gated_nets [$gated getName]
@@ -312,10 +327,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the time behind each gate and balance the gated registers with the rest.
 # The builder balances by latency alone; the chains below set each group's
 # time, where its own timing-driven waits would fight them.
+# Repair keeps off SLVT, so the tree's SLVT buffers are freed for the builder alone.
+unset_dont_use [get_lib_cells $clock_buffers]
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_slew $clock_max_slew \
   -no_timing -no_tree_balance
 clock_tree_synthesis -clk_nets $group_nets -buf_list $clock_buffers -max_slew $clock_max_slew \
   -no_timing -no_tree_balance
+set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 unset_dont_touch [get_cells clock_group_*]
 detailed_placement
@@ -389,11 +407,20 @@ proc remove_stage {name root} {
   return 1
 }
 
+# The bank rows' taps come first, nearest first: a group that hangs where
+# the banks do shares their wire to the end, whose delay falls less than a
+# cell's from the slow to the fast corner.
 set parent_candidates [lreverse $trunk_nets]
 set target [bank_sink_target]
 dict for {name root} $group_roots {
   set candidates [lsearch -all -inline -not -exact $parent_candidates [[$root findITerm A] getNet]]
   set candidates [linsert $candidates 0 [[$root findITerm A] getNet]]
+  lassign [pin_centre [$root findITerm A]] root_x root_y
+  set taps [lsort -real -index 0 [lmap net $tap_nets {
+    lassign [pin_centre [net_driver $net]] x y
+    list [expr {abs($x - $root_x) + abs($y - $root_y)}] $net
+  }]]
+  set candidates [concat [lmap tap $taps {lindex $tap 1}] $candidates]
   foreach net $candidates {
     move_input $root $net
     set arrival [group_arrival $root]

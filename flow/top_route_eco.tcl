@@ -56,12 +56,13 @@ if {$mode eq "func"} {
   # On the routed wires the groups' clock arrivals part from the estimates
   # on which they were balanced, the trunk's most: its rule of twice the
   # width is written at the least width where the layers' tables lack that
-  # width. The head group, with most registers and the link ports, sets the
-  # time here; the other groups' clock buffers, from the chain down, take
-  # the faster threshold voltage that brings their registers nearest it at
-  # the slow corner. Every flavour of a cell has the same outline and pins,
-  # so the wires stay. The trim comes ahead of both modes' repairs, which
-  # then time the clock as it stays.
+  # width. Each group's clock buffers, from the chain down, take the
+  # slower threshold voltage that brings its registers nearest the banks'
+  # registers at the slow corner. The head group had been the
+  # reference, and it came out of routing 44 ps before the banks. Every
+  # flavour of a cell has the same outline and pins, so the wires stay. The
+  # trim comes ahead of both modes' repairs, which then time the clock as it
+  # stays.
   unset_dont_touch [get_cells clock_*]
   set block [ord::get_db_block]
 
@@ -101,10 +102,17 @@ if {$mode eq "func"} {
     }
   }
 
-  set target [group_mean [$block findInst clock_group_$clock_trim_reference]]
+  set target 0.0
+  set banks [instances_of $bank_master]
+  foreach bank $banks {
+    set pin [get_pins [$bank getName]/clk]
+    set target [expr {$target + [get_property $pin arrival_max_rise] + \
+      [bank_clock_latency $bank_lib [get_property $pin slew_max_rise]]}]
+  }
+  set target [expr {$target / [llength $banks]}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match clock_group_* $name] || $name eq "clock_group_$clock_trim_reference"} continue
+    if {![string match clock_group_* $name]} continue
     set chain {}
     set net [[$inst findITerm A] getNet]
     while {[string match clock_chain_* [[set driver [[net_driver $net] getInst]] getName]]} {
@@ -115,9 +123,9 @@ if {$mode eq "func"} {
     set masters [lmap cell $cells {[$cell getMaster] getName}]
     set before [group_mean $inst]
 
-    # Trials: the first k cells in a faster flavour, from the chain's start
-    set best [list [expr {abs($before - $target)}] R 0]
-    foreach vt {L SL} {
+    # Trials: the first k cells in another flavour, from the chain's start
+    set best [list [expr {abs($before - $target)}] SL 0]
+    foreach vt {L R} {
       for {set k 1} {$k <= [llength $cells]} {incr k} {
         set_flavour [lrange $cells 0 [expr {$k - 1}]] $vt
         set gap [expr {abs([group_mean $inst] - $target)}]
@@ -144,9 +152,9 @@ if {$mode eq "func"} {
   # A gate's tree can reach across the head strip: on the routed wires the
   # entry registers of one response buffer came out at 626 ps at the slow
   # corner, 118 ps after the head group's mean and over the insertion limit.
-  # A gate whose latest register lies more than the allowance after the head
-  # group's mean takes the faster flavour for every buffer of its tree, if
-  # that brings the register sooner.
+  # A gate whose latest register lies more than the allowance after the
+  # banks' registers takes the fastest flavour for every buffer of its tree,
+  # if that brings the register sooner.
   set gate_trim_allowance 40.0
   proc latest_sink {net} {
     set latest 0.0

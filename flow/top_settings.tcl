@@ -140,18 +140,19 @@ set route_gate_hold_slack -5
 set repair_corners {ss ff}
 
 # Clock tree
-# The register trees are RVT like the banks' own, so that their delay and
-# the chains' follow the banks' internal latency from corner to corner.
+# The register trees, chains and clock gates are SLVT like the banks'
+# trees. The trim on the routed wires takes a group later by LVT or RVT.
 set register_root_offset 2.0
 # The head group's root and chain stand clear of the head mouth, where the
 # spine's wires enter the head strip and most routing violations were.
 set head_root_offset 8.0
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_gate ICGx2_ASAP7_75t_SL
 set clock_max_slew 60
 # Insertion from the PLL output to any register, the banks' own included, at SS
 set insertion_limit 595.0
-set chain_buffer BUFx4_ASAP7_75t_R
+set chain_buffer BUFx4_ASAP7_75t_SL
 set balance_tolerance 5.0
 # A group's root hangs only where its input slew, on placement estimates, stays
 # within this. The head group on the H-tree's root, 290 um away, read 129 ps
@@ -160,8 +161,8 @@ set balance_tolerance 5.0
 set group_input_slew 70.0
 set balance_stage_gap 20.0
 set balance_passes 3
-set group_root_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-  BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set group_root_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 
 # Repair after the tree
 # Hold margins stand just under 0, since the layout tool pads, at any margin
@@ -184,4 +185,3 @@ set shift_hold_margin -0.001
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set physical_cells [list $tap_cell {*}$fill_cells]
 set spef_corners {ss tt ff}
-set clock_trim_reference head
