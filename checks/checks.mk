@@ -64,7 +64,7 @@ OWN_MODES := --sdc func constraints/ptm_bank.func.sdc --sdc shift constraints/pt
 OWN_FUNC_SDC := constraints/ptm_bank.func.sdc
 OWN_TIMING_JOBS := $(OWN_CHECKS_THREADS)
 # The bank's share of the insertion limit, from its clock pin
-OWN_INSERTION_LIMIT := --limit 200 --limit-name "bank's share"
+OWN_INSERTION_LIMIT := --limit 180 --limit-name "bank's share"
 OWN_SLVT := $(OWN_DESIGN)
 OWN_SIM := --design ptm_bank --netlist $(OWN_BANK_NETLIST) $(addprefix --model ,$(OWN_SRAM_MODELS))
 OWN_RESET := --bench scripts/bank_reset_tb.sv --bench-top bank_reset_tb \
