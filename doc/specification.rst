@@ -517,55 +517,68 @@ then a spine with a tap for each bank row, on M7 at double width and spacing
 with large repeaters. The longest path, to ``u_bank6`` in the southwest, has
 about 620 um of top wiring and 150 um inside the bank. Insertion from
 ``u_pll/clk_out`` to every flop and SRAM clock pin must stay under 595 ps at
-the slow corner, and we split it as follows.
+the slow corner. We split it from the trees as measured.
 
-================================ ==========
-Part                             Budget
-================================ ==========
-top tree to the bank clock pins  350 ps
-tree inside a bank               200 ps
-margin                           45 ps
+================================ ========== =====================================
+Part                             Budget     Measured basis
+================================ ========== =====================================
+top tree to the bank clock pins  385 ps     383.5 to 384.5 ps at SS, routed top
+tree inside a bank               180 ps     latest register, bank's own check
+margin                           30 ps      placement draws, routing, extraction
 total limit                      595 ps
-================================ ==========
+================================ ========== =====================================
+
+The bank's share is measured as the bank's insertion check measures it, from
+the driving cell that its constraints put on the clock pin (about 20 ps of
+the figure), which stands for the row's tap at the top. The bank's tree came
+out at 169 to 179 ps in different placement draws of the same netlist, so
+its share has 10 ps over the best draw. Since the tap is counted in both
+shares, the flat figure comes out about 20 ps under the sum. The first
+split gave the bank 200 ps, but every RVT tree that the tree builder made
+took 230 to 260 ps, so the top's registers had to wait for the banks and
+the total came to 601 ps.
 
 Inside a bank the SRAM clock pins do not join the register tree. A root
-buffer beside the clock pin drives one buffer at each SRAM's clock pin, so
-the SRAMs are clocked as early as the wire from the pin allows. The register
-tree is built from 4x, 8x and 12x buffers, and the scan chains stay as they
-were stitched by location before it. A tree with one buffer for each row of
-SRAMs, copies of the clock gates at the leaves and chains threaded again by
-leaf clock net cut the bank's hold buffers from about 2,900 to 620, but it
-made the bank's outputs leave 12 to 20 ps later, and the top then no longer
-routed (records "Bank: clock tree, scan order and hold buffers" and "Top:
-routing with the walker's bank"), so the bank keeps the tree described
-here. A trial tree at the slow corner checks the split before the floorplan
-is frozen, and the insertion check runs on each routed layout after it.
+buffer beside the clock pin drives one buffer for each row of SRAMs, and
+that drives a buffer at each SRAM's clock pins, so the SRAMs are clocked
+as early as the wire from the pin allows. The register tree, the SRAM
+branch and the clock gates are SLVT, and each clock gate takes the drive
+that matches its load (the RTL wrapper names ``ICGx1_ASAP7_75t_R``, and
+the flow swaps the cell). The tree builder copies the clock gates out to
+their leaves, so a gated flop sees a gate in place of a leaf buffer. After
+the tree the scan chains are threaded again through their own flops, one
+leaf clock net after another, so that a chain link rarely joins two
+leaves and takes their skew as a hold miss. The bank's registers then lie
+within 25 ps of each other at SS, and the bank needs few hold buffers.
 
 Top registers that exchange data with a bank (the request bus registers, the
 lane and credit spine registers, the response registers and the release and
 ``init_done`` registers) are balanced to the bank's internal sinks, not to
 its clock pin. The tree builder takes the insertion that the bank's timing
-view gives its clock pin (about 200 ps at SS and 110 ps at FF). Those
-registers are then clocked together with the bank's flops, and the boundary
-needs no hold buffers.
+view gives its clock pin. Those registers are then clocked together with
+the bank's flops, and the boundary needs few hold buffers.
 
-As built, the top tree has two trunk repeaters, an H-tree root midway
-between two nodes, a tap at each bank row, and a register group for the
-head strip, each channel and the south strip. Each group's root hangs on
-the latest point of the trunk or H-tree from which it still reaches the
-banks' registers in time, with an input slew of at most 70 ps on placement
-estimates, and a chain of buffers makes up the rest; the head group hangs
-on the second trunk repeater and stands 8 um into the head strip, clear of
-the spine's mouth. The trunk's repeaters in the channels stand between
-the nearest VDD and VSS straps (see Power and IR). The trunk and H-tree
-buffers are fixed where the tree puts them. On the routed wires the other groups' buffers take a faster
-threshold voltage until their registers meet the head group's mean, ahead
-of the routed repairs. In the release layout the latest bank register is
-at 594.1 ps at SS by the banks' timing views and 601.3 ps with the banks
-timed flat, over the limit, because the banks' own trees take up to 218
-ps, and the banks' registers stand 43.9 ps (SS) and 71.1 ps (FF) after the
-top registers' mean (record "Top: routing at the spine's mouths, the head's
-clock and the trim").
+The top tree has two trunk repeaters, an H-tree root midway between two
+nodes, a tap at each bank row, and a register group for the head strip,
+each channel and the south strip. The H-tree's buffers and the groups'
+roots stand between a VDD and a VSS strap (see Power and IR). Each group's
+root hangs on the nearest bank row's tap if it still reaches the banks'
+registers in time from there with an input slew of at most 70 ps on
+placement estimates, and otherwise on the latest point of the trunk or
+H-tree that does. A chain of buffers makes up the rest. Hanging where the
+banks hang matters at the fast corner. A wire's delay is the same at every
+corner, while a cell's falls by 40 to 50% from SS to FF, so a group that
+leaves the trunk early and makes up the time in cells comes out early at
+FF. In release 1.0 the groups hung on the H-tree's root and nodes, and the
+banks' registers stood 43.9 ps after the top registers' mean at SS and
+71.1 ps at FF. The trunk and H-tree buffers are fixed where the tree puts
+them.
+
+The group trees and chains are LVT. On the routed wires each group's
+buffers take RVT or SLVT, from the chain's start, until the group's
+registers meet the banks' registers' mean at SS, ahead of the routed
+repairs. Release 1.0 trimmed every group to the head group instead, which
+had come out of routing early, and a trim could only make a group sooner.
 
 Clock gates are instantiated only through ``ptm_clock_gate``, a wrapper of
 ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``, on wide register
@@ -804,28 +817,42 @@ stripes, which the grid joins to the core ground on M9 and M8.
 
 The rows in the spine are only 10 um long, and their rails are 18 nm wide,
 so a cell at the far end of a rail from its strap sees most of the drop.
-The M7 pattern puts one VDD and one VSS strap into the spine's east half,
-6.3 and 9.9 um from the rows' west ends. Where the spine meets a channel or
-a strip, the stacks of vias from the rails to the straps in the spine are
-left out to keep the vertical tracks open, which also holds for the VSS
-strap on the spine's west edge. The rows there draw VDD from the straps at
-142.8 and 164.7 um and VSS from those at 135.9 and 168.3 um. The spine's M7
+The M7 pattern puts one VDD and one VSS strap over the spine's rows, at
+153.9 and 157.5 um, 6.3 and 9.9 um from the rows' west ends. The spine's M7
 carries the through traffic between the head and the lower bank rows, and a
 second strap pair in it made global routing fail in every placement tried
-(record "Top: the grid's via cuts and the spine's supply"). The stacks
-from M2 to M7 and the vias from M6 to M7 use a cut pitch of 0.078 um, and
-the vias from M8 to M9 one of 0.114 um, since the kit's via spacing rules
-need them.
+(record "Top: the grid's via cuts and the spine's supply").
+
+Where the spine meets a channel or a strip (its mouth), the wires into each
+bank row's pins turn, so the stacks of vias from the rails to the straps
+are left out there to keep the tracks open. The two straps over the
+spine's rows are the exception in the channels. Their columns are closed
+to wires along the spine by the stacks beside the banks anyway, and the
+wires that turn at a mouth cross them on M4 and M6, where each stack takes
+one track in every other row. Without their stacks the channel rails at the
+mouth drew VSS from straps 14 to 18 um away along the channel, and a mouth
+full of repeaters and response registers gave the die's largest drop
+(1.81% in release 1.0). In the strips the stacks stay out, since the head
+strip's mouth carries the head's traffic to all four rows.
+
+The H-tree's root, nodes and taps stand midway between the two straps over
+the spine's rows. At the spine's centre the root drew its ground over
+4.9 um of rail, and each of its buffers switches the whole lower half of
+the tree. The clock trunk's repeaters in the channels stand midway between
+the nearest VDD and VSS straps west of the spine for the same reason; at
+the spine's edge, 9 um from the nearest VSS stack, the second repeater had
+given a VSS drop of 2.03%. The register groups' roots stand midway between
+the nearest pair east of the spine, 1.8 um from each, in every channel and
+strip. At the spine's west edge the roots of the south strip and the
+lowest channel read 1.62 and 1.63% once the mouths kept their stacks.
+
+The stacks from M2 to M7 and the vias from M6 to M7 use a cut pitch of
+0.078 um, and the vias from M8 to M9 one of 0.114 um, since the kit's via
+spacing rules need them.
 
 Static IR drop may reach 2% on each rail, core and PLL supplies. Because the
 drops of the two levels add, we share it out as 0.5% inside a bank (3.5 mV
-of the nominal 0.7 V) and 1.5% at the top (10.5 mV). The release layout
-meets the bank's share (0.42%) and the top's on VDD (1.26%) and
-``VDD_PLL``, but its VSS drop reaches 1.81% at a repeater in the spine's
-mouth under bank row 2, whose rows reach VSS only through the channel's
-rails. The clock trunk's repeaters stand in the channels midway between the
-nearest VDD and VSS straps west of the spine; at the spine's edge, 9 um from
-the nearest VSS stack, the second repeater had given a VSS drop of 2.03%.
+of the nominal 0.7 V) and 1.5% at the top (10.5 mV).
 
 ================================ ============ ==============================
 Load                             Power        Note
