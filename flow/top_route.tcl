@@ -184,6 +184,7 @@ detailed_route {*}$detailed_route_options -output_drc $reports/route_drc.rpt -bo
   -top_routing_layer $route_top_layer -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+file copy -force $reports/route_drc.rpt $reports/route_drc_first_call.rpt
 # A further call goes on from the wires that are there, on the tracks and
 # without new starts, while the count does not rise.
 for {set call 2} {$violations > 0 && $call <= $route_calls} {incr call} {
