@@ -69,10 +69,21 @@ def main():
     if outline != die:
         faults.append(f"outline on {layer}/{datatype} is {outline}, the DEF's die is {die}")
 
-    # Shapes may reach past the die by a line end or half a rail.
+    # Every shape of the top cell and the cells below it lies within the die.
     whole = top.dbbox()
     overhang = max(die.left - whole.left, die.bottom - whole.bottom, whole.right - die.right,
                    whole.top - die.top, 0.0)
+    die_units = die.to_itype(layout.dbu)
+    layers = sorted(layout.layer_indexes(), key=lambda index: (layout.get_info(index).layer, layout.get_info(index).datatype))
+    for index in layers:
+        box = top.bbox_per_layer(index)
+        if box.empty() or box.inside(die_units):
+            continue
+        info = layout.get_info(index)
+        past = max(die_units.left - box.left, die_units.bottom - box.bottom, box.right - die_units.right,
+                   box.top - die_units.top) * layout.dbu
+        faults.append(f"shapes on {info.layer}/{info.datatype} reach {past * 1000:.0f} nm past the die "
+                      f"({box.to_dtype(layout.dbu)} um)")
 
     counts = {}
     for instance in top.each_inst():

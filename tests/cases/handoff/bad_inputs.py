@@ -105,12 +105,33 @@ def views(cases, args):
     readback("missing timing view", args.lef, os.path.join(args.work, "none.lib"), True)
 
 
+def move_shape_past_die(source, target, distance):
+    """Copies a GDS with one M2 shape of its top cell moved north until it
+    reaches distance um past the top edge of all shapes."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    edge = top.bbox().top
+    shapes = top.shapes(layout.layer(20, 0))
+    shape = next(iter(shapes.each()), None)
+    if shape is None:
+        raise SystemExit(f"bad_inputs: {source} has no M2 shape in its top cell")
+    shape.transform(db.Trans(0, edge - shape.bbox().top + round(distance / layout.dbu)))
+    layout.write(target)
+
+
 def gds(cases, args):
     check = [args.gds_python, os.path.join(ROOT, "flow/handoff_gds_check.py"), "--top", "coney_ptm", "--tech", args.lyt]
     cases.run("good GDS", [*check, "--gds", args.gds, "--def", args.def_file, "--child", "ptm_bank", "8"], False)
     cases.run("GDS against another die", [*check, "--gds", args.gds, "--def", args.other_def], True, r"the DEF's die is")
     cases.run("GDS with a bank short", [*check, "--gds", args.gds, "--def", args.def_file, "--child", "ptm_bank", "9"],
               True, r"8 placements of ptm_bank, not 9")
+    moved = os.path.join(args.work, "moved.gds")
+    move_shape_past_die(args.gds, moved, 0.005)
+    cases.run("GDS with a shape past the die", [*check, "--gds", moved, "--def", args.def_file, "--child", "ptm_bank", "8"],
+              True, r"shapes on 20/0 reach 5 nm past the die")
     cut = os.path.join(args.work, "cut.gds")
     with open(args.gds, "rb") as source, open(cut, "wb") as target:
         target.write(source.read(1 << 20))
