@@ -134,8 +134,9 @@ Read-back and timing
 timing view in a fresh session. Each checks the outline against the DEF's
 die, every signal pin on the outline, the supply pins and their layers, the
 closed layers, the same pins in the abstract and the timing view, and the
-arcs by kind. ``logs/gds_*.txt`` come from KLayout, which found the top cell
-and its outline equal to the die, and the eight banks in the top.
+arcs by kind. ``logs/gds_*.txt`` come from KLayout, which checks the top
+cell, its outline against the die, every shape within the die, and the
+eight banks in the top.
 
 ``logs/sdc_*.txt`` come from OpenSTA, which read each hand-off SDC in a
 fresh session at each corner with the hand-off netlist, parasitics and

@@ -85,7 +85,10 @@ What the views leave out
   drivers taken out. Flat timing with the specification's drivers reads
   +12.2 ps in that mode and corner. This was not followed further.
 * Shapes in the top's GDS reach 27 nm past the die at the north and south
-  edges (rails and wire ends at the pins); the outline layer equals the die.
+  edges: the cells of the edge rows, the rails on the edges and the via
+  stacks and M7 straps over them, not the pins or their wires. The GDS
+  read-back now fails on them, and the floorplan leaves the edge rows out
+  (record "Top: shapes past the die's north and south edges").
 * The three SPEF files of the top hold the same values, since the kit has one
   set of extraction rules.
 * The constraints of both levels load the sign-off command's SDC procedures for
