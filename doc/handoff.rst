@@ -62,7 +62,10 @@ session of its own for one mode at one corner. With several corners loaded,
 a fast view would take the slow corner's clock-to-output. The views are
 written from copies of the constraints without ``set_driving_cell``, since
 the timing model would otherwise count the clock port's driver into every
-arc, so the chip applies its own drivers.
+arc, so the chip applies its own drivers. Without them the ports switch
+in no time, which reads some 25 ps less hold at the banks' scan inputs, so
+the session puts the drivers back once the view is written and reports the
+slack with them in its log.
 
 The functional views of the top carry the pin loads and limits, the PLL
 strap's checks against ``ref_clk`` and the clock tree delay from it, and no

@@ -83,7 +83,12 @@ What the views leave out
 * The sessions that write the shift views read hold -23.9 ps at FF, at
   ``u_bank6/scan_in[2]`` through the bank's timing view, with the port
   drivers taken out. Flat timing with the specification's drivers reads
-  +12.2 ps in that mode and corner. This was not followed further.
+  +12.2 ps in that mode and corner. The session was wrong and the view is
+  right: without drivers the ports switch in no time, and the flat figure
+  is that of another endpoint, since flat timing in shift mode never checks
+  the bank's registers behind clock gates. The session now reports its
+  slack with the drivers, +9.9 ps on the same path of the release layout
+  (section "Hold at the banks' scan inputs" below).
 * Shapes in the top's GDS reach 27 nm past the die at the north and south
   edges: the cells of the edge rows, the rails on the edges and the via
   stacks and M7 straps over them, not the pins or their wires. The GDS
@@ -95,3 +100,64 @@ What the views leave out
   the mean clock arrival, which a reader of them needs too.
 * The integration notes' table of hand-off views names the slow and fast
   corners only and has not been brought up to date.
+
+Hold at the banks' scan inputs
+------------------------------
+
+The figures in this section come from the release layout (``ea70afc``) in
+shift mode at FF. There the view's session reads -16.5 ps at
+``u_bank6/scan_in[3]`` and -5.4 ps at ``u_bank6/scan_in[2]``. We traced the
+second with ``report_checks -path_delay min -through`` in the session and,
+from ``scan_in[34]``, in OpenSTA flat on the hand-off netlists, SPEF and
+SDC. OpenSTA passes no rising edge through the bank's clock gate to the
+endpoint (``u_bank6/u_response.rsp_data[49]``, pin SI) while ``scan_en``
+is held at 1, so the flat session leaves the path unconstrained. Without
+``set_case_analysis`` on ``scan_en``, in a copy of the hand-off SDC, the
+flat session times it at +40.2 ps.
+
+====================================== ============= ============= ===========
+Part of the path                       view session  flat          difference
+====================================== ============= ============= ===========
+reference register's clock, launch     391.0 ps      408.7 ps      +17.7 ps
+``scan_in[34]`` to the bank's pin      93.4 ps       118.0 ps      +24.6 ps
+clock at the bank's pin                403.2 ps      401.9 ps      +1.2 ps
+view's hold arc, or the bank inside    76.6 ps       74.5 ps       +2.2 ps
+slack                                  -5.4 ps       +40.2 ps      +45.6 ps
+====================================== ============= ============= ===========
+
+Three things make up the difference:
+
+* The view's session took the port drivers out, so ``scan_in[34]``
+  switches in no time. Its 20 fF net then takes 16.4 ps instead of 35.8 ps
+  with the driver of the constraints, and the sharper edge takes 4.9 ps off
+  the first buffer.
+* The session evaluates the port budgets' reference register itself, at
+  FF alone and with the banks as views, and took
+  ``u_head.u_response.word[46]``. The hand-off SDC names
+  ``u_lane_spine3.word_data[42]``, chosen at all three corners, whose clock
+  comes 17.7 ps later at FF.
+* The view is pessimistic by 3.4 ps: its hold arc is 2.2 ps larger than
+  the bank's clock, data path and hold time flat, and the layout tool puts
+  the clock at the bank's pin 1.2 ps later than OpenSTA.
+
+The timing view is right, and the written view does not change (the
+session's ``coney_ptm_shift_ff.lib`` is identical byte for byte). The
+session's report was wrong. ``flow/handoff_timing_view.tcl`` now puts the
+drivers back once the view is written, and reports the slack with them and
+the three worst hold paths. On the release layout at FF in shift mode::
+
+    timing view shift ff without drivers: setup WNS 774.7 ps, hold WNS -16.5 ps
+    timing view shift ff with the constraints' drivers: setup WNS 771.6 ps, hold WNS 9.6 ps
+
+The path through ``u_bank6/scan_in[2]`` then reads +18.7 ps, and the one
+through ``u_bank6/scan_in[3]`` +9.9 ps against +31.5 ps flat with the
+bank's gates clocked. The remaining difference is the reference register
+and the 3 to 7 ps of the view's and the tools' pessimism.
+
+The -23.9 ps of the a6bb7e9 layout was not traced, since that layout is no
+longer built. Its +12.2 ps flat figure, like the +14.1 ps of the release,
+belongs to a register of the head. Flat timing in shift mode leaves the
+registers behind clock gates unclocked (4,105 of the bank's endpoints, see
+"Read-back and timing" in the hand-off README), so the hold at the banks'
+scan inputs is checked only through the bank's timing view, and not by the
+flat timing at all.
