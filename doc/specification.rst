@@ -889,17 +889,38 @@ update logic. We planned 32 tags, and the design accepts 16 to 32.
 brings the block nearest 184,000 cells, and the interface specification then
 states that value.
 
-================== ============ ===================================
-Level              Estimate     First synthesis, ``NUM_TAGS`` = 32
-================== ============ ===================================
-``ptm_bank``, each 21,000       not yet entered
-eight banks        168,000      not yet entered
-top logic          16,000       not yet entered
-block              184,000      not yet entered
-================== ============ ===================================
+``NUM_TAGS`` is 32 as built, its maximum, and has not changed since the
+first synthesis.
 
-The measured column is filled from the first synthesis run. The cell
-ceilings in the sign-off limits are twice the estimates.
+================== ========== ================ ============== ==============
+Level              Estimate   First synthesis, Release 1.0,   Release 1.0,
+                              ``NUM_TAGS`` =   after layout   with fill and
+                              32                              taps
+================== ========== ================ ============== ==============
+``ptm_bank``, each 21,000     17,310           22,065         265,368
+eight banks        168,000    138,480          176,520        2,122,944
+top logic          16,000     19,294           32,166         702,192
+block              184,000    157,774          208,686        2,825,136
+================== ========== ================ ============== ==============
+
+The table counts standard cells, and leaves out the bank's six SRAMs and
+the top's banks and PLL. The first synthesis is that of commit ``401f912``,
+the first with the RTL of both levels, run again with the release's
+synthesis tool through the ``bank-synth`` and ``top-synth`` targets of
+``flow/flow.mk``. The release's figures count the cells of
+``build/ptm_bank/final.v`` and ``build/coney_ptm/final.v``, from ``make
+bank-backend top-backend`` at ``ea70afc``, and the last column adds the
+fill cells and taps of the same layouts' ``final.def``, which the
+netlists leave out.
+
+The estimate was 14% high for the block. The bank came out at 17,310 cells
+against 21,000, and the top's logic at 19,294 against 16,000. With
+``NUM_TAGS`` at its maximum no value comes nearer 184,000 cells, so the
+planned size is corrected to about 158,000 cells at synthesis. The layout
+adds the clock trees and the repair and hold buffers: at the release the
+bank grew from 17,714 cells after synthesis to 22,065, and the top's logic
+from 19,294 to 32,166, about 209,000 cells in all. The cell ceilings in the
+sign-off limits are twice the estimates.
 
 Verification figures
 --------------------
