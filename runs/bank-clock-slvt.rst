@@ -197,8 +197,9 @@ hold buffers                    2,732           273
 SLVT cells                      0               271 of 19,688 (1.38%)
 =============================== =============== ===============
 
-The own insertion check still judges the bank against the old 200 ps share
-and passes at 170.8 ps. The aim of this work was 170 ps, which this layout
+The own insertion check passed at 170.8 ps against the old 200 ps share,
+and on the same layout after the merge of main (``abe4c2f``) against the
+180 ps share that the specification now derives. The aim of this work was 170 ps, which this layout
 misses by 0.8 ps; of the runs above only an uncommitted one between
 ``aecb0d6`` and ``a664fc9`` met it (169.2 ps, before the two buffers
 without loads were removed).
@@ -275,8 +276,7 @@ Not checked
 The top was not rebuilt on these views. Whether its route closes, what its
 request paths make of the 51 ps, and where the banks' registers now stand
 against the top's (43.9 ps after them at SS with the released views) are
-open, as are the own checks at the top level. The insertion split of the
-specification was not derived again. The 170 ps aim is missed by 0.8 ps,
+open, as are the own checks at the top level. The 170 ps aim is missed by 0.8 ps,
 well within the spread of the builder's placement, so another netlist or
 placement may land on either side of it. The SRAM inputs' hold buffers and
 the SRAMs' clock arrival at FF were not worked on, and the rise in power
