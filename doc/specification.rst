@@ -734,10 +734,10 @@ the row grid (582.12 um). The head strip's 50 um are the PLL's 40 um and its
 keep-out and ``u_bank1`` stays 10 um from the PLL, within the 12 um gap
 limit and outside the keep-out.
 
-The two rows along the north edge and the two along the south edge hold no
-cells and no rails. A cell's layout reaches 22 nm past its row, and a rail
-on the die edge with its via stacks up to the M7 straps reached 27 nm past
-the die. Two rows go rather than one, so the outermost rails stay ``VSS``.
+No row stands along the north and south edges, so the rows run from
+0.27 um to 581.85 um. A cell's layout reaches 22 nm past its row, and a
+rail on the die edge with its via stacks up to the M7 straps would reach
+27 nm past the die.
 
 The banks reach the west and east die edges. The west pins sit on the west
 edge: each bank's scan ports face the channel just south of its row (or the

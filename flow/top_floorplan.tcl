@@ -91,15 +91,14 @@ foreach layer [routing_layer_names] {
 }
 
 # Rows and taps
-# The two rows along the north and south edges are removed: a cell's layout
-# reaches 22 nm past its row, and a rail on the edge, its via stacks and the
-# M7 strap ends over them up to 27 nm past the die. Two rows go rather than
-# one, so that the outermost rails stay VSS.
+# The row along each of the north and south edges is removed: a cell's
+# layout reaches 22 nm past its row, and a rail on the edge, its via stacks
+# and the M7 strap ends over them up to 27 nm past the die.
 set die_top [[$block getDieArea] yMax]
-set edge_rows_height [expr {2 * [um_to_dbu $row_height]}]
+set edge_row_height [um_to_dbu $row_height]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $edge_rows_height || [$box yMax] > $die_top - $edge_rows_height} {
+  if {[$box yMin] < $edge_row_height || [$box yMax] > $die_top - $edge_row_height} {
     odb::dbRow_destroy $row
   }
 }

@@ -35,5 +35,6 @@ top sign-off (k), 6ec10d4    coney_ptm    OPEN       +19.7   0        +3.4     0
 release make signoff dfda53e both         sign-off   +19.7   0        +3.4     0         0     n/a      release-1.0
 top (m), trunk by the straps coney_ptm    OPEN       +14.0   0        +7.0     0         0     n/a      top-route-mouths
 release make signoff ea70afc both         sign-off   +14.0   0        +7.0     0         0     n/a      release-1.0
-top without edge rows        coney_ptm    finish     -61.7   -517.4   +8.3     0         0     n/a      top-die-edges, 3 threads
+top, two edge rows removed   coney_ptm    finish     -61.7   -517.4   +8.3     0         0     n/a      top-die-edges, 3 threads
+top, edge rows removed       coney_ptm    finish     +28.8   0        +15.0    0         0     n/a      top-die-edges, 3 threads
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
