@@ -87,8 +87,9 @@ What the views leave out
   right: without drivers the ports switch in no time, and the flat figure
   is that of another endpoint, since flat timing in shift mode never checks
   the bank's registers behind clock gates. The session now reports its
-  slack with the drivers, +9.9 ps on the same path of the release layout
-  (section "Hold at the banks' scan inputs" below).
+  slack with the drivers: on the release layout +18.7 ps through
+  ``u_bank6/scan_in[2]`` and +9.6 ps at worst (section "Hold at the banks'
+  scan inputs" below).
 * Shapes in the top's GDS reach 27 nm past the die at the north and south
   edges: the cells of the edge rows, the rails on the edges and the via
   stacks and M7 straps over them, not the pins or their wires. The GDS
