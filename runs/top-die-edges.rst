@@ -95,10 +95,24 @@ drop estimate peaks at the same place in all three, a repeater in the
 spine's mouth under the head strip (y 537.3 um): 19.1 mV in the one-row
 layout against 16.2 mV in the release, from the cells placed there.
 
+``make test-handoff-checks`` then wrote the top's abstract, its shift view
+at SS, both hand-off SDCs and the flat timing from the one-row layout, and
+ended ``test: PASS`` with all 31 cases as expected, the moved shape among
+them. The hand-off's flat timing of the block passes in every session:
+
+====== ====== ================== ==================
+Mode   Corner Setup, release     Setup, one row
+====== ====== ================== ==================
+func   SS     +16.9 ps           +27.8 ps
+func   FF     hold +9.6 ps       hold +12.4 ps
+shift  FF     hold +14.1 ps      hold +14.4 ps
+====== ====== ================== ==================
+
 Not checked
 -----------
 
-Sign-off, its IR check among them, the hand-off views and the flat timing
-were not run on the new layout. Each layout was built once. The fix has not
-been tried on the flow that has since moved on, where its effect on the
-placement will be another draw.
+Sign-off, its IR check among them, and the own flat timing and insertion
+checks were not run on the new layout, and of the top's timing views only
+the shift view at SS was written again. Each layout was built once. The
+fix has not been tried on the flow that has since moved on, where its
+effect on the placement will be another draw.
