@@ -91,18 +91,6 @@ foreach layer [routing_layer_names] {
 }
 
 # Rows and taps
-# The row along each of the north and south edges is removed: a cell's
-# layout reaches 22 nm past its row, and a rail on the edge, its via stacks
-# and the M7 strap ends over them up to 27 nm past the die.
-set die_top [[$block getDieArea] yMax]
-set edge_row_height [um_to_dbu $row_height]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $edge_row_height || [$box yMax] > $die_top - $edge_row_height} {
-    odb::dbRow_destroy $row
-  }
-}
-
 # Rows inside the keep-out are cut before the taps go in, since a tap or an
 # endcap there would break the keep-out.
 lassign [lmap value $keepout {um_to_dbu $value}] keep_x0 keep_y0 keep_x1 keep_y1

@@ -104,11 +104,8 @@ set west [lmap name $west {expr {$name in $mux_ports ? [continue] : $name}}]
 set_io_pin_constraint -pin_names $mux_ports -region left:[expr {$die_height - 12}]-[expr {$die_height - 2}]
 set_io_pin_constraint -pin_names $west -region left:[expr {$head_bottom + 2}]-[expr {$die_height - 14}]
 
-# The M7 supply straps reach the outermost rails at the north and south
-# edges, with their stacks of vias down to them, so no pin stands over them
-# there.
-set rows_y0 [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]] 0]
-set rows_y1 [lindex [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMax}]] end]
+# The M7 supply straps reach the north and south edges, with their stacks of
+# vias down to the rails, so no pin stands over them there.
 set excluded {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -116,10 +113,10 @@ foreach net {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
       set span [expr {max(0, [dbu_to_um [$box xMin]] - $pin_strap_clearance)}]-[expr {
         min($die_width, [dbu_to_um [$box xMax]] + $pin_strap_clearance)}]
-      if {[$box yMax] >= $rows_y1} {
+      if {[$box yMax] >= [$die yMax]} {
         lappend excluded -exclude top:$span
       }
-      if {[$box yMin] <= $rows_y0} {
+      if {[$box yMin] <= [$die yMin]} {
         lappend excluded -exclude bottom:$span
       }
     }
