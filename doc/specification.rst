@@ -713,9 +713,9 @@ the hold buffers. The floorplan check holds the legally placed bank to
 legally placed bank 53.8% and the routed bank 54.8% (record "Bank: clock
 tree, scan order and hold buffers"). The walker's RTL change added about
 200 cells, and in the frozen outline the floorplan reports 53.2%. With the
-bank's clock tree as before that work (see Clocking), the legally placed
-bank reads 54.0% and the routed bank 55.5%, of which some 2,700 hold
-buffers take about 1.5 points (bank sign-off of the walker's RTL).
+SLVT tree (see Clocking) the routed bank reads 55.0% by sign-off, with 273
+hold buffers (record "Bank: a faster clock tree from SLVT cells"); the RVT tree that it
+replaced needed some 2,700, which took about 1.5 points.
 
 .. image:: images/ptm_bank.png
    :width: 320
@@ -837,8 +837,11 @@ wires that turn at a mouth cross them on M4 and M6, where each stack takes
 one track in every other row. Without their stacks the channel rails at the
 mouth drew VSS from straps 14 to 18 um away along the channel, and a mouth
 full of repeaters and response registers gave the die's largest drop
-(1.81% in release 1.0). In the strips the stacks stay out, since the head
-strip's mouth carries the head's traffic to all four rows.
+(1.81% in release 1.0). The strips keep them as well, but for the first
+4 um of the head strip above the banks, where the spine's wires turn into
+the head and the first routing call left its violations. With the strips
+bare, the south strip's repeaters and the head strip's far rows read 1.86
+and 1.61%.
 
 The H-tree's root, nodes and taps stand midway between the two straps over
 the spine's rows. At the spine's centre the root drew its ground over

@@ -102,6 +102,13 @@ foreach lower $banks {
 }
 set channels [lsort -unique $channels]
 
+# The strips keep them too, but for the head's mouth, where the spine's
+# wires turn into the head strip and the first routing call left its
+# violations: with the strips bare, the south strip's repeaters and the head
+# strip's far rows gave the largest VSS drops (1.86 and 1.61%).
+lappend channels [list [[$block getDieArea] yMin] $banks_y0]
+lappend channels [list [expr {$banks_y1 + [um_to_dbu $head_mouth_depth]}] [[$block getDieArea] yMax]]
+
 set removed 0
 set kept 0
 foreach net {VDD VSS} {

@@ -59,10 +59,12 @@ set m9_strap_width 1.6
 set m9_strap_pitch 12.0
 # Rows of the spine's ends in the strips above and below the banks within
 # this distance of the banks' edge lose their via stacks, as do all in the
-# channels. With the strips' stacks kept beyond 4 um,
-# global routing overflowed at the spine's mouth under row 0; without them
-# the ground at the spine's ends drops 20 mV.
+# channels, but for those on the two straps over the spine's own rows.
+# With every strap's stacks kept beyond 4 um, global routing overflowed at
+# the spine's mouth under row 0; without any the ground at the spine's ends
+# drops 20 mV. The head's mouth keeps none within its depth.
 set stack_clearance 100.0
+set head_mouth_depth 4.0
 
 # Power estimate
 # Each bank takes the plan's SRAM figures (4 x 3 + 2 x 1.5 mW) and about

@@ -116,3 +116,29 @@ checks were not run on the new layout, and of the top's timing views only
 the shift view at SS was written again. Each layout was built once. The
 fix has not been tried on the flow that has since moved on, where its
 effect on the placement will be another draw.
+
+On the release's trees
+----------------------
+
+The runs above used release 1.0's clock trees. With the SLVT trees of both
+levels, the taps and the kept stacks (record "Top: the supply and the
+routing at the spine's mouths"), the same change no longer routed. Each run
+was ``make top-backend`` from the floorplan with 7 threads:
+
+===================== ======================================= ==========================
+Floorplan             Violations after each routing call      Result
+===================== ======================================= ==========================
+two edge rows removed 58 in each of 8 calls, 58 in the        failed in the repair stage
+                      repair stage's call
+one edge row removed  44 in each of 8 calls, 43 and 33 after  33 violations at finish
+                      the two repair stages
+rows kept (n7)        27, 21, 21, 9, 8, 5, 5, 4; 3, then 0    routed clean
+===================== ======================================= ==========================
+
+The violations stood at the head's mouth in every run (shorts and end of
+line spacing on M3, M5 and M7 in the first row above bank row 0). The rows
+at the edges therefore stay in release 1.1, and its GDS has shapes up to
+27 nm past the die, which the hand-off's GDS read-back reports as a
+failure. Keeping the edges free without moving the placement (a larger die,
+or clipping the edge rails and straps with no cell in the edge rows) was
+not tried.

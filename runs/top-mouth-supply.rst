@@ -87,9 +87,13 @@ n6      n5 with two edge rows removed                   n/a      58 in every cal
         (die edges)                                              in the repair stage
 R2      n6, M7 in the spine beside row 0 counted for    n/a      123 in every call      failed
         less up into the head mouth
-n7      n5 again, run through                           n/a      27, 21, 21, 9, 8, 5,   see text
-                                                                 5, 4; 3 in the repair
-n8      n5 with one edge row removed                    n/a      see text               see text
+n7      n5 again, run through (release 1.1)             107 to   27, 21, 21, 9, 8, 5,   routed
+                                                        115%     5, 4; 3 in the repair
+                                                                 stage, then 0
+n8      n5 with one edge row removed                    n/a      44 in every call, 33   failed
+                                                                 at finish
+pins    n5 with the bank's request pins 4 um below its  n/a      global route failed    failed
+        top edge (pitch 0.336 um for 0.384)                      (GRT-0116)
 ======= =============================================== ======== ====================== ========
 
 In every run from n4a on, the first call's last violations stood in the
@@ -97,9 +101,12 @@ first row above a bank row's top edge across the spine: at the head's mouth
 (y 531.7 to 532.7 um, shorts on M3, M5 and M7 and end-of-line spacing on
 M3 and M5) and at the bottoms of channels 0 and 1 (y 398.4 and 265.1 um).
 n5's first call left 21 of its 27 there. The head's mouth keeps no stacks,
-so the kept stacks are not what fills it. The two changes aimed at it, fewer
-global-routing tracks in the head's mouth (n5h) and on M7 beside row 0 up
-into it (R2), each routed worse.
+so the kept stacks are not what fills it. The bank's request buses start
+1.6 um below its top edge, so the wires into them turn where the spine's
+through traffic enters the mouth. The three changes aimed at that, fewer
+global-routing tracks in the head's mouth (n5h), fewer on M7 beside row 0
+up into it (R2), and the bank's pins moved 4 um down at a tighter pitch
+(pins), each routed worse.
 
 Supply
 ------
