@@ -38,4 +38,9 @@ release make signoff ea70afc both         sign-off   +14.0   0        +7.0     0
 top, two edge rows removed   coney_ptm    finish     -61.7   -517.4   +8.3     0         0     n/a      top-die-edges, 3 threads
 top, edge rows removed       coney_ptm    finish     +28.8   0        +15.0    0         0     n/a      top-die-edges, 3 threads
 bank SLVT tree 3bfff8b       ptm_bank     PASS       +84.1   0        +10.7    0         0     55.1%    bank-clock-slvt
+top n1, stacks in channels   coney_ptm    ir only    n/a     n/a      n/a      n/a       0     n/a      top-mouth-supply
+top n4a, groups on the taps  coney_ptm    routed     +44.7   0        +6.5     n/a       0     n/a      top-clock-balance
+top n7, 1.1 trees            coney_ptm    ir only    +31.2   0        n/a      n/a       0     n/a      top-mouth-supply
+top n9, stacks in strips     coney_ptm    timing     +25.3   0        +2.6     n/a       0     n/a      top-mouth-supply
+release make signoff bfc928e both         sign-off   +25.3   0        +2.6     0         0     n/a      release-1.1
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================

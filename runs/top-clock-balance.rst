@@ -60,3 +60,60 @@ Changes
   banks' registers' mean at SS (by the views), by slower threshold voltages
   from the chain's start. Release 1.0 trimmed the other groups to the head
   group, which was itself early.
+
+Results
+-------
+
+Top clock report at SS and FF (extracted parasitics, the banks' registers
+by their views) and the own flat checks, on the routed layouts:
+
+============ ======== ======== ========== ========== ===========================
+Run          Banks    Banks    Latest,    Latest,    Own flat timing
+             after,   after,   by views   flat
+             SS       FF
+============ ======== ======== ========== ========== ===========================
+release 1.0  +43.9    +71.1    594.1      601.3      -15.8 ps setup at SS
+n4a          +5.2     +42.0    541.2      538.7      pass (SS +35.5, FF hold +6.5)
+n7           -2.1     +41.5    540.6      538.2      pass (SS +26.6, FF hold +8.4)
+n9 (1.1)     +2.4     +45.5    540.2      see the release record
+============ ======== ======== ========== ========== ===========================
+
+The runs are those of record "Top: the supply and the routing at the
+spine's mouths". At SS the trim now brings every group to within a few ps
+of the banks. At FF the gap fell from 71.1 to about 42 ps, and it is the
+head group's: in every run the head group hangs on the trunk's second
+repeater, since from the first bank row's tap its tree arrives 40 to 60 ps
+after the banks' registers and its input slew reads 95 to 102 ps against
+the 70 ps rule, and from the H-tree's first node its slew reads 74 ps. The
+trim then adds some 70 ps at SS to it by RVT cells (n4a: 5 of its 63 cells),
+which give only about half of that at FF. The other four groups hang on the
+taps. The hold at the boundary at FF is repaired (own flat timing), so the
+gap costs hold buffers and not a failure. A faster head tree, by a larger
+root or fewer levels, would let the head hang on the tap; that was not
+tried.
+
+Port skew at FF
+---------------
+
+Sign-off's clocks check on the layout of n9 (``--only slack,clocks,electrical``,
+then the run with ``--record``) failed one item::
+
+    fail port_skew/func/FF/clk_core: 0.060617 ns (at most 0.0588), u_rst_sync.stage2$_DFF_PN0_/CLK at 0.4011, mean 0.3405; 1 of 1046 port registers over
+
+Sign-off times the banks by their views, so the mean is the top registers'
+alone, and the head group, the largest, sets it. The reset synchronizer's
+flops stand in channel 1's group, which hangs on row 1's tap and at FF
+stays with the banks, 45 ps after the head group. The check passed at SS
+and TT. Two further changes were looked at:
+
+* The bank's set of tree buffers (8x, 12x and 16x SLVT, no 4x) for the
+  top's group trees: the head group's tree from row 0's tap still arrived
+  at 483.4 ps against a target of 422.1 ps (483.3 ps before), so it hung on
+  the trunk again, and the run was stopped after the tree.
+* A trim that weighs the fast corner too needs each group's arrival at FF
+  in the trim's session, which loads both corners; the arrival of a pin
+  there gave the slow corner's figure, and the paths kept at a pin carried
+  only the slow corner's tag, so this was not built.
+
+A faster head tree, so that the head hangs on row 0's tap like the other
+groups, is what the figures point to; it was not tried.

@@ -94,6 +94,9 @@ n8      n5 with one edge row removed                    n/a      44 in every cal
                                                                  at finish
 pins    n5 with the bank's request pins 4 um below its  n/a      global route failed    failed
         top edge (pitch 0.336 um for 0.384)                      (GRT-0116)
+n9      n7, the strips keep the spine's stacks too but  104 to   28, 28, 3, 3, 0        routed
+        for the head's first 4 um (``be4ba04``,         115%
+        release 1.1)
 ======= =============================================== ======== ====================== ========
 
 In every run from n4a on, the first call's last violations stood in the
@@ -110,6 +113,25 @@ up into it (R2), and the bank's pins moved 4 um down at a tighter pitch
 
 Supply
 ------
+
+The sign-off's ir check (``--only power,ir``, each bank with the 36.25 mW
+of its own whole run) on the layouts that routed:
+
+======= ======== ======== ====================================================
+Run     VSS      VDD      Worst VSS place
+======= ======== ======== ====================================================
+release 1.81%    1.26%    repeater in channel 2's mouth (150.1, 137.2)
+n1      1.63%    1.26%    channel 2's group root at the spine's west edge
+n7      1.86%    1.29%    repeater in the south strip's mouth (151.0, 8.6);
+                          1.61% at the head strip's far rows (148.4, 577.8)
+n9      1.38%    1.29%    repeater at channel 0's bottom (147.0, 400.7)
+======= ======== ======== ====================================================
+
+n1 counted each bank with release 1.0's 35.37 mW, the others with the SLVT
+bank's 36.25 mW. ``VDD_PLL`` passed in every run. With the channels' stacks
+kept, the worst places moved to the strips, whose mouths kept none (the
+finding of the design review's case U10); n9 keeps them there too, but for
+the head's first 4 um.
 
 In n1 the worst VSS places were the register groups' roots at the spine's
 west edge, channel 2's (11.4 mV) and the south strip's (11.4 mV), then the
