@@ -606,3 +606,33 @@ for them.
      - Minor
      - Bring the bank's figures in "Floorplan" to the tree that is built.
      - Floorplan check on the rebuilt bank.
+
+What the runs found
+^^^^^^^^^^^^^^^^^^^
+
+The plan was changed where the cases showed a fault, and the runs of
+records "Bank: a faster clock tree from SLVT cells", "Top: the banks'
+balance to the top at both corners" and "Top: the supply and the routing at
+the spine's mouths" then measured each case.
+
+* U1 and U2: the split now gives the top 395 ps (383.5 to 392.4 ps
+  measured at the bank pins) and the bank 180 ps in the terms of the bank's
+  own insertion check, which now holds it to 180 ps. The bank's tree reads
+  170.8 ps by that check, and the whole reads 538.2 ps flat (n7).
+* U3 and U4: at FF the banks' registers stand about 42 ps after the top
+  registers' mean, not within 15 ps. As the case foresaw, the head group
+  cannot hang on row 0's tap and hangs on the trunk again. The hold at the
+  boundary is repaired, and the own flat timing passes in both modes.
+* U7: the top routed on the faster bank, with setup at SS up by some 50 ps
+  after repair; the first detailed routing call still leaves violations at
+  the head's mouth (below).
+* U10: with the channels' stacks kept, the south strip's mouth gave the
+  largest VSS drop (1.86%), as the case said. The strips now keep the
+  stacks too, but for the head's first 4 um, and VSS reads 1.38%.
+* U11: the first routing calls left 27 to 58 violations, at the head's
+  mouth and at the channels' bottoms, where no stacks or the same stacks
+  as before stand; the runs that moved the head mouth's tracks or the
+  bank's pins routed worse.
+* U13: the bank's gate copies take their scan enable from the tree at their
+  flops, after one net with 110 copies read 1.07 ns of slew.
+* U14: "Floorplan" gives the SLVT tree's figures.

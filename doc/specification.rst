@@ -522,9 +522,9 @@ the slow corner. We split it from the trees as measured.
 ================================ ========== =====================================
 Part                             Budget     Measured basis
 ================================ ========== =====================================
-top tree to the bank clock pins  385 ps     383.5 to 384.5 ps at SS, routed top
+top tree to the bank clock pins  395 ps     383.5 to 392.4 ps at SS, routed tops
 tree inside a bank               180 ps     latest register, bank's own check
-margin                           30 ps      placement draws, routing, extraction
+margin                           20 ps      placement draws, routing, extraction
 total limit                      595 ps
 ================================ ========== =====================================
 
@@ -532,8 +532,11 @@ The bank's share is measured as the bank's insertion check measures it, from
 the driving cell that its constraints put on the clock pin (about 20 ps of
 the figure), which stands for the row's tap at the top. The bank's tree came
 out at 169 to 179 ps in different placement draws of the same netlist, so
-its share has 10 ps over the best draw. Since the tap is counted in both
-shares, the flat figure comes out about 20 ps under the sum. The first
+its share has 10 ps over the best draw. The top's tree reached the bank
+pins at 383.5 to 392.4 ps in the routed layouts of this release's changes
+(record "Top: the supply and the routing at the spine's mouths").
+Since the tap is counted in both shares, the flat figure comes out about
+20 ps under the sum, so the margin in flat terms is about 40 ps. The first
 split gave the bank 200 ps, but every RVT tree that the tree builder made
 took 230 to 260 ps, so the top's registers had to wait for the banks and
 the total came to 601 ps.
@@ -579,6 +582,13 @@ buffers take RVT or SLVT, from the chain's start, until the group's
 registers meet the banks' registers' mean at SS, ahead of the routed
 repairs. Release 1.0 trimmed every group to the head group instead, which
 had come out of routing early, and a trim could only make a group sooner.
+In release 1.1 four groups hang on the taps. The head group's tree would
+reach its registers 40 to 60 ps after the banks' from row 0's tap, so it
+hangs on the trunk's second repeater, and at FF it comes out about 45 ps
+before the banks and the other groups (record "Top: the banks' balance to
+the top at both corners"). The hold at the boundary is repaired for that,
+but the reset synchronizer, in channel 1's group, then stands 60.6 ps from
+the top registers' mean at FF, over sign-off's 58.8 ps for port registers.
 
 Clock gates are instantiated only through ``ptm_clock_gate``, a wrapper of
 ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``, on wide register
