@@ -13,12 +13,11 @@ behaviour at the ports is specified in `Coney-PTM interface
 <specification.rst>`_.
 
 Figures name the run that gave them, by its name in the Runs record. They
-come from the release 1.0 layouts, built by ``make signoff`` from a clean
-checkout of commit ``ea70afc`` with the RTL frozen at ``f1145c5``, and
-their sign-off runs (record "Top: routing at the spine's mouths, the head's
-clock and the trim"). The bank is signed off. The top's sign-off is open
-on its static VSS drop alone. A figure that no run records is marked as not
-measured.
+come from the release 1.1 layouts, built by ``make signoff`` from a clean
+checkout of commit ``bfc928e`` with the RTL frozen at ``f1145c5``, and
+their sign-off runs (record "Release 1.1"). The bank is signed off. The
+top's sign-off is open on its port skew at FF alone. A figure that no run
+records is marked as not measured.
 
 Outline and abstract
 --------------------
@@ -100,8 +99,8 @@ and the VSS site next to it lands on the PLL's ground stripes.
 ======== ====== ============== ===================================== =====================
 Net      Bumps  Feed points    Where                                 Drop, top sign-off
 ======== ====== ============== ===================================== =====================
-VDD      71     321 on M9      the whole block                       1.26%
-VSS      72     288 on M9      the whole block, one on the PLL       1.81% (12.7 mV)
+VDD      71     321 on M9      the whole block                       1.29%
+VSS      72     288 on M9      the whole block, one on the PLL       1.38% (9.6 mV)
 VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.06) um   0.0009%
 ======== ====== ============== ===================================== =====================
 
@@ -111,14 +110,14 @@ release top. For 32 copies the chip provides 4,608 bump sites,
 
 The static drop allowed is 2% on each rail, from the bumps to the cells,
 shared as 0.5% inside a bank and 1.5% at the top. The bank meets its share
-(0.42% at most, bank sign-off). At the top VSS is over its share, at a
-repeater in the spine's mouth under bank row 2 (150.1, 137.2 um), and this
-stands open. The chip's own drop above the bumps is not part of
-these figures and is not measured.
+(0.37% at most, bank sign-off), and so does the top on every rail (VSS
+1.38% at a repeater at the bottom of channel 0, top sign-off). The chip's
+own drop above the bumps is not part of these figures and is not
+measured.
 
-On the bench's workload one copy draws 295.1 mW, 287 mW of it in the banks
-(8 x 35.37 mW) and the PLL (4 mW, release sign-off), so 32 copies draw about
-9.4 W. The PLL takes
+On the bench's workload one copy draws 301.9 mW, 294 mW of it in the banks
+(8 x 36.25 mW) and the PLL (4 mW, release sign-off), so 32 copies draw about
+9.7 W. The PLL takes
 4 mW of this on ``VDD_PLL``, the analog team's figure.
 
 PLL reference, straps and bypass
@@ -177,17 +176,17 @@ Ports                           Mode         Outside      Inside
 scan and every other port       shift        4,000 ps     on ``scan_clk`` (10 ns)
 =============================== ============ ============ ==================================
 
-In the release sign-off of the top the worst setup slack was +14.0 ps at SS
-in the functional mode, on ``in0_flit[38]`` into the map, and +601.2 ps in
-shift, and hold +7.0 ps at FF in both, on a request valid bit into
-``u_bank1``. The registers on port paths stood within 14.0 ps (SS), 24.8 ps
-(TT) and 41.1 ps (FF) of the mean clock arrival, against 58.8 ps. The
-hand-off's flat timing of both levels, on the hand-off SDCs, gave +16.9 ps
-of setup at SS and +9.6 ps of hold at FF (+443.7 and +14.1 ps in shift).
-The project's own flat check, which counts the banks' registers into the
-mean clock arrival, reads -15.8 ps at SS on ``in0_flit[38]``, since the
-banks' registers stand 43.9 ps after the top's. The slack of each port
-path alone is not recorded.
+In the release sign-off of the top the worst setup slack was +25.3 ps at SS
+in the functional mode and +515.0 ps in shift, and hold +2.6 ps at FF in
+both. The registers on port paths stood within 58.8 ps of the mean clock
+arrival at SS and TT, but one of 1,046, the reset synchronizer's second
+stage, stood 60.6 ps from it at FF, which is open. The head group holds most
+of the top's registers and comes out about 45 ps before the other groups at
+FF. The project's own flat check, which counts the banks' registers into
+the mean clock arrival, passes in both modes at SS and FF (+25.2 ps of
+setup at SS, +6.6 ps of hold at FF on the layout that the release rebuilds,
+record "Top: the banks' balance to the top at both corners"). The slack of
+each port path alone is not recorded.
 
 The ``ptm_bank`` views carry the bank's own budgets, its share of each
 boundary cycle with the top. From the bank's port, 600 ps are outside on the
@@ -335,8 +334,8 @@ figures are estimates of the analog team's. These figures rest on them.
   as those views.
 * The SRAMs' power is a fixed estimate, 3 mW for each tag SRAM and 1.5 mW
   for each age SRAM (15 mW a bank, 120 mW for the block), and the PLL's
-  4 mW is the analog team's. The power figures (295.1 mW a copy, bank
-  35.37 mW) and every static drop above are estimates that rest on them.
+  4 mW is the analog team's. The power figures (301.9 mW a copy, bank
+  36.25 mW) and every static drop above are estimates that rest on them.
 * LVS treats the SRAMs and the PLL as black boxes, and the GDS has no layout
   for them, so the chip must merge their layouts from their providers before
   its own DRC and LVS.
