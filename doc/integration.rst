@@ -22,7 +22,7 @@ records is marked as not measured.
 Outline and abstract
 --------------------
 
-The block is 305.26 by 582.12 um (177,699 um2 in the top sign-off). The
+The block is 305.26 by 583.20 um (178,029 um2). The
 eight banks stand in two columns beside a 12 um spine, the head strip runs
 along the north edge, and the lane output registers sit in a 10 um strip
 along the south edge. The PLL takes the northeast corner. The block routes
@@ -34,7 +34,7 @@ The LEF abstract of ``coney_ptm`` holds these layers.
 ============= ===============================================================
 Layers        Contents
 ============= ===============================================================
-outline       the die, 305.26 by 582.12 um, origin at its southwest corner
+outline       the die, 305.26 by 583.20 um, origin at its southwest corner
 M1 to M7      an obstruction over the whole outline
 M4 and M6     signal pins on the west edge
 M5 and M7     signal pins on the north and south edges, ``ref_clk`` on M5

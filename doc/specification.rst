@@ -673,7 +673,7 @@ first stage. ``scan_en`` reaches all scan flops through a buffer tree.
 Floorplan
 ---------
 
-The die is 305.26 by 582.12 um. The eight banks stand in two columns of four
+The die is 305.26 by 583.20 um. The eight banks stand in two columns of four
 beside a vertical spine, the head strip runs along the north edge, and the
 lane output registers sit in a south strip. The PLL takes the northeast
 corner.
@@ -752,15 +752,20 @@ allowed.
 
 Down the die, the south strip, four bank rows with three channels and the
 head strip add up to 10 + 4 x 121.5 + 3 x 12 + 50 = 582 um, rounded up to
-the row grid (582.12 um). The head strip's 50 um are the PLL's 40 um and its
+the row grid (582.12 um), and a margin of two rows (0.54 um) at the north
+and south edges takes the die to 583.20 um. The head strip's 50 um are the PLL's 40 um and its
 10 um keep-out. The first bank row therefore starts right below the
 keep-out and ``u_bank1`` stays 10 um from the PLL, within the 12 um gap
 limit and outside the keep-out.
 
-No row stands along the north and south edges, so the rows run from
-0.27 um to 581.85 um. A cell's layout reaches 22 nm past its row, and a
-rail on the die edge with its via stacks up to the M7 straps would reach
-27 nm past the die.
+The rows run from 0.54 um to 582.66 um, and no row stands within the
+margin. A cell's layout reaches 22 nm past its row, and a rail on the die
+edge with its via stacks up to the M7 straps would reach 27 nm past the
+die; the margin keeps every shape inside it, with the same rows and the
+same placement grid as without it (0.54 um is a whole number of M2 pitches
+and an even number of rows). The PLL stands in the northeast corner of the
+rows, 0.56 um below the north edge, and ``ref_clk`` reaches its pin over
+that gap.
 
 The banks reach the west and east die edges. The west pins sit on the west
 edge: each bank's scan ports face the channel just south of its row (or the

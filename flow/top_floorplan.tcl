@@ -34,7 +34,11 @@ lassign [master_size $pll_master] pll_width pll_height
 # two banks and the spine, 2 x 146.34 + 12 = 304.68 um, rounded up to
 # whole sites so that the east column lies inside the rows. The height is the
 # south strip, four bank rows with three channels, and the head strip:
-# 10 + 4 x 121.5 + 3 x 12 + 50 = 582 um, rounded up to whole rows.
+# 10 + 4 x 121.5 + 3 x 12 + 50 = 582 um, rounded up to whole rows. The
+# rows stop short of the north and south edges by the edge margin, so that
+# the rails, the cells of the outer rows and the straps' ends stay inside
+# the die; the PLL and the banks reach the edges, since all their shapes lie
+# inside their outlines.
 # Bank origins sit on the M4 track pitch so that their pins meet the top's
 # tracks, rounded so that no channel grows beyond its planned width.
 set m4_pitch 0.048
@@ -43,16 +47,17 @@ set site_width [site_width $site]
 set east_x [expr {$bank_width + $spine_width}]
 set die_width [snap_up [expr {$east_x + $bank_width}] $site_width]
 set row_y {}
-set y [snap_up $south_height $m4_pitch]
+set y [snap_up [expr {$die_edge_margin + $south_height}] $m4_pitch]
 for {set row 0} {$row < $bank_rows} {incr row} {
   set row_y [linsert $row_y 0 $y]
   set y [snap_down [expr {$y + $bank_height + $channel_height}] $m4_pitch]
 }
 set head_bottom [expr {[lindex $row_y 0] + $bank_height}]
-set die_height [snap_up [expr {$head_bottom + $head_height}] $row_height]
+set core_top [expr {$die_edge_margin + [snap_up [expr {$head_bottom + $head_height - $die_edge_margin}] $row_height]}]
+set die_height [expr {$core_top + $die_edge_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $die_edge_margin $die_width $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Bank columns
@@ -71,10 +76,10 @@ foreach bank $banks {
   $bank setPlacementStatus FIRM
 }
 
-# PLL in the northeast corner, with its keep-out
+# PLL in the northeast corner of the rows, with its keep-out
 # Its origin sits on the M4 and M5 track pitch, as its pins need.
 set pll_x [snap_down [expr {$die_width - $pll_width}] $m4_pitch]
-set pll_y [snap_down [expr {$die_height - $pll_height}] $m4_pitch]
+set pll_y [snap_down [expr {$core_top - $pll_height}] $m4_pitch]
 place_macro -macro_name [$pll getName] -location [list $pll_x $pll_y] -orientation R0 -exact
 $pll setPlacementStatus FIRM
 set keepout [list [expr {$pll_x - $pll_keepout}] [expr {$pll_y - $pll_keepout}] \
@@ -87,7 +92,7 @@ set inset 0.5
 foreach layer [routing_layer_names] {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [um_to_dbu [expr {$pll_x + $inset}]] [um_to_dbu [expr {$pll_y + $inset}]] \
-    [um_to_dbu [expr {$die_width - $inset}]] [um_to_dbu [expr {$die_height - $inset}]]
+    [um_to_dbu [expr {$pll_x + $pll_width - $inset}]] [um_to_dbu [expr {$pll_y + $pll_height - $inset}]]
 }
 
 # Rows and taps

@@ -18,6 +18,7 @@ read_db $build_dir/pdn.odb
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set die_width [dbu_to_um [$die xMax]]
 set die_height [dbu_to_um [$die yMax]]
 set pll [lindex [instances_of $pll_master] 0]
@@ -104,8 +105,8 @@ set west [lmap name $west {expr {$name in $mux_ports ? [continue] : $name}}]
 set_io_pin_constraint -pin_names $mux_ports -region left:[expr {$die_height - 12}]-[expr {$die_height - 2}]
 set_io_pin_constraint -pin_names $west -region left:[expr {$head_bottom + 2}]-[expr {$die_height - 14}]
 
-# The M7 supply straps reach the north and south edges, with their stacks of
-# vias down to the rails, so no pin stands over them there.
+# The M7 supply straps reach the rows' north and south ends, with their
+# stacks of vias down to the rails, so no pin stands over them there.
 set excluded {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -113,10 +114,10 @@ foreach net {VDD VSS} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
       set span [expr {max(0, [dbu_to_um [$box xMin]] - $pin_strap_clearance)}]-[expr {
         min($die_width, [dbu_to_um [$box xMax]] + $pin_strap_clearance)}]
-      if {[$box yMax] >= [$die yMax]} {
+      if {[$box yMax] >= [$core yMax]} {
         lappend excluded -exclude top:$span
       }
-      if {[$box yMin] <= [$die yMin]} {
+      if {[$box yMin] <= [$core yMin]} {
         lappend excluded -exclude bottom:$span
       }
     }

@@ -30,6 +30,11 @@ set bank_rows 4
 set spine_width 12.0
 set channel_height 12.0
 set head_height 50.0
+# Between the rows and the north and south edges: two rows (0.54 um, a whole
+# number of M2 pitches, so that the rows keep their tracks and orientation).
+# With the rows at the edges, the rails and the cells of the outer rows
+# stood 27 nm past the die.
+set die_edge_margin 0.54
 set south_height 10.0
 set pll_keepout 10.0
 set bank_halo 1.0

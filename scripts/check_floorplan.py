@@ -409,7 +409,8 @@ def check_top(report, design, block, args):
             problems.append(f"row {row} is not south of row {row - 1}")
     if pll.getOrient() != "R0":
         problems.append(f"{pll.getName()} is {pll.getOrient()}, not R0")
-    if die[2] - pll_box[2] > EDGE_TOLERANCE or die[3] - pll_box[3] > EDGE_TOLERANCE:
+    core = box_um(block, block.getCoreArea())
+    if die[2] - pll_box[2] > EDGE_TOLERANCE or core[3] - pll_box[3] > EDGE_TOLERANCE:
         problems.append(f"{pll.getName()} at {pll_box} is not in the northeast corner")
     report.result("macro orientation", problems,
                   "banks 0, 2, 4, 6 west and mirrored, 1, 3, 5, 7 east, north to south; "
