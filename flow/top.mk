@@ -45,7 +45,7 @@ TOP_ENV := THREADS=$(THREADS) TOP_BUILD=$(TOP_LAYOUT) TOP_NETLIST=$(TOP_NETLIST)
 OPENROAD ?= openroad
 
 .PHONY: top-floorplan top-pins top-pdn top-place top-clock-trial top-image top-bumps top-ir \
-	top-check top-check-final bank-check test-check-floorplan top-stamp-check top-scan-swap top-global-place \
+	top-check top-check-final top-clock-trim-trials bank-check test-check-floorplan top-stamp-check top-scan-swap top-global-place \
 	top-scan-stitch top-cts top-shift-hold top-route top-finish top-gds top-clock-report top-layout-image \
 	top-backend top-signoff-layout
 
@@ -87,10 +87,10 @@ $(eval $(call top_stage,clock_trial,clock_trial.rpt,$(TOP_LAYOUT)/placed.odb))
 $(eval $(call top_stage,cts,cts.odb,$(TOP_LAYOUT)/placed.odb $(TOP_CORNER_VIEWS)))
 $(eval $(call top_stage,shift_hold,cts_shift.odb,$(TOP_LAYOUT)/cts.odb $(TOP_CORNER_VIEWS) $(TOP_SHIFT_SDC)))
 $(eval $(call top_stage,route,route.odb,$(TOP_LAYOUT)/cts_shift.odb $(TOP_CORNER_VIEWS)))
-$(eval $(call top_stage,finish,final.odb,$(TOP_LAYOUT)/route_shift.odb $(TOP_CORNER_VIEWS)))
+$(eval $(call top_stage,finish,final.odb,$(TOP_LAYOUT)/route_final.odb $(TOP_CORNER_VIEWS)))
 
 # Repair of the routed layout, one mode a stage: the functional mode, then
-# the shift mode on its result
+# the shift mode on its result, then the functional mode again (final)
 # $(call top_eco,MODE,INPUT)
 define top_eco
 $(TOP_LAYOUT)/stamps/layout_route_$(1): top-stamp-check $(TOP_LAYOUT)/$(2) $(TOP_CORNER_VIEWS) $(TOP_SHIFT_SDC) \
@@ -107,6 +107,7 @@ $(TOP_LAYOUT)/route_$(1).odb: $(TOP_LAYOUT)/stamps/layout_route_$(1)
 endef
 $(eval $(call top_eco,func,route.odb))
 $(eval $(call top_eco,shift,route_func.odb))
+$(eval $(call top_eco,final,route_shift.odb))
 
 top-floorplan: $(TOP_LAYOUT)/floorplan.odb
 top-pins: $(TOP_LAYOUT)/pins.odb
@@ -125,6 +126,17 @@ top-finish: $(TOP_LAYOUT)/final.odb
 # The recipe makes make look at their times again once the stage has run.
 $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.odb
 	@test -f $@
+
+# The flavour trim's trials on the routed wires before the repair, one
+# corner a session: each group's mean arrival with the first k cells of its
+# chain and tree in LVT or RVT, beside the banks' registers' mean. A report
+# for the record of the clock balance; the flow does not read it.
+top-clock-trim-trials: $(foreach corner,ss ff,$(TOP_LAYOUT)/reports/clock_trim_$(corner).tsv)
+
+$(TOP_LAYOUT)/reports/clock_trim_%.tsv: $(TOP_LAYOUT)/route.odb flow/top_clock_trim.tcl $(TOP_FLOW)
+	rm -f $@
+	TOP_CORNER=$* $(TOP_ENV) $(call lay_out,flow/top_clock_trim.tcl) > $(TOP_LAYOUT)/logs/clock_trim_$*.log 2>&1 \
+		|| { tail -n 20 $(TOP_LAYOUT)/logs/clock_trim_$*.log; exit 1; }
 
 # Clock insertion and balance, and slack, one corner a session; fails on an
 # insertion over the limit at SS

@@ -5,11 +5,11 @@ source [file join [file dirname [info script]] top_procs.tcl]
 
 set_thread_count $threads
 read_corner_views $repair_corners
-read_db $build_dir/route_shift.odb
+read_db $build_dir/route_final.odb
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
-# Violations that the shift mode's repair left are routed first, before the
+# Violations that the final repair left are routed first, before the
 # constraints are read, as in the repair stages. What stays is reported
 # here and judged by sign-off's routing check.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +20,29 @@ detailed_route {*}$detailed_route_options -output_drc $build_dir/reports/finish_
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 set violations [detailed_route_num_drvs]
 puts "finish: $violations routing violations, see $build_dir/reports/finish_route_drc.rpt"
+
+# Violations that further calls do not clear
+# A few shorts at the head's mouth have stayed through every later call,
+# since each call goes on from the wires around them. The signal nets that
+# the report names lose their wires, keep their guides, and are routed
+# again, for a few rounds while violations stay.
+for {set round 1} {$violations > 0 && $round <= $finish_reroute_rounds} {incr round} {
+  set nets [violation_nets $build_dir/reports/finish_route_drc.rpt]
+  if {![llength $nets]} {
+    error "finish: $violations routing violations name no signal net in $build_dir/reports/finish_route_drc.rpt"
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$detailed_route_options -output_drc $build_dir/reports/finish_route_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "finish: round $round, [llength $nets] nets routed again, $violations routing violations"
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -294,3 +294,133 @@ proc block_free_sites {boxes {around fixed}} {
   }
   return $count
 }
+
+# Clock trim
+# The buffers and inverters of a clock net's tree, down to the registers
+proc clock_tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    lappend cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells {*}[clock_tree_cells [$output getNet]]
+      }
+    }
+  }
+  return $cells
+}
+
+# Mean clock arrival (late, ps) at the registers of a group's root
+proc clock_group_mean {root} {
+  set sum 0.0
+  set count 0
+  foreach iterm [clock_sinks [[$root findITerm Y] getNet]] {
+    set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Each cell in the flavour vt (R, L or SL) where it has a twin
+proc set_flavour {cells vt} {
+  foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_$vt twin] || $twin eq $name} continue
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+}
+
+# A group's trim cells, from the start of its delay chain through its root
+# to the leaves of its tree, and the chain's length: {chain_length cells}
+proc clock_group_cells {root} {
+  set chain {}
+  set net [[$root findITerm A] getNet]
+  while {[string match clock_chain_* [[set driver [[net_driver $net] getInst]] getName]]} {
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list [llength $chain] [concat $chain $root [clock_tree_cells [[$root findITerm Y] getNet]]]]
+}
+
+# The trim's trials for a group: the first k cells in L or R, for k through
+# the chain, the root and the tree's first cell, and then the whole tree
+proc clock_trim_trials {chain_length cell_count} {
+  set trials [list [list SL 0]]
+  foreach vt {L R} {
+    for {set k 1} {$k <= $cell_count} {incr k} {
+      lappend trials [list $vt $k]
+      if {$k > $chain_length + 1 && $k < $cell_count} {
+        set k [expr {$cell_count - 1}]
+      }
+    }
+  }
+  return $trials
+}
+
+# Mean clock arrival (late, ps) at the banks' registers: each bank's clock
+# pin and the latency of its timing view at that pin's slew
+proc bank_register_mean {lib} {
+  global bank_master
+  set sum 0.0
+  set banks [instances_of $bank_master]
+  foreach bank $banks {
+    set pin [get_pins [$bank getName]/clk]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] + \
+      [bank_clock_latency $lib [get_property $pin slew_max_rise]]}]
+  }
+  return [expr {$sum / [llength $banks]}]
+}
+
+# A chain stage ahead of a group's root, next to it, as the tree's stage
+# adds them; returns the new stage
+proc add_chain_stage {name root} {
+  global chain_buffer
+  set block [ord::get_db_block]
+  set input [$root findITerm A]
+  set net [$input getNet]
+  set index 0
+  while {[$block findInst clock_chain_${name}_$index] ne "NULL"} {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] clock_chain_${name}_$index]
+  set output [odb::dbNet_create $block clock_chain_${name}_${index}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
+  $inst setPlacementStatus PLACED
+  $input disconnect
+  $input connect $output
+  return $inst
+}
+
+# Takes back a stage that add_chain_stage put ahead of the root
+proc remove_chain_stage {root stage} {
+  set output [[$stage findITerm Y] getNet]
+  set net [[$stage findITerm A] getNet]
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect $net
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+
+# The signal nets that a detailed routing report names (srcs: net:NAME);
+# supply nets and obstructions are left out
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    dict set nets $name $net
+  }
+  return [dict values $nets]
+}

@@ -4,10 +4,15 @@ source [file join [file dirname [info script]] top_settings.tcl]
 source [file join [file dirname [info script]] top_procs.tcl]
 
 # A session times one mode, so each mode has a stage: the functional mode
-# first, then the shift mode on its result.
+# first, then the shift mode on its result, then the functional mode once
+# more (final), without the clock's stages and trim. The shift mode's hold
+# repair put 74 ps of buffers at SS on the trunk of an ingress input net,
+# whose other loads met hold with room, and took a functional setup path
+# from 78.6 ps to 2.3 ps (sign-off: -1.9 ps); the final pass mends
+# functional setup and hold on the result.
 set mode $::env(TOP_ECO_MODE)
-set inputs [dict create func route.odb shift route_func.odb]
-set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC)]
+set inputs [dict create func route.odb shift route_func.odb final route_shift.odb]
+set constraints [dict create func $::env(TOP_SDC) shift $::env(TOP_SHIFT_SDC) final $::env(TOP_SDC)]
 
 set_thread_count $threads
 read_corner_views $repair_corners
@@ -66,78 +71,78 @@ if {$mode eq "func"} {
   unset_dont_touch [get_cells clock_*]
   set block [ord::get_db_block]
 
-  # The buffers and inverters of a clock net's tree, down to the registers
-  proc tree_cells {net} {
-    set cells {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} continue
-      lappend cells $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend cells {*}[tree_cells [$output getNet]]
-        }
+  set roots [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] {expr {[string match clock_group_* [$inst getName]] ? $inst : [continue]}}]]
+  set target [bank_register_mean $bank_lib]
+
+  # Chain stages on the routed wires
+  # The trunk routes at the least width and partly on the lower layers,
+  # so on the routed wires its stages take two to two and a half times the
+  # placement and global-route estimates on which the tree was balanced,
+  # and the groups that hang on the bank rows' taps share that with the
+  # banks. The head group hangs on the trunk before the H-tree; on release
+  # 1.1's first layout, before any trim, it came out of routing 72 ps before
+  # the banks' registers at SS and 77 ps at FF. A
+  # flavour trim that makes that up at SS with RVT adds only a third of it
+  # at FF, since RVT delays fall by about half from SS to FF, so a group
+  # that stands a whole stage or more early first gets SLVT chain stages,
+  # like those of the tree, next to its root, as long as it stays before
+  # the target; those scale with the corners as the banks' tree does, and
+  # the flavour trim below takes the rest. The stages' nets are routed here,
+  # before the flavour trim and the repair. A stage's delay is judged
+  # before its nets are routed.
+  global_route -start_incremental
+  set added 0
+  foreach root $roots {
+    set name [string range [$root getName] [string length clock_group_] end]
+    set mean [clock_group_mean $root]
+    while {1} {
+      set stage [add_chain_stage $name $root]
+      set after [clock_group_mean $root]
+      if {$after > $target} {
+        remove_chain_stage $root $stage
+        break
       }
-    }
-    return $cells
-  }
-
-  proc group_mean {root} {
-    set sum 0.0
-    set count 0
-    foreach iterm [clock_sinks [[$root findITerm Y] getNet]] {
-      set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
-      incr count
-    }
-    return [expr {$sum / $count}]
-  }
-
-  proc set_flavour {cells vt} {
-    foreach inst $cells {
-      set name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_$vt twin] || $twin eq $name} continue
-      $inst swapMaster [[ord::get_db] findMaster $twin]
+      puts [format "clock stages: group %-8s %.1f ps, now %.1f ps with %s, for %.1f ps" \
+        $name $mean $after [$stage getName] $target]
+      set mean $after
+      incr added
     }
   }
-
-  set target 0.0
-  set banks [instances_of $bank_master]
-  foreach bank $banks {
-    set pin [get_pins [$bank getName]/clk]
-    set target [expr {$target + [get_property $pin arrival_max_rise] + \
-      [bank_clock_latency $bank_lib [get_property $pin slew_max_rise]]}]
+  if {$added > 0} {
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    set violations [route_again $reports/eco_${mode}_stages_route_drc.rpt]
+    puts "eco $mode: $added chain stages routed, $violations routing violations"
+    if {$violations > $route_violations_passed} {
+      write_db $build_dir/route_${mode}_failed.odb
+      error "eco $mode: $violations routing violations after the chain stages"
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    report_corners staged
+  } else {
+    global_route -end_incremental
   }
-  set target [expr {$target / [llength $banks]}]
-  foreach inst [$block getInsts] {
+
+  # Flavour trim
+  foreach inst $roots {
     set name [$inst getName]
-    if {![string match clock_group_* $name]} continue
-    set chain {}
-    set net [[$inst findITerm A] getNet]
-    while {[string match clock_chain_* [[set driver [[net_driver $net] getInst]] getName]]} {
-      set chain [linsert $chain 0 $driver]
-      set net [[$driver findITerm A] getNet]
-    }
-    set cells [concat $chain $inst [tree_cells [[$inst findITerm Y] getNet]]]
+    lassign [clock_group_cells $inst] chain_length cells
     set masters [lmap cell $cells {[$cell getMaster] getName}]
-    set before [group_mean $inst]
+    set before [clock_group_mean $inst]
 
     # Trials: the first k cells in another flavour, from the chain's start
     set best [list [expr {abs($before - $target)}] SL 0]
-    foreach vt {L R} {
-      for {set k 1} {$k <= [llength $cells]} {incr k} {
-        set_flavour [lrange $cells 0 [expr {$k - 1}]] $vt
-        set gap [expr {abs([group_mean $inst] - $target)}]
-        if {$gap < [lindex $best 0]} {
-          set best [list $gap $vt $k]
-        }
-        foreach cell $cells master $masters {
-          $cell swapMaster [[ord::get_db] findMaster $master]
-        }
-        if {$k > [llength $chain] + 1 && $k < [llength $cells]} {
-          set k [expr {[llength $cells] - 1}]
-        }
+    foreach trial [lrange [clock_trim_trials $chain_length [llength $cells]] 1 end] {
+      lassign $trial vt k
+      set_flavour [lrange $cells 0 [expr {$k - 1}]] $vt
+      set gap [expr {abs([clock_group_mean $inst] - $target)}]
+      if {$gap < [lindex $best 0]} {
+        set best [list $gap $vt $k]
+      }
+      foreach cell $cells master $masters {
+        $cell swapMaster [[ord::get_db] findMaster $master]
       }
     }
     lassign $best gap vt count
@@ -145,7 +150,7 @@ if {$mode eq "func"} {
       set_flavour [lrange $cells 0 [expr {$count - 1}]] $vt
     }
     puts [format "clock trim: %-22s %.1f ps, now %.1f ps with %d of %d cells in %s, for %.1f ps" $name \
-      $before [group_mean $inst] $count [llength $cells] $vt $target]
+      $before [clock_group_mean $inst] $count [llength $cells] $vt $target]
   }
 
   # Clock gates' own trees
@@ -169,7 +174,7 @@ if {$mode eq "func"} {
     if {$net eq "NULL" || ![llength [clock_sinks $net]]} continue
     set before [latest_sink $net]
     if {$before <= $target + $gate_trim_allowance} continue
-    set cells [tree_cells $net]
+    set cells [clock_tree_cells $net]
     set masters [lmap cell $cells {[$cell getMaster] getName}]
     set_flavour $cells SL
     set after [latest_sink $net]

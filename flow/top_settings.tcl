@@ -135,6 +135,8 @@ set route_calls 8
 # routing with the walker's bank"), and the layout is written with what is
 # left so that sign-off reports it; the top is then not signed off.
 set route_violations_passed 50
+# Rounds of the finish stage that route again the nets of violations left
+set finish_reroute_rounds 3
 set routing_violations_left 50
 # Detailed routing starts only from global routes whose worst slacks at the
 # slow and fast corners are above the gate values.
@@ -148,7 +150,9 @@ set repair_corners {ss ff}
 
 # Clock tree
 # The register trees, chains and clock gates are SLVT like the banks'
-# trees. The trim on the routed wires takes a group later by LVT or RVT.
+# trees. On the routed wires a group that stands a stage or more before the
+# banks' registers gets SLVT chain stages, and the trim then takes it the
+# rest of the way by LVT or RVT.
 set register_root_offset 2.0
 # The head group's root and chain stand clear of the head mouth, where the
 # spine's wires enter the head strip and most routing violations were.
