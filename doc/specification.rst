@@ -577,18 +577,24 @@ banks' registers stood 43.9 ps after the top registers' mean at SS and
 71.1 ps at FF. The trunk and H-tree buffers are fixed where the tree puts
 them.
 
-The group trees and chains are LVT. On the routed wires each group's
-buffers take RVT or SLVT, from the chain's start, until the group's
-registers meet the banks' registers' mean at SS, ahead of the routed
-repairs. Release 1.0 trimmed every group to the head group instead, which
-had come out of routing early, and a trim could only make a group sooner.
-In release 1.1 four groups hang on the taps. The head group's tree would
-reach its registers 40 to 60 ps after the banks' from row 0's tap, so it
-hangs on the trunk's second repeater, and at FF it comes out about 45 ps
-before the banks and the other groups (record "Top: the banks' balance to
-the top at both corners"). The hold at the boundary is repaired for that,
-but the reset synchronizer, in channel 1's group, then stands 60.6 ps from
-the top registers' mean at FF, over sign-off's 58.8 ps for port registers.
+The group trees and chains are SLVT, like the banks' trees. On the routed
+wires the trunk's stages take two to two and a half times their placement
+and global-route estimates, since the trunk routes at the least width and
+partly on the lower layers; the groups on the taps share that with the
+banks, but the head group, whose tree would reach its registers 40 to 60 ps
+after the banks' from row 0's tap and which therefore hangs on the trunk's
+second repeater, comes out of routing about 70 ps early. The functional
+repair of the routed layout first gives a group that stands a stage or
+more early SLVT chain stages next to its root, while it stays before the
+banks' registers' mean at SS, and routes them; then each group's first
+buffers take LVT or RVT, from the chain's start, until its registers meet
+that mean at SS. Chain stages scale with the corners as the banks' tree
+does, while RVT delay falls by half from SS to FF: with the RVT trim alone
+the head group stood about 45 ps before the banks at FF, and the reset
+synchronizer, in channel 1's group, 60.6 ps from the top registers' mean,
+over sign-off's 58.8 ps for port registers; with the stages the banks stand
+about 27 ps after that mean at FF (record "Top: the banks' balance to the
+top at both corners").
 
 Clock gates are instantiated only through ``ptm_clock_gate``, a wrapper of
 ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``, on wide register

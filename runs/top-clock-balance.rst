@@ -117,3 +117,107 @@ and TT. Two further changes were looked at:
 
 A faster head tree, so that the head hangs on row 0's tap like the other
 groups, is what the figures point to; it was not tried.
+
+Chain stages on the routed wires
+--------------------------------
+
+Why the head group comes out of routing early. On release 1.1's first
+layout (``bfc928e``), a scratch session timed the clock path at SS on the
+global routes (``route_global.odb``, estimates with the extraction rules
+set) and on the routed wires (``route.odb``, extracted), both before the
+trim:
+
+================================== ================ ================
+Stretch of the trunk               Global route, ps Routed, ps
+================================== ================ ================
+first to second trunk repeater     35.1             63.5
+second repeater to the H-tree root 22.3             54.5
+H-tree root to its first node      13.7             32.4
+banks' registers (the target)      434.3            534.1
+head group's registers             419.3            461.8
+================================== ================ ================
+
+The trunk's nets carry a rule of twice the width, but the routed DEF draws
+every piece of them at the least width, and parts run on M1 to M5 in the
+spine (20 um of ``clock_trunk_1_out`` on M1). The groups on the bank rows'
+taps share that slower trunk with the banks, the head group only its first
+stretch. Balanced on estimates, the head group was 15 ps early at global
+route and 72 ps early on the routed wires.
+
+The trim then made that up by flavour. ``make top-clock-trim-trials`` (new,
+``flow/top_clock_trim.tcl``, one corner a session) timed every trial on the
+same ``route.odb`` at SS and at FF; an excerpt, in ps from the banks'
+registers' mean at each corner:
+
+====================== ========== ============ ============
+Group                  Trial      SS           FF
+====================== ========== ============ ============
+head                   all SLVT   -72.2        -77.4
+head                   RVT, 4     -2.8         -53.0
+head                   RVT, 5     +11.4        -48.4
+head                   RVT, all   +48.2        -35.8
+channel 1              all SLVT   +2.0         -4.8
+south                  LVT, 2     -0.8         -7.8
+====================== ========== ============ ============
+
+RVT added 69 ps at SS and 24 ps at FF to the head group; no flavour trial
+comes within 35 ps of the banks at both corners, so a trim that weighs the
+fast corner too would not have closed it. The delay has to come from cells
+that scale with the corners as the banks' tree does. The functional ECO
+(``flow/top_route_eco.tcl``) now adds SLVT 4x chain stages next to a
+group's root, one at a time, while the group stays before the target,
+routes them, extracts, and only then trims the rest by flavour. In a trial
+of that ECO on the same ``route.odb`` the head group took three stages
+(461.8, 483.5, 505.2, 526.9 ps at SS, each stage judged before its nets were
+routed), and the trial tables on its result read the head group at +5.8 ps
+at SS and -31.2 ps at FF (against -2.8 and -53.0 ps with the RVT trim).
+
+Results of run p1
+-----------------
+
+Run p1 is ``make top-backend THREADS=8`` from the floorplan with the
+edge margin of record "Top: shapes past the die's north and south edges"
+and the chain stages (the flow of ``dd35fab`` less the final functional
+pass), on the bank of release 1.1. Its functional ECO gave the head group
+three stages (453.6 to 518.7 ps at SS for a target of 527.0 ps) and one LVT
+cell; the other groups took LVT only. Top clock report of its final layout:
+
+========================================= ============== ==============
+Figure                                    n9 (1.1)       p1
+========================================= ============== ==============
+banks after the top registers' mean, SS   +2.4           -0.6
+banks after the top registers' mean, FF   +45.5          +26.8
+port registers from the mean, FF          -16.2 to +41.9 -11.8 to +25.6
+largest insertion, banks' views, SS       540.2          545.9
+========================================= ============== ==============
+
+Sign-off's clocks check on p1 (``--only slack,clocks,electrical,power,ir``)
+passed every item; port skew at FF 33.2 ps against 58.8 ps (60.6 ps on
+n9), at every other corner less. It failed the pending row of the old
+figure, which has left the list. Its slack check failed one endpoint,
+below.
+
+Functional setup after the shift mode's repair
+----------------------------------------------
+
+p1 missed setup at SS by 1.9 ps at sign-off (2.3 ps in the flow, -1.6 ps
+by the own flat timing check) on ``in1_flit[40]`` to a map match register.
+The path carried eight hold buffers on the input net's trunk (200 ps at
+SS), for the hold of the ingress skid register that the same net feeds,
+which stands 56 ps after the mean at FF; the last two (74 ps at SS) came
+from the shift mode's routed repair, which runs after the functional one
+and does not see functional setup. The flow now repairs the functional
+mode once more after the shift mode (stage ``route_final``, the same
+routed repair, no clock changes). A trial of it on p1's ``route_shift.odb``
+took the flow's SS setup from 1.9 to 13.7 ps, hold unchanged (50.3 ps at
+SS, 11.8 ps at FF), with one routing violation left for the finish stage.
+
+In a scratch session on p1's final layout at FF (flow's SPEF), the skid
+register stood 56 ps after the port budgets' reference in the functional
+mode and 86 ps after it in the shift mode, although both modes share the
+tree after the bypass mux; sign-off takes the same reference register in
+both modes. Why the flow's shift-mode reference differs was not traced
+(a likely cause: with ``scan_en`` held at 1 the registers behind clock
+gates drop out of the mean in the layout tool's timing). The shift mode's
+hold repair therefore pads some inputs more than sign-off needs. That is
+not mended; the final pass only takes back the functional setup it cost.

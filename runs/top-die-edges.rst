@@ -142,3 +142,32 @@ at the edges therefore stay in release 1.1, and its GDS has shapes up to
 failure. Keeping the edges free without moving the placement (a larger die,
 or clipping the edge rails and straps with no cell in the edge rows) was
 not tried.
+
+A margin between the rows and the die
+-------------------------------------
+
+The third way keeps every row and moves nothing relative to the rows: the
+die grows by two rows (0.54 um) at the north and at the south edge, and the
+core, the banks, the PLL and the pins move up with it. 0.54 um is 15 M2
+pitches and an even number of rows, so the rows keep their tracks and their
+orientation, and the banks still snap to the M4 pitch. The die is then
+305.26 by 583.20 um (178,029 um2, against the 178,500 um2 goal); the PLL
+stands in the rows' northeast corner, 0.56 um below the north edge, and
+the pins keep clear of the straps by the rows' ends
+(``flow/top_floorplan.tcl``, ``flow/top_pins.tcl``).
+
+Run p1 (``make top-backend THREADS=8`` from the floorplan, with the chain
+stages of record "Top: the banks' balance to the top at both corners") built
+it on release 1.1's bank. The GDS read-back of its final GDS::
+
+    gds: build/coney_ptm/final.gds: top cell coney_ptm, 341 cells, outline (0,0;305.262,583.2) um, all shapes (0,0;305.262,583.2) um (0 nm past the die at most)
+    gds: PASS
+
+Its routing, call by call: 18, 18, 9, 9, 8, 7, 5 and 4 violations in the
+route stage; 4 through the functional ECO and its chain stages; 2 after
+the shift mode's repair; at finish 2, then 3, 2 and 0 after the finish
+stage's rounds that route the nets of the left violations again
+(``flow/top_finish.tcl``, new). Every violation stood along bank row 0's
+top edge in the spine (y 532.1 to 532.9 um, x 146.7 to 158.5 um) or at
+channel 0's bottom, the places of the earlier runs. Sign-off's IR check on
+p1 passed (1.29% at the worst rail).
