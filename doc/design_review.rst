@@ -636,3 +636,237 @@ the spine's mouths" then measured each case.
 * U13: the bank's gate copies take their scan enable from the tree at their
   flops, after one net with 110 copies read 1.07 ns of slew.
 * U14: "Floorplan" gives the SLVT tree's figures.
+
+Chain stages and edge margin review
+-----------------------------------
+
+This review took two changes to the top for the next release. The first is
+the SLVT chain stages that the functional ECO adds beside an early group's
+root, with the final functional pass and the finish stage's reroute rounds.
+The second is the 0.54 um margin between the rows and the north and south
+die edges. They were read as "Clocking" and "Floorplan" now describe them,
+with "Timing budgets" and "Scan", the sign-off limits, the top's functional
+and shift constraints, the bank's functional constraints, the records "Top:
+the banks' balance to the top at both corners" and "Top: shapes past the
+die's north and south edges", the pending list and the flow code of both
+changes. The cases were worked by hand from the figures of those records
+and from the kit's Liberty tables at SS, TT and FF, and nothing was built or
+run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A stage judged before its wires are routed can take a group past
+       the target, and nothing takes it back. The loop keeps a stage while
+       the group's mean stays at or before the banks' registers' mean,
+       timed with no wire on the stage's nets and with no allowance. In
+       the record's trial the head group's third stage was kept at 526.9
+       ps for a target of 534.1 ps, and the trim tables on the routed
+       result read the group 5.8 ps after the banks at SS. By the kit's
+       tables a BUFx4 SLVT stage at SS gains about 0.9 ps for each fF, so
+       each stage routed beside its root, with its M6 and M7 wire and two
+       via stacks, adds one to two ps, and more where detailed placement
+       moves it off the root's site. The flavour trim only adds delay, and
+       the target is not timed again after the stages are routed.
+     - Minor
+     - Keep a stage only while the group stays before the target by an
+       allowance for its wires (2 ps a stage, for example). Once the
+       stages are routed and extracted, time the target again and take the
+       last stage back if the group stands more than 5 ps after it.
+     - Top clock report (``make top-clock-report``), the SS gap. Sign-off
+       ``clocks``.
+   * - V2
+     - Port skew at SS, TT and FF with the head group three stages later.
+       At SS the trim brings every group within a few ps of the banks, plus
+       the few ps of V1 at most. At FF the stages took the banks from 45.5
+       to 26.8 ps after the top registers' mean, and sign-off read 33.2 ps
+       against 58.8 ps. A stage scales with the corners as the banks' cells
+       do. A BUFx4 SLVT stage keeps 0.66 of its SS delay at FF, while LVT or
+       RVT in place of SLVT adds 4.7 or 13.0 ps at SS and only 2.0 or 5.6
+       ps at FF (0.43). The remainder of under one stage (21.7 ps at SS)
+       that is left to the trim therefore costs at most about 5 ps more at
+       FF than a stage would. TT lies between the two corners.
+     - None
+     - None needed.
+     - Sign-off ``clocks`` at SS, TT and FF.
+   * - V3
+     - Hold at the bank boundary at FF. The head group stands about 30 ps
+       before the banks' registers there (-31.2 ps in the trial, the banks
+       26.8 ps after the top registers' mean in p1). A request bus register
+       has 40 to 45 ps of clock to output at FF (SDFHx1, early derate), so
+       its output changes 10 to 15 ps after the banks' mean before any
+       wire. The bank's constraints assume at least 30 ps, as the fast
+       corner's clock to output less the skew that the balance leaves. The
+       shortest paths, into row 0 at the head's mouth, therefore need 15
+       to 20 ps of wire or hold buffers, against 30 to 35 ps in
+       release 1.1. Hold is repaired, but the plan states no bound on the FF gap,
+       and no record counts the hold buffers at the boundary for p1.
+     - Minor
+     - State the FF gap that the plan allows (for example the banks at most
+       30 ps after the top registers' mean) in "Clocking" and in the bank's
+       hold comment, and record the boundary's hold buffers with each
+       routed top.
+     - Sign-off ``slack`` (hold at FF). ``make check-flat-timing``.
+   * - V4
+     - The insertion limit with the added stages. In p1 the stages and one
+       LVT cell took the head group's mean from 453.6 ps to about the
+       target of 527.0 ps at SS, and every head register moved with it, gated ones included.
+       The largest insertion read 545.9 ps by the banks' views, 49 ps under
+       595 ps, and the split of 395, 180 and 20 ps holds, since no bank pin
+       stands behind the stages. The ECO's guard for a late gated tree no
+       longer acts, though. A gate whose latest register stands more than
+       40 ps after the target takes SLVT for every buffer of its tree, but
+       the trees and gates are SLVT already, so no cell changes but those
+       that the flavour trim has just made LVT or RVT. A gated tree that
+       reaches more than 68 ps past the head's mean (118 ps when that guard
+       was written) would cross 595 ps, and the stage loop, which looks at
+       the mean only, would not stop for it.
+     - Minor
+     - Stop adding stages where the group's latest register would pass
+       575 ps (the limit less the margin). Give the gate guard a move that
+       works on an SLVT tree, such as a stronger gate or first buffer, or
+       take it out.
+     - ``make check-clock-insertion`` (not recorded for p1). Top clock
+       report, which fails over the limit at SS.
+   * - V5
+     - The SLVT share. The stages add three BUFx4 SLVT cells to the top,
+       and every repair pass, the final one included, keeps SLVT out by
+       its don't-use list. The share stays near the 1.2% of U8, against
+       25%.
+     - None
+     - None needed.
+     - ``make check-slvt``.
+   * - V6
+     - Scan shift through the changed tree. The stages stand after the
+       bypass mux, so the shift clock takes them too. A top chain that runs
+       from the head strip into a channel or the south strip crosses from
+       the head group to a group 23 to 26 ps later at FF. With about 40 ps
+       of clock to output, 10 ps of uncertainty and a hold of about -5 ps
+       on SI at FF (kit's table), such a link has about +9 ps before any
+       wire, where the 1.1 tree, with the head about 48 ps ahead of the
+       channels, gave about -13 ps. The banks' chains are unchanged, and
+       the banks' scan inputs gain the 19 ps by which the FF gap fell.
+     - None
+     - None needed.
+     - Sign-off ``slack`` (shift at FF). ``make check-scan-sim``.
+   * - V7
+     - The final pass has not run as committed, and nothing times the
+       shift mode after it. Run p1 is the flow less the final pass, which
+       was tried once on p1's shift result and read only for the flow's
+       functional setup at SS (13.7 ps) and hold. The pass repairs the
+       functional mode, whose setup on ``in1_flit[40]`` pays for the shift
+       mode's 74 ps of hold buffers at SS on the same input trunk. Moving
+       or resizing those buffers is what gains the setup, and the finish
+       stage times the functional mode only, so a shift hold miss on the
+       ingress skid register would first show at sign-off. On that path the
+       flow read 2.3 ps, sign-off -1.9 ps and the own flat timing -1.6 ps,
+       and the repair's 10 ps setup margin is all that covers the gap. The
+       shift mode's reference, 30 ps later than the functional one at FF,
+       is not traced, so every build pads some inputs by about that much
+       more than sign-off needs.
+     - Moderate
+     - Time the shift mode's hold at FF after the final pass, in a session
+       of its own, and fail on a miss. Trace the shift reference. Run
+       sign-off ``slack`` and the own flat timing on a layout of the
+       committed flow before the plan quotes its figures.
+     - Sign-off ``slack`` (functional at SS, shift at FF) and ``make
+       check-flat-timing``, not yet run on the committed flow.
+   * - V8
+     - The finish stage's reroute rounds come after the last timing repair
+       and route again every net that a violation names, clock nets
+       included. In p1 every violation stood at y 532.1 to 532.9 um and x
+       146.7 to 158.5 um, the top of the spine at the head's mouth, where
+       the trunk comes down into the spine. A trunk or tap net routed again
+       there can move the banks' clock after the trim balanced the groups
+       to it, and a signal net routed longer can lose the hold or setup
+       that the final pass repaired. The stage prints the final timing but
+       fails on neither. p1 needed all three rounds (2, 3, 2, then 0), so
+       another draw can end with violations left, and the stage passes
+       with up to 50.
+     - Moderate
+     - Leave clock nets out of the rounds, and fail if a violation names
+       only a clock net. After the rounds, time both corners and fail where
+       setup at SS or hold at FF falls below what the final pass left.
+     - Sign-off ``slack``, ``clocks`` and ``routing``.
+   * - V9
+     - The pending list lost a miss. The port skew row left it on run p1,
+       whose sign-off also failed ``slack`` (-1.9 ps at SS on
+       ``in1_flit[40]``) and whose own flat timing read -1.6 ps. Neither
+       miss was listed, and the layout that should clear them, with the
+       final pass, has not been signed off. Release 1.1 still fails port
+       skew and the GDS read-back, so whichever layout is taken as current,
+       one of its misses is unlisted. Run p1 is also missing from the table
+       of runs.
+     - Moderate
+     - List the setup miss and the own flat timing figure with p1's
+       numbers until a sign-off run of the committed flow passes, and add
+       p1 to the table of runs.
+     - open
+   * - V10
+     - Some of the new code can end without failing or fail without saying
+       why. The stage loop has no bound, so a stage that does not raise the
+       group's mean (a cell without a timing arc at SS, say) adds stages
+       until the job is stopped. The finish stage drops every net name
+       from the routing report that the database does not hold, without a
+       word, and fails only when none is left. Its ``ref_clk`` patch was
+       written for a port that lay on the PLL's pin. With 0.56 um between
+       them the router must route the net, and the patch now draws the
+       wire silently where the router left it open.
+     - Minor
+     - Bound the stages by the gap to the target over 15 ps, rounded up,
+       and fail when a stage does not raise the mean. Fail on a named net
+       that is not found. Make an unrouted ``ref_clk`` an error, since it
+       is now a routing fault.
+     - open
+   * - V11
+     - The die area and the outline. At 305.262 by 583.20 um the die is
+       178,029 um2, 471 um2 (1.5 um of height) under the 178,500 um2 goal.
+       The outline frozen with the RTL is 305.26 by 582.12 um, though, and
+       integration now gets one 1.08 um taller, with the banks and the PLL
+       0.53 um and the north pins 1.08 um further from the origin. The
+       integration notes give the new size without saying that it departs
+       from the frozen outline. The same margin inside the frozen outline
+       (two edge rows removed) did not route on the 1.1 trees, so the
+       growth has a recorded reason.
+     - Minor
+     - Say in the integration notes that the outline grew from 582.12 to
+       583.20 um, why, and what moved with it, so that the slice's
+       floorplan and bump plan take it.
+     - Sign-off goal ``die_area_um2``.
+   * - V12
+     - The PLL corner and the edges. The PLL stands at 542.64 to 582.64
+       um, 10.12 um above ``u_bank1`` (532.52 um) as before, with its
+       keep-out and cut rows. The flow's routing obstruction now stops
+       0.5 um inside the PLL's north and east edges, but the PLL's own
+       obstructions cover every signal layer there but for a notch on M5
+       around ``ref_clk``, so no other wire can cross it. ``ref_clk`` comes
+       down 0.56 um on M5 through that notch to its pin, which reaches the
+       PLL's top edge. The VSS straps end over the outer rails at 0.513 and
+       582.687 um, which the pins' test (at or beyond the core's edge)
+       excludes, and the VDD straps end a row further in (0.783 um from the
+       south edge).
+     - None
+     - None needed.
+     - Floorplan check (``make top-check-final``). Hand-off GDS read-back
+       (``make handoff-readback``). Sign-off ``routing``.
+   * - V13
+     - Some text says otherwise than the code. The header of the trim
+       trials script says that the ECO picks the trial nearest the banks
+       at both corners and that wires fall by a quarter from SS to FF. The
+       ECO judges at SS alone, and the wires' delay is the same at both
+       corners, since the kit has one set of extraction rules. The
+       floorplan script's comment says that the PLL reaches the die's
+       edges, while it is placed in the rows' corner, 0.56 um below the
+       north edge. The finish stage still explains the ``ref_clk`` patch by
+       a port that lies on the PLL's pin. The clock balance record gives the
+       final pass's trial as 1.9 to 13.7 ps, where the flow had read 2.3 ps.
+     - Minor
+     - Correct the four texts.
+     - open
