@@ -1,15 +1,13 @@
 # coney_ptm clock trim trials at one corner, on the routed wires
 #
-# The functional ECO takes each register group later by giving the first
-# cells of its chain and tree a slower threshold voltage. A flavour's delay
-# does not scale alike from SS to FF: RVT cells' delays fall by about half,
-# SLVT cells' and wires' by about a quarter. A trim judged at SS alone took
-# the head group to the banks' registers there with RVT, and left it about
-# 45 ps before them at FF. Each trial is therefore timed here at one corner
-# a session (with several corners loaded, arrivals take part of another
-# corner's), and the ECO picks the trial that comes nearest the banks'
-# registers at both corners. Each line of the table: group, flavour, count
-# of cells, the group's mean arrival and the banks' registers' mean (ps).
+# Each group's mean clock arrival with the first k cells of its chain and
+# tree in LVT or RVT, beside the banks' registers' mean, one corner a
+# session (with several corners loaded, arrivals take part of another
+# corner's). A flavour's delay does not scale alike from SS to FF: RVT
+# cells' delays fall by about half, SLVT cells' by about a third. The table
+# is a report for the record of the clock balance; the ECO does not read it.
+# Each line: group, flavour, count of cells, the group's mean arrival and
+# the banks' registers' mean (ps).
 
 source [file join [file dirname [info script]] top_settings.tcl]
 source [file join [file dirname [info script]] top_procs.tcl]

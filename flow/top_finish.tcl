@@ -65,9 +65,9 @@ global_connect
 check_placement
 
 # PLL reference
-# The ref_clk port lies on the PLL's pin at the north edge, so the router
-# leaves the net without wire and extraction gives it no parasitics. A piece
-# of M5 over the two shapes joins them.
+# The ref_clk port stands right above the PLL's pin. Where they touch, the
+# router leaves the net without wire and extraction gives it no
+# parasitics, so a piece of M5 over the two shapes joins them.
 set ref_net [$block findNet ref_clk]
 if {[$ref_net getWire] eq "NULL"} {
   set ref_port [$block findBTerm ref_clk]

@@ -37,8 +37,8 @@ lassign [master_size $pll_master] pll_width pll_height
 # 10 + 4 x 121.5 + 3 x 12 + 50 = 582 um, rounded up to whole rows. The
 # rows stop short of the north and south edges by the edge margin, so that
 # the rails, the cells of the outer rows and the straps' ends stay inside
-# the die; the PLL and the banks reach the edges, since all their shapes lie
-# inside their outlines.
+# the die. The banks reach the west and east edges, since all their shapes
+# lie inside their outlines.
 # Bank origins sit on the M4 track pitch so that their pins meet the top's
 # tracks, rounded so that no channel grows beyond its planned width.
 set m4_pitch 0.048

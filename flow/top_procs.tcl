@@ -419,7 +419,10 @@ proc violation_nets {report} {
   set nets {}
   foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {$net eq "NULL"} {
+      error "routing report $report names net $name, which the layout does not hold"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     dict set nets $name $net
   }
   return [dict values $nets]

@@ -96,7 +96,11 @@ if {$mode eq "func"} {
   foreach root $roots {
     set name [string range [$root getName] [string length clock_group_] end]
     set mean [clock_group_mean $root]
-    while {1} {
+    for {set count 0} {1} {incr count} {
+      if {$count >= $chain_stage_limit} {
+        error [format "clock stages: group %s still %.1f ps before the target after %d stages" \
+          $name [expr {$target - $mean}] $count]
+      }
       set stage [add_chain_stage $name $root]
       set after [clock_group_mean $root]
       if {$after > $target} {

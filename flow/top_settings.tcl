@@ -164,6 +164,9 @@ set clock_max_slew 60
 # Insertion from the PLL output to any register, the banks' own included, at SS
 set insertion_limit 595.0
 set chain_buffer BUFx4_ASAP7_75t_SL
+# Most chain stages that the routed repair adds to one group; the head group
+# took three
+set chain_stage_limit 8
 set balance_tolerance 5.0
 # A group's root hangs only where its input slew, on placement estimates, stays
 # within this. The head group on the H-tree's root, 290 um away, read 129 ps
