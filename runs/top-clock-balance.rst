@@ -209,8 +209,15 @@ from the shift mode's routed repair, which runs after the functional one
 and does not see functional setup. The flow now repairs the functional
 mode once more after the shift mode (stage ``route_final``, the same
 routed repair, no clock changes). A trial of it on p1's ``route_shift.odb``
-took the flow's SS setup from 1.9 to 13.7 ps, hold unchanged (50.3 ps at
-SS, 11.8 ps at FF), with one routing violation left for the finish stage.
+took the flow's SS setup from 1.9 ps (the pass's first timing; 2.3 ps at
+p1's finish) to 13.7 ps, hold unchanged (50.3 ps at SS, 11.8 ps at FF),
+with one routing violation left for the finish stage. In a scratch clone
+that layout then went through the finish stage (no violation at its first
+call, 13.6 ps of setup at SS), sign-off's slack and clocks checks (``--only
+slack,clocks``: every item passed, worst setup +9.9 ps and worst hold
++10.4 ps over both modes and all corners, port skew 33.2 ps at FF) and
+``make own-checks`` (all five passed). The release's own build of the
+same flow is in record "Release 1.1".
 
 In a scratch session on p1's final layout at FF (flow's SPEF), the skid
 register stood 56 ps after the port budgets' reference in the functional
