@@ -138,15 +138,19 @@ for {set pair 0} {$pair < $bank_rows} {incr pair 2} {
 set clock_points [concat $tap_y $node_y [expr {([lindex $node_y 0] + [lindex $node_y end]) / 2}]]
 set spine_x0 [um_to_dbu [expr {$bank_width + $bank_halo}]]
 set spine_x1 [um_to_dbu [expr {$east_x - $bank_halo}]]
+# A row within the banks' halo of a bank row's edge keeps only its stretch
+# in the spine, an island of end caps, fill and rails right where the
+# spine's wires turn into the channel or strip, and every violation of the
+# first routing call stood along such an edge; those rows go too.
 set bank_spans [lmap y [lrange $row_y 0 [expr {$bank_rows - 1}]] {
-  list [um_to_dbu $y] [um_to_dbu [expr {$y + $bank_height}]]
+  list [um_to_dbu [expr {$y - $bank_halo}]] [um_to_dbu [expr {$y + $bank_height + $bank_halo}]]
 }]
 set islands 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set inside 0
   foreach span $bank_spans {
-    if {[$box yMin] >= [lindex $span 0] && [$box yMax] <= [lindex $span 1]} {
+    if {[$box yMax] > [lindex $span 0] && [$box yMin] < [lindex $span 1]} {
       set inside 1
     }
   }
