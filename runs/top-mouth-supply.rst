@@ -139,3 +139,39 @@ head group's (9.7 mV); the mouth's cells fell from 12.66 to under 9.4 mV,
 and the H-tree's root from 12.09 to 8.42 mV. The groups' roots now stand
 midway between the nearest VDD and VSS straps east of the spine (164.7 and
 168.3 um), 1.8 um from each.
+
+Island rows at the banks' edges
+-------------------------------
+
+After the edge margin and the chain stages (run p1 of record "Top: the
+banks' balance to the top at both corners"), the first routing call still
+left 18 violations, all along bank row 0's top edge in the spine (y 532.1
+to 532.9 um, x 146.7 to 158.5 um) and at channel 0's bottom. There, the
+rows that lie within the banks' 1 um halo of a bank row's edge kept only
+their stretch in the spine once the taps went in: 38 islands of end caps,
+fill and M1 and M2 rails, five of them right where the spine's wires turn
+into the head strip. The spine's rows beside the banks were already gone,
+but the test took only rows that lie wholly within a bank row, so the rows
+on its edges stayed. The floorplan now also removes every row that overlaps
+a bank row with its halo, but for the clock tree's rows
+(``flow/top_floorplan.tcl``); 16 spine rows remain, all at the tree's
+points.
+
+Run m1 is ``make top-backend THREADS=6`` from the floorplan with that
+change, on the flow of ``ccd3aaa`` and the bank of release 1.1:
+
+================================== ============================ ================
+Figure                             p1                           m1
+================================== ============================ ================
+violations after each route call   18, 18, 9, 9, 8, 7, 5, 4     0
+violations through the ECO stages  4, 4, 2                      0, 0, 0
+violations at finish               2, then 3, 2, 0 by reroutes  0
+setup at SS, flow, finish          +2.3 ps                      +64.0 ps
+hold at FF, flow, finish           +11.8 ps                     +6.2 ps
+================================== ============================ ================
+
+Sign-off on m1 (``--only slack,clocks,electrical,routing,ir``) passed every
+item: setup +56.9 ps and hold +6.9 ps over both modes and all corners, port
+skew 35.4 ps at FF, routing clean, and the drop 0.60% on VDD, 0.83% on VSS
+and under 0.01% on VDD_PLL. The mouths' M7 use by global route stood at
+61% (head) to 86% (channel 0).
