@@ -158,7 +158,7 @@ a bank row with its halo, but for the clock tree's rows
 points.
 
 Run m1 is ``make top-backend THREADS=6`` from the floorplan with that
-change, on the flow of ``ccd3aaa`` and the bank of release 1.1:
+change (the flow of ``c26c091``), on the bank of release 1.1:
 
 ================================== ============================ ================
 Figure                             p1                           m1
