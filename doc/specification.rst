@@ -790,7 +790,12 @@ corners. The channel rows within 2 um of the bank above, and the head
 strip's rows within 2 um of the banks below, are kept free of cells from
 1.5 um west of the spine to 1.5 um east of it, and the spine's rows beside
 the banks hold only the clock tree's buffers. With cells there, detailed
-routing left up to 29 violations at those corners.
+routing left up to 29 violations at those corners. No row stands within
+the banks' 1 um halo of a bank row's edge either: the taps left such a row
+only its stretch in the spine, an island of end caps, fill and rails where
+the wires turn, and with 38 of them the first routing call left 18
+violations along those edges; without them it leaves none (record "Top:
+the supply and the routing at the spine's mouths").
 
 Vertical wiring
 ~~~~~~~~~~~~~~~
