@@ -172,6 +172,9 @@ hold at FF, flow, finish           +11.8 ps                     +6.2 ps
 
 Sign-off on m1 (``--only slack,clocks,electrical,routing,ir``) passed every
 item: setup +56.9 ps and hold +6.9 ps over both modes and all corners, port
-skew 35.4 ps at FF, routing clean, and the drop 0.60% on VDD, 0.83% on VSS
-and under 0.01% on VDD_PLL. The mouths' M7 use by global route stood at
-61% (head) to 86% (channel 0).
+skew 35.4 ps at FF and routing clean. Its ir check, run without the power
+check, read 0.60% on VDD and 0.83% on VSS, which is not the whole
+sign-off's figure; the whole sign-off of the same layout in release 1.1
+reads 1.29% on VDD (at ``u_bank5``) and 1.24% on VSS (record "Release
+1.1"). The mouths' M7 use by global route stood at 61% (head) to 86%
+(channel 0).
