@@ -14,15 +14,16 @@ behaviour at the ports is specified in `Coney-PTM interface
 
 Figures name the run that gave them, by its name in the Runs record. They
 come from the release 1.1 layouts, built by ``make signoff`` from a clean
-checkout of commit ``bfc928e`` with the RTL frozen at ``f1145c5``, and
-their sign-off runs (record "Release 1.1"). The bank is signed off. The
-top's sign-off is open on its port skew at FF alone. A figure that no run
-records is marked as not measured.
+checkout of commit ``3be690a`` with the RTL frozen at ``f1145c5``, and
+their sign-off runs (record "Release 1.1"). Both levels are signed off. A
+figure that no run records is marked as not measured.
 
 Outline and abstract
 --------------------
 
-The block is 305.26 by 583.20 um (178,029 um2). The
+The block is 305.26 by 583.20 um (178,029 um2), 1.08 um taller than the
+outline frozen with the RTL, for a margin of two rows inside the north and
+south edges that keeps every shape of the GDS inside the die. The
 eight banks stand in two columns beside a 12 um spine, the head strip runs
 along the north edge, and the lane output registers sit in a 10 um strip
 along the south edge. The PLL takes the northeast corner. The block routes
@@ -99,9 +100,9 @@ and the VSS site next to it lands on the PLL's ground stripes.
 ======== ====== ============== ===================================== =====================
 Net      Bumps  Feed points    Where                                 Drop, top sign-off
 ======== ====== ============== ===================================== =====================
-VDD      71     321 on M9      the whole block                       1.29%
-VSS      72     288 on M9      the whole block, one on the PLL       1.38% (9.6 mV)
-VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.06) um   0.0009%
+VDD      71     321 on M9      the whole block                       1.29% (9.0 mV)
+VSS      72     288 on M9      the whole block, one on the PLL       1.24% (8.7 mV)
+VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.60) um   0.0009%
 ======== ====== ============== ===================================== =====================
 
 The bump and feed point counts are those of the plan made from the routed
@@ -110,12 +111,12 @@ release top. For 32 copies the chip provides 4,608 bump sites,
 
 The static drop allowed is 2% on each rail, from the bumps to the cells,
 shared as 0.5% inside a bank and 1.5% at the top. The bank meets its share
-(0.37% at most, bank sign-off), and so does the top on every rail (VSS
-1.38% at a repeater at the bottom of channel 0, top sign-off). The chip's
+(0.37% at most, bank sign-off), and so does the top on every rail (VDD
+1.29% at ``u_bank5``'s supply pins, top sign-off). The chip's
 own drop above the bumps is not part of these figures and is not
 measured.
 
-On the bench's workload one copy draws 301.9 mW, 294 mW of it in the banks
+On the bench's workload one copy draws 302.0 mW, 294 mW of it in the banks
 (8 x 36.25 mW) and the PLL (4 mW, release sign-off), so 32 copies draw about
 9.7 W. The PLL takes
 4 mW of this on ``VDD_PLL``, the analog team's figure.
@@ -176,17 +177,14 @@ Ports                           Mode         Outside      Inside
 scan and every other port       shift        4,000 ps     on ``scan_clk`` (10 ns)
 =============================== ============ ============ ==================================
 
-In the release sign-off of the top the worst setup slack was +25.3 ps at SS
-in the functional mode and +515.0 ps in shift, and hold +2.6 ps at FF in
-both. The registers on port paths stood within 58.8 ps of the mean clock
-arrival at SS and TT, but one of 1,046, the reset synchronizer's second
-stage, stood 60.6 ps from it at FF, which is open. The head group holds most
-of the top's registers and comes out about 45 ps before the other groups at
-FF. The project's own flat check, which counts the banks' registers into
-the mean clock arrival, passes in both modes at SS and FF (+25.2 ps of
-setup at SS, +6.6 ps of hold at FF on the layout that the release rebuilds,
-record "Top: the banks' balance to the top at both corners"). The slack of
-each port path alone is not recorded.
+In the release sign-off of the top the worst setup slack was +56.9 ps at SS
+in the functional mode and +281.1 ps in shift, and hold +6.9 ps at FF in
+both. The registers on port paths stood within 35.4 ps of the mean clock
+arrival at every corner (at most 58.8 ps allowed), the most at FF. The
+project's own flat check, which counts the banks' registers into the mean
+clock arrival, passes in both modes at SS and FF (+58.7 ps of setup at SS,
++6.2 ps of hold at FF, record "Release 1.1"). The slack of each port path
+alone is not recorded.
 
 The ``ptm_bank`` views carry the bank's own budgets, its share of each
 boundary cycle with the top. From the bank's port, 600 ps are outside on the
@@ -334,7 +332,7 @@ figures are estimates of the analog team's. These figures rest on them.
   as those views.
 * The SRAMs' power is a fixed estimate, 3 mW for each tag SRAM and 1.5 mW
   for each age SRAM (15 mW a bank, 120 mW for the block), and the PLL's
-  4 mW is the analog team's. The power figures (301.9 mW a copy, bank
+  4 mW is the analog team's. The power figures (302.0 mW a copy, bank
   36.25 mW) and every static drop above are estimates that rest on them.
 * LVS treats the SRAMs and the PLL as black boxes, and the GDS has no layout
   for them, so the chip must merge their layouts from their providers before
@@ -344,10 +342,6 @@ figures are estimates of the analog team's. These figures rest on them.
 Status
 ------
 
-The bank is signed off and the top is not. Three failures of the top
-sign-off stand open: 30,757 V6 spacing markers in the top grid's via stacks
-(and 2 ``V0.M1.AUX.3`` markers in the head strip), the VSS drop of 2.63%,
-and 343.4 ps of slew on three pins of the scan enable tree. The grid's fix
-needs the whole top layout to run again, so views handed off before then
-will change. The README keeps the current state and every open item with
-its figure.
+Both levels are signed off in release 1.1 (commit ``3be690a``), and every
+hand-off view is read back. The README keeps the current state and every
+open item with its figure.

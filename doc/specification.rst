@@ -593,8 +593,9 @@ does, while RVT delay falls by half from SS to FF: with the RVT trim alone
 the head group stood about 45 ps before the banks at FF, and the reset
 synchronizer, in channel 1's group, 60.6 ps from the top registers' mean,
 over sign-off's 58.8 ps for port registers; with the stages the banks stand
-about 27 ps after that mean at FF (record "Top: the banks' balance to the
-top at both corners").
+30.1 ps after that mean at FF in release 1.1, and the port skew is 35.4 ps
+(records "Top: the banks' balance to the top at both corners" and "Release
+1.1").
 
 Clock gates are instantiated only through ``ptm_clock_gate``, a wrapper of
 ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``, on wide register
@@ -949,14 +950,14 @@ states that value.
 first synthesis.
 
 ================== ========== ================ ============== ==============
-Level              Estimate   First synthesis, Release 1.0,   Release 1.0,
+Level              Estimate   First synthesis, Release 1.1,   Release 1.1,
                               ``NUM_TAGS`` =   after layout   with fill and
                               32                              taps
 ================== ========== ================ ============== ==============
-``ptm_bank``, each 21,000     17,310           22,065         265,368
-eight banks        168,000    138,480          176,520        2,122,944
-top logic          16,000     19,294           32,166         702,192
-block              184,000    157,774          208,686        2,825,136
+``ptm_bank``, each 21,000     17,310           19,688         266,153
+eight banks        168,000    138,480          157,504        2,129,224
+top logic          16,000     19,294           31,191         701,159
+block              184,000    157,774          188,695        2,830,383
 ================== ========== ================ ============== ==============
 
 The table counts standard cells, and leaves out the bank's six SRAMs and
@@ -964,18 +965,19 @@ the top's banks and PLL. The first synthesis is that of commit ``401f912``,
 the first with the RTL of both levels, run again with the release's
 synthesis tool through the ``bank-synth`` and ``top-synth`` targets of
 ``flow/flow.mk``. The release's figures count the cells of
-``build/ptm_bank/final.v`` and ``build/coney_ptm/final.v``, from ``make
-bank-backend top-backend`` at ``ea70afc``, and the last column adds the
-fill cells and taps of the same layouts' ``final.def``, which the
-netlists leave out.
+``build/ptm_bank/final.v`` and ``build/coney_ptm/final.v`` from the
+release's ``make signoff`` (the own SLVT check's counts), and the last
+column counts the standard cells of the same layouts' ``final.def``, fill
+cells and taps included, which the netlists leave out.
 
 The estimate was 14% high for the block. The bank came out at 17,310 cells
 against 21,000, and the top's logic at 19,294 against 16,000. With
 ``NUM_TAGS`` at its maximum no value comes nearer 184,000 cells, so the
 planned size is corrected to about 158,000 cells at synthesis. The layout
-adds the clock trees and the repair and hold buffers: at the release the
-bank grew from 17,714 cells after synthesis to 22,065, and the top's logic
-from 19,294 to 32,166, about 209,000 cells in all. The cell ceilings in the
+adds the clock trees and the repair and hold buffers: in release 1.1 the
+bank grew from 17,714 cells after synthesis to 19,688 (22,065 in release
+1.0, before its SLVT tree), and the top's logic from 19,294 to 31,191,
+about 189,000 cells in all. The cell ceilings in the
 sign-off limits are twice the estimates.
 
 Verification figures

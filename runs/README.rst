@@ -43,4 +43,9 @@ top n4a, groups on the taps  coney_ptm    routed     +44.7   0        +6.5     n
 top n7, 1.1 trees            coney_ptm    ir only    +31.2   0        n/a      n/a       0     n/a      top-mouth-supply
 top n9, stacks in strips     coney_ptm    timing     +25.3   0        +2.6     n/a       0     n/a      top-mouth-supply
 release make signoff bfc928e both         sign-off   +25.3   0        +2.6     0         0     n/a      release-1.1
+top p1, margin and stages    coney_ptm    sign-off   -1.9    -1.9     +10.4    0         0     n/a      top-clock-balance, top-die-edges
+top p1 with final pass       coney_ptm    sign-off   +9.9    0        +10.4    0         0     n/a      top-clock-balance
+top m1, no island rows       coney_ptm    sign-off   +56.9   0        +6.9     0         0     n/a      top-mouth-supply
+top --record, ccd3aaa        coney_ptm    PASS       +56.9   0        +6.9     0         0     n/a      release-1.1
+release make signoff 3be690a both         sign-off   +56.9   0        +6.9     0         0     n/a      release-1.1
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
