@@ -870,3 +870,152 @@ run for them.
      - Minor
      - Correct the four texts.
      - open
+
+ECO 1 review
+------------
+
+This review took ECO 1, in which ``ERROR_READ`` clears the bank's error log,
+as the interface specification's section "ECO 1: ``ERROR_READ`` clears the
+error log" gives it, read with "Configuration packets", "Order and
+collisions", "Tag parity", "Reset" and "Lanes and credits", and the RTL
+change to the bank's write stage. Each case was worked edge by edge from
+ingress through the head, the bank queue (edge 4), issue (5), compare (6),
+select (7) and write (8), and the walker. The values quoted in the table
+come from short runs of a scratch bench that drives one patched bank in the
+simulator, with the bad way in way 0 of set 0 unless the case says
+otherwise. Nothing else was built or run. The RTL agreed with the rule in
+every case, and the findings are all in the text, which was then changed as
+the Fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``ERROR_READ`` of bank 2 on link 0 and a ``READ`` to set 5 of bank 2,
+       which holds bad way 3, on link 1 in one cycle. The queue takes the
+       read into entry 0 and the lookup into entry 1 at edge 4, and they
+       issue at 5 and 6. At the read's edge 8 the response takes the log
+       and the log clears, and the lookup writes its error one edge later.
+       The read returns the old log and the log then holds the lookup alone
+       (0x9828_0001). The scratch run read 0 and then 0x8000_0001.
+     - None (holds)
+     - None.
+     - Bench run parity, case read_link0_lookup_link1.
+   * - E2
+     - The same pair with the links swapped. The lookup logs at its edge 8
+       and the read takes that log one edge later, so it returns
+       0x9828_0001 and a second read returns 0, as the example says. The
+       scratch run read 0x8000_0001 and then 0.
+     - None (holds)
+     - None.
+     - Bench run parity, case lookup_link0_read_link1.
+   * - E3
+     - Reads while the walker visits sets with bad ways, back to back and
+       with a set op issued one slot before or after a read. One op issues
+       a slot, so a set op issued before the read, even by one slot, is in
+       its value and one issued after is in the next read's. With bad ways
+       in sets 0 to 63 and read pairs sent during the walk, every visit
+       showed up in exactly one read's count.
+     - None (holds)
+     - None.
+     - Bench run parity, case read_during_walk. The counts of all reads up
+       to one accepted after the retire's response add up to the lookup
+       errors plus the walk's visits, within the bounds of E6.
+   * - E4
+     - ``ERROR_READ`` on both links as the first flits accepted after reset.
+       Reset clears the log and the edge-7 read flag, issue waits for the
+       tag clear, and the head opens only when every bank is done, so the
+       reads issue after the clear and return 0.
+     - None (holds)
+     - None.
+     - Bench run parity, case read_at_open.
+   * - E5
+     - The count at 0xFFFF, then a read, then one more error. After 65,540
+       erroring lookups the scratch run read 0x8000_FFFF, and after one more
+       lookup to the set 0x8000_0001.
+     - None (holds)
+     - None.
+     - Bench run parity, case read_at_saturation.
+   * - E6
+     - The number of walker steps is not given, so no bench can predict the
+       counts that the rule speaks of. A walk ends when the pointer moves
+       onto its start set, and while the ending tag clears, one more set op
+       of that set issues if the head leaves the slot free. After reset,
+       with the bad way in set 0 and one ``RETIRE``, the scratch run read
+       0x8000_0002 with the bank idle and 0x8000_0001 with lookups to set 1
+       in its queue. The next walk starts at the set after or at the same
+       set, which the ports do not show. The "two reads in a row" row says
+       the counts add up to "the visits", which are undefined.
+     - Minor
+     - The ECO's rule now says that a walk visits every set at least once
+       and may visit its start set again at its end, so a retire's walker
+       errors are not fixed by the ports, and the collision row counts
+       lookups plus the walk's visits. No RTL change.
+     - Bench run parity, case walk_start_set (bad way in set 0, one retire
+       after reset, with the bank idle and busy, count 1 or 2).
+   * - E7
+     - "Never in none (once a read follows it)" has no meaning at the ports,
+       because a walker step has no place in ingress order and a set op
+       without a writeback is not seen. A bench cannot decide when a step
+       must be in a read. The RTL meets two checkable forms. A set op logs
+       at its edge 8, the edge that registers its lane word, and the set op
+       that ends a walk logs within one edge of the bank's completion word,
+       well before the response can reach egress.
+     - Minor
+     - The rule now says that a step is in a read accepted after its
+       retire's response was taken, or in an earlier one, and that a step
+       whose writeback has left on the lane is in a read accepted after
+       that. No RTL change.
+     - Bench run parity, case read_after_retire.
+   * - E8
+     - "Tag parity" says that the first lookup or walker visit that reads a
+       bad way records it. With ECO 1 every such lookup counts again after
+       a read. A read returned 0x8000_0001, and after one more lookup to set
+       0 the next read returned 0x8000_0001 again, while the "Tag parity"
+       text lets a bench expect 0.
+     - Minor
+     - "Tag parity" now says that with ECO 1 the first lookup or visit since
+       the last read records the bad way, and the rule says that every
+       lookup or visit that reads it counts again.
+     - Bench run parity, case same_bad_way_again.
+   * - E9
+     - The row for the first read after reset says the read returns the log
+       of the lookups before it, 0 if none found a bad way. After reset an
+       ``ERROR_INJECT`` and a miss made way 0 of set 0 bad (the filling
+       lookup finds no bad way), then a ``RETIRE`` ran to its response. The
+       first read returned 0x8000_0002 though no lookup had found a bad way.
+     - Minor
+     - The row now names the lookups before the read and the walker steps
+       that have reached the log.
+     - Bench run parity, case first_read_after_walk.
+   * - E10
+     - The row for two reads of one bank in one cycle says the second
+       returns the errors between them, 0 if none, which reads as 0 for a
+       pair. During a walk the set op takes the slot after three head
+       issues. Two lookups and then two reads, each pair in one cycle, put
+       the set op between the reads. The scratch run gave 0x8000_0001
+       and then 0x8008_0001 (set 1's visit) for such a pair.
+     - Minor
+     - The row now says that a walker step of a running walk can fall
+       between two reads accepted in one cycle, and the example assumes no
+       walk in the bank.
+     - Bench run parity, case two_reads_in_walk.
+
+The cases that held besides E1 to E5 were a lookup that writes a tag (its
+second bank cycle is an issue bubble, and it logs once), a re-issue (it logs
+nothing), a read held at the head by full egress space (the pair waits
+together, so order stands) or at its queue head by the bank's response
+credits (the lookups behind it wait, and the walker steps that take the free
+slots go into its value, as the rule allows), and a read of one bank while
+another bank's lookups error. A read and an op that found a bad way never
+share the edge-7 register, because it carries one op a slot and the bad
+flag is set only for lookups and set ops. The clear would win over that
+flag, so an assertion that the two are never high together costs nothing.
+The example's value is right: bit 31, way 3 in bits 30 to 27, set 5 in bits
+26 to 19 and a count of 1 give 0x9828_0001.

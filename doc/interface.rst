@@ -173,7 +173,9 @@ replaces the first. The response leaves at once with status ``OK``.
 ``ERROR_READ`` returns the bank's error log and leaves it unchanged. Like a
 count, the log includes every lookup to that bank before the read in ingress
 order and none after it. Walker steps, which have no place in ingress order,
-are included up to a point that the ports do not show.
+are included up to a point that the ports do not show. This is release 1.1;
+the design with ECO 1 also clears the log at each read (see ECO 1:
+``ERROR_READ`` clears the error log).
 
 Egress response
 ---------------
@@ -348,6 +350,7 @@ A way whose entry has bad parity is never a hit, never a victim and never
 written back, and its stored bits are kept unchanged when other ways of its
 word are written. It stays in this state until reset. Its owner's line count
 is not corrected. The first lookup or set visited by the walker that reads it
+(with ECO 1, the first since the bank's last ``ERROR_READ``)
 records it in the bank's error log (the lowest bad way, where one read finds several).
 
 Error log (``ERROR_READ`` value): ``[31]`` an error has been seen, ``[30:27]``
@@ -407,3 +410,97 @@ Scan
 bypass. With ``scan_en`` high, every scan flop shifts one place along its
 chain at each ``scan_clk`` edge. The chains invert: a bit shifted in comes out
 inverted after an odd number of flops. In the RTL the scan outputs are 0.
+
+ECO 1: ``ERROR_READ`` clears the error log
+------------------------------------------
+
+Release 1.1 keeps a bank's error log until reset, so firmware that polls it
+cannot tell a new parity error from one it has already read. ECO 1 changes
+one thing: ``ERROR_READ`` returns the bank's log as before and then clears
+it, in ingress order. Release 1.1 behaves as the rest of this document says,
+with the log cleared only by reset; ports, lane words, the egress response
+format, counts, throughput and latency are the same in both.
+
+The rule
+~~~~~~~~
+
+A bank's error log holds the errors found since the bank's last
+``ERROR_READ``, or since reset if there was none. An error is one lookup, or
+one set visited by the walker, that found at least one way with bad parity
+(see Tag parity). The log's fields are those of release 1.1, counted over
+that window: ``[31]`` an error is in the window, ``[30:27]`` way and
+``[26:19]`` set of the window's first error (the lowest bad way of it),
+``[15:0]`` the number of errors in the window, saturating at 0xFFFF; the
+other bits are 0. An empty log reads 0.
+
+- A lookup to the bank before the read in ingress order is in the read's
+  value; one after it is not, and is in the value of the bank's next read.
+- A walker step has no place in ingress order. Each one that finds a bad way
+  is in exactly one read's value, never in two. That read is at the latest
+  the bank's first ``ERROR_READ`` accepted after the response of the retire
+  whose walk made the step has been taken, and a step whose writeback has
+  left on the lane is in a read accepted after that. The walker's steps go
+  into the
+  log in the order in which the walker makes them, so if a step is in read
+  k's value, every earlier step of that walker is in read k's or an earlier
+  read's value.
+- A walk visits every set of the bank at least once, and may visit its start
+  set a second time at its end, depending on the bank's queue traffic. The
+  number of walker errors of a retire is therefore not fixed by the ports:
+  each set with a bad way counts once, and the start set may count twice.
+- A way with bad parity stays bad until reset (see Tag parity). Each lookup
+  or walker visit that reads it counts again, and the first one after a read
+  is the new window's first error.
+- A read clears the whole log, the count and the first error's way and set,
+  also when the count stood at 0xFFFF. The next error after the read is the
+  new first error.
+- ``ERROR_READ`` of one bank neither reads nor clears another bank's log.
+  Every ``ERROR_READ`` gets its response with status ``OK``, as before.
+- Reset empties the log, as before.
+
+Collisions
+~~~~~~~~~~
+
+"Before" and "after" mean ingress order, where in a cycle in which both
+links accept, link 0 comes first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests that meet
+     - Outcome
+   * - ``ERROR_READ`` of bank B on link 0 and a lookup to B that finds a
+       bad way on link 1, in one cycle
+     - The lookup is after the read: the read's value leaves it out, and the
+       log holds it alone afterwards (``[31]`` 1, its way and set, count 1).
+   * - A lookup to B that finds a bad way on link 0 and ``ERROR_READ`` of B
+       on link 1, in one cycle
+     - The lookup is before the read: it is in the read's value, and the log
+       is empty afterwards.
+   * - ``ERROR_READ`` of B while B's walker visits sets with bad ways
+       (a retire)
+     - Each such visit is in exactly one read's value, this read's or a
+       later one's, as the rule gives. Reads during the walk split the
+       visits between them; their counts, with that of the first read
+       accepted after the retire's response was taken, add up to the
+       lookups that found a bad way plus the walk's visits that did.
+   * - ``ERROR_READ`` in the bank's first cycle after reset
+     - The links open only after the tag clear, so no read reaches a bank
+       before then. The first read after reset returns the errors since
+       reset: those of the lookups before it and of the walker steps that
+       have reached the log. It returns 0 if there are none.
+   * - A log whose count stands at 0xFFFF, then ``ERROR_READ``
+     - The read returns count 0xFFFF with ``[31]`` 1 and the first error's
+       way and set. The log is then empty, and the next error counts 1.
+   * - Two ``ERROR_READ`` of B in one cycle, or back to back
+     - The first returns the log. No lookup falls between them, so the
+       second returns 0, unless a walker step of a running walk reached the
+       log between the two.
+
+Example. Bank 2's set 5 holds a bad way 3, the log is empty, no walk runs in
+bank 2, and in one cycle
+link 0 offers a ``READ`` to set 5 of bank 2 and link 1 an ``ERROR_READ`` of
+bank 2. The response's value is 0x9828_0001: ``[31]`` set, way 3, set 5,
+count 1. A second ``ERROR_READ`` of bank 2 returns 0. With the links swapped,
+the first read returns 0 and the second 0x9828_0001.
