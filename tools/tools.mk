@@ -78,3 +78,6 @@ check_equivalence = ( folder=$$(realpath -m $(2)) && rm -rf $$folder && mkdir -p
 	done && \
 	cp $(6) $$folder/job.yaml && \
 	cd $$folder && $(EQUIVALENCE) --config job.yaml )
+
+# The registers that a failing equivalence run names, against an ECO's list
+DIFFERING_REGISTERS := python3 tools/differing_registers.py
