@@ -20,7 +20,9 @@ def main():
         report = json.load(open(f"{folder}/report.json"))
     except (OSError, ValueError) as error:
         sys.exit(f"differing_registers: FAIL: no readable report: {error}")
-    listed = {line.strip() for line in open(listed_file) if line.strip() and not line.startswith("#")}
+    # Names may carry the register's cell suffix from synthesis.
+    listed = {re.sub(r"\$_\w+$", "", line.strip()) for line in open(listed_file)
+              if line.strip() and not line.startswith("#")}
     problems = []
     if report.get("verdict") != "NOT-EQUIVALENT":
         problems.append(f"verdict {report.get('verdict')}, not NOT-EQUIVALENT")
@@ -41,7 +43,7 @@ def main():
         problems.append(f"{name} differs but is not listed")
     for name in sorted(listed - found):
         problems.append(f"{name} is listed but does not differ")
-    print(f"differing_registers: {len(found)} registers differ from the frozen RTL, {len(listed)} listed")
+    print(f"differing_registers: {len(found)} registers differ between the two designs, {len(listed)} listed")
     for name in sorted(found):
         print(f"  {name}")
     if problems:

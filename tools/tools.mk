@@ -66,13 +66,19 @@ read_back = $(VIEW_READER) -no_init -exit -threads 1 $(1)
 EQUIVALENCE := eqcheck
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>&1)
 
+# Liberty of the netlist's cells: a routed netlist holds the clock tree's
+# SLVT cells too.
+EQUIVALENCE_LIBS = $(SLOW_LIBS) $(SRAM_LIBS)
+ROUTED_EQUIVALENCE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(SRAM_LIBS)
+
 # $(call check_equivalence,TOP,FOLDER,RTL,NETLIST,STAGES,JOB)
 check_equivalence = ( folder=$$(realpath -m $(2)) && rm -rf $$folder && mkdir -p $$folder/in/lib && \
-	$(SYNTHESIS) ref --top $(1) --ignore-assertions $(addprefix --lib ,$(SLOW_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(1) --ignore-assertions $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
 		--findings $$folder/in/findings.txt -o $$folder/in/ref.v $(3) && \
 	python3 tools/strip_ports.py $(4) $$folder/in/net.v scan_out && \
 	cp -r $(5) $$folder/in/stages && \
-	for lib in $(SLOW_LIBS) $(SRAM_LIBS); do \
+	for lib in $(EQUIVALENCE_LIBS); do \
 		name=$$(basename $$lib | sed -E 's/^asap7sc7p5t_([A-Z]+)_([A-Z]+)_SS.*/\1_\2.lib/'); \
 		case $$lib in *.gz) zcat $$lib ;; *) cat $$lib ;; esac > $$folder/in/lib/$$name; \
 	done && \
@@ -81,3 +87,19 @@ check_equivalence = ( folder=$$(realpath -m $(2)) && rm -rf $$folder && mkdir -p
 
 # The registers that a failing equivalence run names, against an ECO's list
 DIFFERING_REGISTERS := python3 tools/differing_registers.py
+
+# $(call compare_netlists,TOP,FOLDER,GOLDEN_NETLIST,NETLIST,JOB): two
+# netlists of one block, the scan outputs taken off both
+compare_netlists = ( folder=$$(realpath -m $(2)) && rm -rf $$folder && mkdir -p $$folder/in/lib && \
+	python3 tools/strip_ports.py $(3) $$folder/in/golden.v scan_out && \
+	python3 tools/strip_ports.py $(4) $$folder/in/net.v scan_out && \
+	for lib in $(EQUIVALENCE_LIBS); do \
+		name=$$(basename $$lib | sed -E 's/^asap7sc7p5t_([A-Z]+)_([A-Z]+)_SS.*/\1_\2.lib/'); \
+		case $$lib in *.gz) zcat $$lib ;; *) cat $$lib ;; esac > $$folder/in/lib/$$name; \
+	done && \
+	cp $(5) $$folder/job.yaml && \
+	cd $$folder && $(EQUIVALENCE) --config job.yaml )
+
+# The equivalence checker's exit status for designs that differ (0 is equal,
+# 2 no answer)
+EQUIVALENCE_DIFFERS := 1
