@@ -120,14 +120,16 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECK_NAMES)"
 
 # Each check against broken copies of the routed bank, which it must fail:
-# missing or cut parasitics, slower clock root buffers, SLVT-heavy and
+# missing or cut parasitics, a shift session whose held-open clock gates
+# leave their registers unclocked, slower clock root buffers, SLVT-heavy and
 # unreadable netlists, an X in a control register, and broken chains.
 OWN_TESTS := $(OWN_CHECKS_BUILD)/tests
 OWN_BANK_SIM := --design ptm_bank $(addprefix --model ,$(OWN_SRAM_MODELS)) \
 	$(addprefix --cell-model ,$(OWN_CELL_MODELS)) --simulate '$(CHECK_SIMULATE)'
 
 test-own-checks:
-	python3 tests/cases/flat_timing/bad_inputs.py --work $(OWN_TESTS)/flat_timing --corner ss --spef $(OWN_BANK_SPEF) -- \
+	python3 tests/cases/flat_timing/bad_inputs.py --work $(OWN_TESTS)/flat_timing --corner ss --spef $(OWN_BANK_SPEF) \
+		--shift-sdc constraints/ptm_bank.shift.sdc -- \
 		--top ptm_bank --netlist $(OWN_BANK_NETLIST) --sdc func constraints/ptm_bank.func.sdc \
 		$(call own_liberty,ss) --sta '$(OWN_CHECKS_STA)'
 	python3 tests/cases/clock_insertion/bad_inputs.py --work $(OWN_TESTS)/clock_insertion \

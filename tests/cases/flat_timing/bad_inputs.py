@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Flat timing must pass the bank's own parasitics and fail where they are incomplete."""
+"""Flat timing must pass the bank's own parasitics and fail where they are incomplete, or where
+clock gates held open by the shift mode leave their registers unclocked."""
 
 import argparse
 import os
@@ -14,6 +15,7 @@ def parse_args():
     parser.add_argument("--work", required=True, help="folder for the broken copies and the runs")
     parser.add_argument("--corner", required=True, help="the corner the remaining arguments give Liberty for")
     parser.add_argument("--spef", required=True, help="parasitics that pass")
+    parser.add_argument("--shift-sdc", required=True, help="constraints of the scan shift mode")
     parser.add_argument("check", nargs=argparse.REMAINDER, help="-- and the check's other arguments")
     args = parser.parse_args()
     args.check = [arg for arg in args.check if arg != "--"]
@@ -33,11 +35,16 @@ def main():
     with open(args.spef) as handle:
         text = handle.read()
 
-    def run(name, spef, fails, reason=None):
-        cases.run(name, [*args.check, "--spef", args.corner, spef, "--out", os.path.join(args.work, name)],
-                  fails, reason)
+    def run(name, spef, fails, reason=None, extra=()):
+        cases.run(name, [*args.check, "--spef", args.corner, spef, "--out", os.path.join(args.work, name),
+                         *extra], fails, reason)
 
-    run("good", args.spef, False)
+    shift = ["--sdc", "shift", args.shift_sdc]
+    run("good", args.spef, False, extra=shift)
+
+    # Clock gates held open by scan_en, taken as OpenSTA does by default
+    run("gates_held_open", args.spef, True, r"FAIL: shift \S+: \d+ registers unclocked",
+        extra=[*shift, "--keep-gate-constants"])
 
     # A section missing from every hundred
     broken, dropped = drop_sections(text, 100)
