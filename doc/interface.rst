@@ -445,9 +445,13 @@ other bits are 0. An empty log reads 0.
   k's value, every earlier step of that walker is in read k's or an earlier
   read's value.
 - A walk visits every set of the bank at least once, and may visit its start
-  set a second time at its end, depending on the bank's queue traffic. The
-  number of walker errors of a retire is therefore not fixed by the ports:
-  each set with a bad way counts once, and the start set may count twice.
+  set a second time at its end, depending on the bank's queue traffic. A
+  retire that joins a running walk makes it visit again the sets between
+  the first start and its own. The number of walker errors is therefore not
+  fixed by the ports: for one retire in an idle walker each set with a bad
+  way counts once, and the start set may count twice.
+- No read before a ``RETIRE`` in ingress order holds a step of the walk
+  that the ``RETIRE`` starts.
 - A way with bad parity stays bad until reset (see Tag parity). Each lookup
   or walker visit that reads it counts again, and the first one after a read
   is the new window's first error.

@@ -460,6 +460,16 @@ the next fill in a bank so that the path can be tested. We chose a log over
 a fourth lane word kind so that the lookup's lane word still reaches the
 data arrays.
 
+In release 1.1 only reset clears the log. ECO 1 clears it at each read, so
+that firmware can tell new errors from old ones (interface specification,
+"ECO 1: ``ERROR_READ`` clears the error log"). The read takes the log at the
+write edge where it stands in the select register, and the same edge clears
+it. A read and an op that found a bad way never stand there together, since
+the stage carries one op a slot, so the op behind the read starts the new
+log one edge later. The change is a patch on the frozen RTL, made on the
+released bank's routed database (record "ECO 1: the error log cleared by
+reads").
+
 Model checking
 ~~~~~~~~~~~~~~
 
