@@ -1,6 +1,6 @@
 # Sign-off of the tag bank with ECO 1 (ERROR_READ clears the error log), made
 # on the released bank's routed database
-include = ["signoff/ptm_bank.limits.toml", "signoff/ptm_bank.setup.toml"]
+include = ["signoff/ptm_bank.limits.toml", "signoff/ptm_bank.setup.toml", "signoff/ptm_bank-eco1.faults.toml"]
 design = "build/eco1/designs/ptm_bank.json"
 
 [files]
