@@ -4,7 +4,10 @@
 #   make check      the test command that CI runs
 #   make bench      the testbench's runs in the simulator
 #   make model      the protocol models (outside CI)
-#   make signoff    both levels through the sign-off command
+#   make signoff    both levels, as released and with the ECO, through the
+#                   sign-off command, and the own checks
+#   make signoff-release-1.1
+#                   release 1.1 alone
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -18,6 +21,7 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/top.mk
 include checks/checks.mk
+include flow/eco.mk
 include flow/handoff.mk
 include model/model.mk
 
@@ -25,14 +29,17 @@ SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: all check signoff-function signoff-early signoff doc-images clean
+.PHONY: all check signoff-function signoff-early signoff signoff-release-1.1 doc-images clean
 
 all: bank-backend top-backend top-check-final
 
-# Function of both levels in the sign-off command, without layout
-signoff-function:
+# Function of both levels in the sign-off command, without layout, as
+# released and with the ECO's patched RTL and bench
+signoff-function: eco-designs
 	$(SIGNOFF) run signoff/coney_ptm.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function-coney_ptm
 	$(SIGNOFF) run signoff/ptm_bank.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function-ptm_bank
+	$(SIGNOFF) run signoff/coney_ptm-eco1.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function-coney_ptm-eco1
+	$(SIGNOFF) run signoff/ptm_bank-eco1.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function-ptm_bank-eco1
 
 # Constraints and taps of both levels before routing
 signoff-early: $(BANK_BUILD)/legalize.odb $(TOP_BUILD)/synth.v
@@ -41,8 +48,17 @@ signoff-early: $(BANK_BUILD)/legalize.odb $(TOP_BUILD)/synth.v
 
 check: signoff-function bank-place bank-equivalence signoff-early bank-check
 
+# Release 1.1 and the design with ECO 1, each level in its own configuration.
 # The top's check of levels reads the bank's whole run from its default folder.
-signoff: bank-backend top-backend
+signoff: bank-backend top-backend eco-backend
+	$(SIGNOFF) run signoff/ptm_bank.toml
+	$(SIGNOFF) run signoff/coney_ptm.toml
+	$(SIGNOFF) run signoff/ptm_bank-eco1.toml
+	$(SIGNOFF) run signoff/coney_ptm-eco1.toml
+	$(MAKE) eco-own-checks
+
+# Release 1.1 alone, as it was signed off
+signoff-release-1.1: bank-backend top-backend
 	$(SIGNOFF) run signoff/ptm_bank.toml
 	$(SIGNOFF) run signoff/coney_ptm.toml
 	$(MAKE) own-checks

@@ -151,7 +151,12 @@ $(ECO_TOP_BUILD)/abstract_check.txt: $(BANK_BUILD)/ptm_bank.lef $(ECO_BANK_BUILD
 	mv $@.new $@
 	cat $@
 
-eco-top-gds: $(ECO_TOP_BUILD)/final.gds
+eco-top-gds: $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final.def
+
+# The top's layout is the released one, copied into the ECO's folder so that
+# sign-off's frozen check compares it with its start.
+$(ECO_TOP_BUILD)/final.def: $(TOP_LAYOUT)/final.def $(ECO_TOP_BUILD)/abstract_check.txt
+	cp $(TOP_LAYOUT)/final.def $@
 
 $(ECO_TOP_BUILD)/stamps/gds: stamp-check $(TOP_LAYOUT)/final.def $(ECO_TOP_BUILD)/abstract_check.txt
 	@$(call stamp,$@,$(TOP_LAYOUT)/final.def flow/bank_gds.py $(ECO_TOP_GDS_LEFS) $(ECO_TOP_CELL_GDS),$(GDS_VERSION) $(TOP_EMPTY_CELLS))

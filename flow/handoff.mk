@@ -13,6 +13,20 @@ HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
+# The design handed off: release 1.2, the released top with the ECO's bank
+# and the GDS merged with it, or release 1.1 as it was signed off
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_BANK_BUILD := $(BANK_BUILD)
+HANDOFF_TOP_GDS := $(TOP_LAYOUT)/final.gds
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_BANK_BUILD := $(ECO_BANK_BUILD)
+HANDOFF_TOP_GDS := $(ECO_TOP_BUILD)/final.gds
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.2, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_TOP_ENV := $(subst $(BANK_BUILD)/,$(HANDOFF_BANK_BUILD)/,$(TOP_ENV))
+
 .PHONY: handoff handoff-views handoff-readback handoff-timing test-handoff-checks handoff-sdc-coney_ptm \
 	handoff-sdc-ptm_bank test-handoff-sdc
 
@@ -25,7 +39,7 @@ HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/coney_ptm.gds $(HANDOFF_TOP)/coney_ptm.lef $
 	$(HANDOFF_TOP)/coney_ptm.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/coney_ptm_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/coney_ptm.$(mode).sdc) $(HANDOFF_TOP)/coney_ptm.budgets.txt
 
-$(HANDOFF_TOP)/coney_ptm.gds: $(TOP_LAYOUT)/final.gds
+$(HANDOFF_TOP)/coney_ptm.gds: $(HANDOFF_TOP_GDS)
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_TOP)/coney_ptm.v: $(TOP_LAYOUT)/final.v
@@ -43,18 +57,18 @@ $(HANDOFF_TOP)/coney_ptm.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(H
 $(HANDOFF_TOP)/coney_ptm.lef: $(TOP_LAYOUT)/final.odb flow/handoff_lef.tcl $(TOP_FLOW)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	rm -f $@
-	HANDOFF_LEF=$@ HANDOFF_THREADS=$(HANDOFF_THREADS) $(TOP_ENV) $(call lay_out,flow/handoff_lef.tcl) \
+	HANDOFF_LEF=$@ HANDOFF_THREADS=$(HANDOFF_THREADS) $(HANDOFF_TOP_ENV) $(call lay_out,flow/handoff_lef.tcl) \
 		> $(HANDOFF_LOGS)/coney_ptm_lef.log 2>&1 || { rm -f $@; tail -n 20 $(HANDOFF_LOGS)/coney_ptm_lef.log; exit 1; }
 
 # Timing views, one mode at one corner a session
 # $(call handoff_timing_view,MODE,CORNER,LIBRARY)
 define handoff_timing_view
 $(3): $(TOP_LAYOUT)/final.odb constraints/coney_ptm.$(1).sdc flow/handoff_timing_view.tcl $(TOP_FLOW) \
-		$(BANK_LIB:_ss.lib=_$(2).lib) views/ptm_pll_$(2).lib
+		$(HANDOFF_BANK_BUILD)/ptm_bank_$(2).lib views/ptm_pll_$(2).lib
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	rm -f $$@
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=constraints/coney_ptm.$(1).sdc HANDOFF_LIBRARY=$$@ \
-		HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) $(TOP_ENV) \
+		HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS) $(HANDOFF_TOP_ENV) \
 		$$(call lay_out,flow/handoff_timing_view.tcl) > $(HANDOFF_LOGS)/$$(basename $$(@F)).log 2>&1 \
 		|| { rm -f $$@; tail -n 20 $(HANDOFF_LOGS)/$$(basename $$(@F)).log; exit 1; }
 endef
@@ -69,14 +83,14 @@ HANDOFF_BANK_VIEWS := $(HANDOFF_BANK)/ptm_bank.gds $(HANDOFF_BANK)/ptm_bank.lef 
 	$(HANDOFF_BANK)/ptm_bank.v $(HANDOFF_BANK)/ptm_bank.spef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BANK)/ptm_bank.$(mode).sdc) $(HANDOFF_BANK)/ptm_bank.budgets.txt
 
-$(HANDOFF_BANK)/ptm_bank.gds: $(BANK_BUILD)/final.gds
+$(HANDOFF_BANK)/ptm_bank.gds: $(HANDOFF_BANK_BUILD)/final.gds
 	mkdir -p $(@D) && cp $< $@
 
-$(HANDOFF_BANK)/ptm_bank.v: $(BANK_BUILD)/final.v
+$(HANDOFF_BANK)/ptm_bank.v: $(HANDOFF_BANK_BUILD)/final.v
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_BANK)/ptm_bank.lef $(HANDOFF_BANK)/ptm_bank.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/ptm_bank_$(corner).lib): \
-		$(HANDOFF_BANK)/%: $(BANK_BUILD)/%
+		$(HANDOFF_BANK)/%: $(HANDOFF_BANK_BUILD)/%
 	mkdir -p $(@D) && cp $< $@
 
 $(HANDOFF_BANK)/ptm_bank.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(HANDOFF_MODES),constraints/ptm_bank.$(mode).sdc)
@@ -162,7 +176,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,coney_ptm,$(H
 	$(HANDOFF_TOP)/coney_ptm_shift_$(corner).lib,$(TOP_LAYOUT)/final.def,VDD VSS VDD_PLL,M8 M9,$(HANDOFF_TOP_BLOCKED),\
 	setup hold {Reg Clk to Q})))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,ptm_bank,$(HANDOFF_BANK)/ptm_bank.lef,\
-	$(HANDOFF_BANK)/ptm_bank_$(corner).lib,$(BANK_BUILD)/final.def,VDD VSS,M6,M1 M2 M3 M4 M5 M6,\
+	$(HANDOFF_BANK)/ptm_bank_$(corner).lib,$(HANDOFF_BANK_BUILD)/final.def,VDD VSS,M6,M1 M2 M3 M4 M5 M6,\
 	setup hold {Reg Clk to Q} {max clock tree path})))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,ptm_pll,$(HANDOFF_PLL)/ptm_pll.lef,\
 	$(HANDOFF_PLL)/ptm_pll_$(corner).lib,,VDD_PLL VSS,M9,,setup hold)))
@@ -177,7 +191,7 @@ $(HANDOFF_LOGS)/gds_$(1).txt: $(2) $(3) flow/handoff_gds_check.py
 HANDOFF_READBACK += $(HANDOFF_LOGS)/gds_$(1).txt
 endef
 $(eval $(call handoff_gds,coney_ptm,$(HANDOFF_TOP)/coney_ptm.gds,$(TOP_LAYOUT)/final.def,--child ptm_bank 8))
-$(eval $(call handoff_gds,ptm_bank,$(HANDOFF_BANK)/ptm_bank.gds,$(BANK_BUILD)/final.def,))
+$(eval $(call handoff_gds,ptm_bank,$(HANDOFF_BANK)/ptm_bank.gds,$(HANDOFF_BANK_BUILD)/final.def,))
 
 # Each hand-off SDC in a fresh session of OpenSTA at each corner, with the
 # hand-off netlist, parasitics and timing views only
@@ -267,7 +281,7 @@ test-handoff-checks: $(HANDOFF_TOP)/coney_ptm.lef $(HANDOFF_TOP)/coney_ptm_shift
 		tests/cases/handoff/bad_inputs.py
 	python3 tests/cases/handoff/bad_inputs.py --work $(HANDOFF)/tests --reader '$(call read_back,)' \
 		--tech-lef $(TECH_LEF) --lef $(HANDOFF_TOP)/coney_ptm.lef --liberty $(HANDOFF_TOP)/coney_ptm_shift_ss.lib \
-		--def $(TOP_LAYOUT)/final.def --gds $(HANDOFF_TOP)/coney_ptm.gds --other-def $(BANK_BUILD)/final.def \
+		--def $(TOP_LAYOUT)/final.def --gds $(HANDOFF_TOP)/coney_ptm.gds --other-def $(HANDOFF_BANK_BUILD)/final.def \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds-python $(GDS_PYTHON) --sdc constraints/coney_ptm.func.sdc \
 		--reports $(HANDOFF_TIMING)/coney_ptm/func_ss \
 		$(call handoff_sdc_cases,coney_ptm,$(HANDOFF_TOP)/coney_ptm.v,$(HANDOFF_TOP)/coney_ptm_ss.spef,\
