@@ -52,6 +52,10 @@ VIEWER := openroad
 # $(call draw,SCRIPT)
 draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit $(1)
 
+# $(call draw_selected,SCRIPT): with the viewer's window, offscreen, since
+# selecting and highlighting cells needs it
+draw_selected = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -gui -exit $(1)
+
 # Read-back of hand-off views
 # The layout tool writes the abstracts and timing views, so OpenROAD reads
 # them back.
