@@ -64,12 +64,16 @@ signoff-release-1.1: bank-backend top-backend
 	$(MAKE) own-checks
 
 # Pictures of both routed levels for the documents, drawn from their final
-# DEFs; this rule is their generator.
-doc-images: build/ptm_bank/final.def build/coney_ptm/final.def flow/draw_layout.tcl
+# DEFs, and of the ECO's bank with its new cells highlighted; this rule is
+# their generator.
+doc-images: build/ptm_bank/final.def build/coney_ptm/final.def flow/draw_layout.tcl build/ptm_bank-eco1/final.def \
+		flow/draw_eco.tcl
 	DRAW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DRAW_DEF=build/ptm_bank/final.def \
 		DRAW_PNG=doc/images/ptm_bank.png DRAW_RESOLUTION=0.25 $(call draw,flow/draw_layout.tcl)
 	DRAW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(BANK_LEF) $(PLL_LEF)" DRAW_DEF=build/coney_ptm/final.def \
 		DRAW_PNG=doc/images/coney_ptm.png DRAW_RESOLUTION=0.5 $(call draw,flow/draw_layout.tcl)
+	DRAW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DRAW_DEF=build/ptm_bank-eco1/final.def \
+		DRAW_PNG=doc/images/ptm_bank-eco1.png DRAW_RESOLUTION=0.25 DRAW_CELLS='eco1_*' $(call draw_selected,flow/draw_eco.tcl)
 
 clean:
 	rm -rf build/*
