@@ -4,7 +4,10 @@ Coney-PTM hand-off views
 The chip places 32 copies of ``coney_ptm`` and takes the block from these
 views. ``make handoff`` writes them into ``build/handoff`` from the routed
 databases of both levels, reads each of them back once in another tool, and
-times the whole block flat. This file stands in that folder as its README.
+times the whole block flat. They are the views of release 1.2: the
+released top of release 1.1 with the bank of ECO 1, in which ``ERROR_READ``
+clears the error log. ``make handoff HANDOFF_RELEASE=1.1`` writes release
+1.1's views instead. This file stands in that folder as its README.
 What the chip must provide around the block (clocks, supplies, reset, scan)
 is given in `Coney-PTM integration notes <integration.rst>`_.
 
@@ -24,7 +27,7 @@ File                           Contents
 ``coney_ptm.{func,shift}.sdc`` constraints of each mode as evaluated on the routed layout
 ``coney_ptm.budgets.txt``      the port budgets of both modes, listed from the constraints
 ``ptm_bank/``
-``ptm_bank.gds``               the routed bank alone
+``ptm_bank.gds``               the routed bank alone, with ECO 1
 ``ptm_bank.lef``               abstract, with the supply on M6
 ``ptm_bank_{ss,tt,ff}.lib``    timing view at each corner
 ``ptm_bank.v``                 routed netlist

@@ -13,10 +13,15 @@ behaviour at the ports is specified in `Coney-PTM interface
 <specification.rst>`_.
 
 Figures name the run that gave them, by its name in the Runs record. They
-come from the release 1.1 layouts, built by ``make signoff`` from a clean
-checkout of commit ``3be690a`` with the RTL frozen at ``f1145c5``, and
-their sign-off runs (record "Release 1.1"). Both levels are signed off. A
-figure that no run records is marked as not measured.
+come from release 1.2, which is release 1.1 (RTL frozen at ``f1145c5``)
+with ECO 1, in which ``ERROR_READ`` clears the bank's error log (interface
+specification, "ECO 1: ``ERROR_READ`` clears the error log"). The ECO
+changed the bank's inside alone: the bank's abstract, outline and pins and
+the top's layout are those of release 1.1 (commit ``3be690a``), and the
+figures of the top are those of release 1.1 unless a line says otherwise
+(records "Release 1.1", "ECO 1: the error log cleared by reads" and
+"Release 1.2"). Both levels are signed off in both releases. A figure that
+no run records is marked as not measured.
 
 Outline and abstract
 --------------------
@@ -182,8 +187,9 @@ in the functional mode and +281.1 ps in shift, and hold +6.9 ps at FF in
 both. The registers on port paths stood within 35.4 ps of the mean clock
 arrival at every corner (at most 58.8 ps allowed), the most at FF. The
 project's own flat check, which counts the banks' registers into the mean
-clock arrival, passes in both modes at SS and FF (+58.7 ps of setup at SS,
-+6.2 ps of hold at FF, record "Release 1.1"). The slack of each port path
+clock arrival, passes in both modes at SS and FF with every register
+timed (+59.8 ps of setup at SS, +6.2 ps of hold at FF, record "Release
+1.2"). The slack of each port path
 alone is not recorded.
 
 The ``ptm_bank`` views carry the bank's own budgets, its share of each
@@ -342,6 +348,7 @@ figures are estimates of the analog team's. These figures rest on them.
 Status
 ------
 
-Both levels are signed off in release 1.1 (commit ``3be690a``), and every
-hand-off view is read back. The README keeps the current state and every
+Both levels are signed off in release 1.1 (commit ``3be690a``) and in
+release 1.2, which adds ECO 1, and every hand-off view of release 1.2 is
+read back. The README keeps the current state and every
 open item with its figure.

@@ -987,8 +987,10 @@ planned size is corrected to about 158,000 cells at synthesis. The layout
 adds the clock trees and the repair and hold buffers: in release 1.1 the
 bank grew from 17,714 cells after synthesis to 19,688 (22,065 in release
 1.0, before its SLVT tree), and the top's logic from 19,294 to 31,191,
-about 189,000 cells in all. The cell ceilings in the
-sign-off limits are twice the estimates.
+about 189,000 cells in all. With ECO 1 (release 1.2) the bank holds
+17,723 cells after synthesis and 19,734 after layout (266,132 with fill
+and taps), and the block 189,063 (record "Release 1.2"). The cell ceilings
+in the sign-off limits are twice the estimates.
 
 Verification figures
 --------------------

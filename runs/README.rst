@@ -48,8 +48,9 @@ top p1 with final pass       coney_ptm    sign-off   +9.9    0        +10.4    0
 top m1, no island rows       coney_ptm    sign-off   +56.9   0        +6.9     0         0     n/a      top-mouth-supply
 top --record, ccd3aaa        coney_ptm    PASS       +56.9   0        +6.9     0         0     n/a      release-1.1
 release make signoff 3be690a both         sign-off   +56.9   0        +6.9     0         0     n/a      release-1.1
-top shift reference reading coney_ptm    readings   n/a     n/a      +7.7 sh  n/a       n/a   n/a      top-shift-reference
-top trunk width reading     coney_ptm    readings   n/a     n/a      n/a      n/a       n/a   n/a      top-trunk-width
-ECO 1 bank, --record        ptm_bank     PASS       +83.7   0        +10.7    0         0     n/a      eco1
-ECO 1 top, --record         coney_ptm    PASS       +56.9   0        +6.9     0         0     n/a      eco1
+top shift reference reading  coney_ptm    readings   n/a     n/a      +7.7 sh  n/a       n/a   n/a      top-shift-reference
+top trunk width reading      coney_ptm    readings   n/a     n/a      n/a      n/a       n/a   n/a      top-trunk-width
+ECO 1 bank, --record         ptm_bank     PASS       +83.7   0        +10.7    0         0     n/a      eco1
+ECO 1 top, --record          coney_ptm    PASS       +56.9   0        +6.9     0         0     n/a      eco1
+release make signoff 29789e2 all four     sign-off   +56.9   0        +6.9     0         0     n/a      release-1.2
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================

@@ -31,6 +31,14 @@ each register's ``D`` moves to its new cone (``SI`` and ``SE`` stay), and
 the old gates left without a load are swept: 79 of the 118 old-cone cells
 in the database, while 39 stay because other logic reads them.
 
+.. image:: ../doc/images/ptm_bank-eco1.png
+   :width: 400
+   :alt: the ECO's bank with its new cells highlighted
+
+The ECO's bank, with the 125 new cells highlighted (``make doc-images``).
+Most stand beside the error-log registers, west of the first tag SRAM; a
+few inverters stand beside the leaves' drivers.
+
 The new cells start at the mean of the pins they connect, an inverter on
 a leaf beside that leaf's driver, and are legalized with every other cell
 locked. In a first trial without the inverter rule the select stage's set
@@ -50,7 +58,7 @@ and all 286 pins to the released abstract before the top's GDS is merged.
 Cells, bank                Released    ECO 1
 ========================== =========== ===========
 synthesized                17,714      17,723
-placed, fill and taps aside 19,688     19,734
+placed, no fill or taps    19,688      19,734
 added by the stage         n/a         125
 removed by the stage       n/a         79
 resized or moved           n/a         0
