@@ -66,6 +66,26 @@ registers timed) and of the bank alone (all 4,409 timed).
 ``make test-handoff-checks`` ended ``test: PASS`` with all 31 cases as
 expected.
 
+Release 1.1 alone
+-----------------
+
+``make signoff-release-1.1`` then ran in the same clone (32 minutes,
+exit status 0): both configurations of release 1.1 signed off again with
+the same verdicts, and the own checks passed on release 1.1's layouts,
+with the flat timing that now times every register::
+
+    SIGNOFF PASS ptm_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS coney_ptm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    flat_timing: PASS: setup and hold slack not negative and all 41146 registers timed in 4 sessions of mode and corner
+    own checks passed: flat_timing clock_insertion slvt_share reset_check scan_check
+
+On release 1.1 the flat timing reads +58.7 ps of setup at SS and +6.2 ps
+of hold at FF in both modes. Its record gave +9.2 ps for the shift mode at
+FF, when the registers behind the clock gates were not timed in that mode.
+
+Figures
+-------
+
 Figures of the run:
 
 ================================ =========== =========== =========== ===========
