@@ -506,6 +506,7 @@ module ptm_bank
     .select_fill_good    (select_fill_good),
     .select_bad          (select_bad),
     .select_bad_way      (select_bad_way),
+    .select_error_read   (select_error_read),
     .write_entry         (write_entry),
     .write_good          (write_good),
     .write_age           (write_age),

@@ -32,6 +32,7 @@ module ptm_bank_write
   input  logic                            select_fill_good,
   input  logic                            select_bad,
   input  logic [3:0]                      select_bad_way,
+  input  logic                            select_error_read,
 
   output logic [NUM_WAYS-1:0][WAY_W-1:0]  write_entry,
   output logic [NUM_WAYS-1:0]             write_good,
@@ -190,9 +191,12 @@ module ptm_bank_write
     history_age <= write_age;
   end
 
-  // error log: the first bad way seen, and a saturating count of ops that saw one
+  // error log: the first bad way seen, and a saturating count of ops that saw one.
+  // An error read takes the log at this edge and empties it, so the op behind
+  // it in ingress order, one edge later, starts a new log. A read and an op
+  // that found a bad way never stand in this stage together.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || select_error_read) begin
       error_seen <= 1'b0;
       error_way <= '0;
       error_set <= '0;
