@@ -1,5 +1,8 @@
 // Responses to the head: count and error-log reads leave at edge 8 on a credit
 // taken at issue, and retire completions wait as pending bits for a spare credit.
+// While a completion is pending, a read issues only if a credit stays free for
+// it, so a stream of reads cannot keep the completion out: at most the reads
+// already issued leave ahead of it.
 module ptm_bank_response
   import ptm_pkg::*;
 (
@@ -40,7 +43,7 @@ module ptm_bank_response
   logic [RSP_W-1:0]    word;
   logic                word_clk;
 
-  assign free = credits != '0;
+  assign free = credits > CREDIT_W'(|pending);
   assign read_result = select_count | select_error_read;
   assign spare = credits > CREDIT_W'(take);
   assign send_done = (|pending) & ~read_result & spare;
