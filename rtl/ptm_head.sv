@@ -5,7 +5,8 @@
 // registers (edge 3). The pair in the mapped stage goes on only when every
 // bank it targets has a free queue entry and the egress queue has room for
 // every response it needs, and otherwise the whole head stalls. Refusals are
-// decided and answered in the mapped stage.
+// decided and answered in the mapped stage, as busy if the tag was retiring
+// in any cycle since the packet's acceptance (seen bits, see ptm_head_map).
 module ptm_head
   import ptm_pkg::*;
 (
@@ -123,6 +124,7 @@ module ptm_head
   logic [1:0][TAG_W-1:0] mapped_address_tag;
   logic [1:0][TAG_W-1:0] map_tag;
   logic [1:0]            map_busy;
+  logic [1:0]            ingress_seen;
 
   ptm_head_map u_map (
     .clk              (clk),
@@ -142,7 +144,8 @@ module ptm_head
     .retire_ahead     (retire_ahead),
     .retire_ahead_tag (mapped_address_tag),
     .tag              (map_tag),
-    .busy             (map_busy)
+    .busy             (map_busy),
+    .seen             (ingress_seen)
   );
 
   // mapped stage
@@ -259,9 +262,10 @@ module ptm_head
     );
   end
 
-  // Retiring state of the tag, with link 0's RETIRE of the same pair
-  // counted for link 1.
+  // Retiring state of the tag since the packet's acceptance, with link 0's
+  // RETIRE of the same pair counted for link 1.
   logic [1:0] tag_retiring;
+  logic [1:0] mapped_seen;
   logic [1:0] busy;
   logic [1:0] mask_ok;
   logic [1:0] limit_ok;
@@ -279,11 +283,23 @@ module ptm_head
     end
   end
 
+  // The seen bit comes with the pair from the ingress stage and holds every
+  // cycle that the pair waits here.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mapped_seen <= '0;
+    end else if (advance) begin
+      mapped_seen <= ingress_seen;
+    end else begin
+      mapped_seen <= mapped_seen | tag_retiring;
+    end
+  end
+
   logic first_retire_ok;
 
-  assign first_retire_ok = mapped_valid[0] && retire[0] && !bad_tag[0] && !tag_retiring[0];
-  assign busy[0] = tag_retiring[0];
-  assign busy[1] = tag_retiring[1] || (first_retire_ok && mapped_address_tag[0] == mapped_tag[1]);
+  assign first_retire_ok = mapped_valid[0] && retire[0] && !bad_tag[0] && !busy[0];
+  assign busy[0] = tag_retiring[0] || mapped_seen[0];
+  assign busy[1] = tag_retiring[1] || mapped_seen[1] || (first_retire_ok && mapped_address_tag[0] == mapped_tag[1]);
   assign mask_ok = mapped_valid & mask_write & ~bad_tag & ~busy;
   assign limit_ok = mapped_valid & limit_write & ~bad_tag;
   assign retire_ok = mapped_valid & retire & ~bad_tag & ~busy;

@@ -6,6 +6,14 @@
 // each writer, which stands for the written entry until the writer moves on.
 // In the ingress stage the lowest match gives the tag (none gives tag 0), and
 // link 1 takes link 0's MAP_WRITE of the same pair through a bypass.
+//
+// A refusal as busy follows ingress order: a packet is refused if its tag was
+// retiring in any cycle from its acceptance to its decision. Each place where
+// an accepted flit waits (skid, ingress register) keeps a seen bit, set while
+// the retiring bit of the flit's refusal tag (the entry's tag for a MAP_WRITE,
+// else the address tag) is set, and handed on with the flit; the head keeps
+// the same bit in the mapped stage. A retiring bit that clears while the
+// packet waits therefore no longer turns its refusal into OK.
 module ptm_head_map
   import ptm_pkg::*;
 (
@@ -30,7 +38,8 @@ module ptm_head_map
   input  logic [1:0][TAG_W-1:0]  retire_ahead_tag,
 
   output logic [1:0][TAG_W-1:0]  tag,
-  output logic [1:0]             busy
+  output logic [1:0]             busy,
+  output logic [1:0]             seen
 );
 
   // fields of the ingress stage
@@ -54,8 +63,9 @@ module ptm_head_map
   logic [MAP_ENTRIES-1:0][SEC_W-1:0]  stored_sec;
   logic [MAP_ENTRIES-1:0][TAG_W-1:0]  stored_tag;
 
-  // A MAP_WRITE that makes an entry valid is refused while its tag retires,
-  // and RETIREs of the pair ahead and of link 0 count already.
+  // A MAP_WRITE that makes an entry valid is refused if its tag has retired
+  // since its acceptance, and RETIREs of the pair ahead and of link 0 count
+  // already.
   logic [1:0] tag_retiring;
   logic [1:0] write_ok;
 
@@ -70,12 +80,45 @@ module ptm_head_map
     end
   end
 
+  // Seen bits. The refusal tag of a flit, and whether that tag is retiring.
+  function automatic logic [TAG_W-1:0] refusal_tag(logic [FLIT_W-1:0] f);
+    return f[FLIT_OPCODE_LSB +: OPCODE_W] == OP_MAP_WRITE ? f[FLIT_OPERAND_LSB +: TAG_W]
+                                                          : f[FLIT_ADDR_LSB +: TAG_W];
+  endfunction
+
+  logic [1:0] skid_retiring;
+  logic [1:0] stage_retiring;
+  logic [1:0] skid_seen_q;
+  logic [1:0] skid_seen;
+  logic [1:0] stage_seen_q;
+
+  for (genvar link = 0; link < 2; link++) begin : gen_seen
+    assign skid_retiring[link] = retiring[refusal_tag(skid_flit[link])];
+    assign stage_retiring[link] = retiring[refusal_tag(flit[link])];
+    assign skid_seen[link] = skid_seen_q[link] || skid_retiring[link];
+
+    // A flit loaded from the ports starts clear: the live bit covers it from
+    // the cycle after its acceptance. One moved from the skid keeps its bit.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        skid_seen_q[link] <= 1'b0;
+        stage_seen_q[link] <= 1'b0;
+      end else begin
+        skid_seen_q[link] <= skid_enable[link] ? 1'b0 : skid_seen[link];
+        stage_seen_q[link] <= stage_enable[link] ? skid_full && skid_seen[link]
+                                                 : stage_seen_q[link] || stage_retiring[link];
+      end
+    end
+
+    assign seen[link] = stage_seen_q[link] || stage_retiring[link];
+  end
+
   assign busy[0] = entry_valid[0]
-                   && (tag_retiring[0]
+                   && (tag_retiring[0] || stage_seen_q[0]
                        || (retire_ahead[0] && retire_ahead_tag[0] == entry_tag[0])
                        || (retire_ahead[1] && retire_ahead_tag[1] == entry_tag[0]));
   assign busy[1] = entry_valid[1]
-                   && (tag_retiring[1]
+                   && (tag_retiring[1] || stage_seen_q[1]
                        || (retire_ahead[0] && retire_ahead_tag[0] == entry_tag[1])
                        || (retire_ahead[1] && retire_ahead_tag[1] == entry_tag[1])
                        || (valid[0] && first_retire && address_tag[0] == entry_tag[1]));
