@@ -6,9 +6,10 @@ create_clock -name clk_core -period 1176 [get_pins u_pll/clk_out]
 create_clock -name ref_clk -period 20000 [get_ports ref_clk]
 set_clock_uncertainty -setup 40 [get_clocks {clk_core ref_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core ref_clk}]
-# clk_core, ref_clk and scan_clk are asynchronous to each other. ref_clk
-# reaches only the PLL, whose view has no arc from it, so no path joins it
-# to clk_core and no exception is needed between them.
+# clk_core, ref_clk and scan_clk have no phase relation. The PLL's view
+# has an arc from ref_clk to lock, and the lock asserts the core reset, so
+# a path joins ref_clk to clk_core. It is bounded under Reset and PLL below,
+# and declaring the clocks asynchronous would remove that bound.
 
 # Mode
 # The bypass mux passes the PLL output, and the PLL lock takes part in reset.

@@ -5,8 +5,9 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 create_clock -name ref_clk -period 20000 [get_ports ref_clk]
 set_clock_uncertainty -setup 40 [get_clocks {scan_clk ref_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {scan_clk ref_clk}]
-# scan_clk and ref_clk are asynchronous. ref_clk reaches only the PLL, whose
-# view has no arc from it, so no path joins the two.
+# scan_clk and ref_clk have no phase relation. The PLL's view has an arc
+# from ref_clk to lock, but test_mode masks the lock in this mode, so no
+# path joins the two clocks.
 
 # Mode
 # The bypass mux passes scan_clk to the core, and the PLL lock is ignored.
