@@ -458,10 +458,61 @@ proc bank_register_mean {lib} {
   return [expr {$sum / [llength $banks]}]
 }
 
-# A chain stage ahead of a group's root, next to it, as the tree's stage
-# adds them; returns the new stage
-proc add_chain_stage {name root} {
+# The free site nearest a point for a cell of the given width, in the rows
+# within reach of it, or an empty list. A cell put there legally leaves the
+# detailed placer nothing to move, so no routed net nearby loses its wires.
+proc nearest_free_site {x_dbu y_dbu width reach_dbu} {
+  set block [ord::get_db_block]
+  set near {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set ibox [$inst getBBox]
+    if {[$ibox xMax] < $x_dbu - $reach_dbu - $width || [$ibox xMin] > $x_dbu + $reach_dbu + $width} continue
+    if {[$ibox yMax] < $y_dbu - 2 * $reach_dbu || [$ibox yMin] > $y_dbu + 2 * $reach_dbu} continue
+    lappend near [list [$ibox xMin] [$ibox xMax] [$ibox yMin] [$ibox yMax]]
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yMin] - $y_dbu)}]
+    if {$dy > $reach_dbu || $x_dbu < [$box xMin] - $reach_dbu || $x_dbu > [$box xMax] + $reach_dbu} continue
+    set site [[$row getSite] getWidth]
+    set blockers [lmap span $near {
+      expr {[lindex $span 3] <= [$box yMin] || [lindex $span 2] >= [$box yMax] ? [continue] : $span}
+    }]
+    set start [expr {[$box xMin] + (($x_dbu - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach_dbu} {incr step} {
+      set found 0
+      foreach x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set clear 1
+        foreach span $blockers {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set distance [expr {abs($x - $x_dbu) + $dy}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $x [$box yMin] [$row getOrient]]
+        }
+        set found 1
+        break
+      }
+      if {$found} break
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+# A chain stage ahead of a group's root, on the free site nearest it, or on
+# the root itself for the detailed placer; returns the new stage
+proc add_chain_stage {name root {master ""}} {
   global chain_buffer
+  if {$master eq ""} {
+    set master $chain_buffer
+  }
   set block [ord::get_db_block]
   set input [$root findITerm A]
   set net [$input getNet]
@@ -469,12 +520,20 @@ proc add_chain_stage {name root} {
   while {[$block findInst clock_chain_${name}_$index] ne "NULL"} {
     incr index
   }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] clock_chain_${name}_$index]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_chain_${name}_$index]
   set output [odb::dbNet_create $block clock_chain_${name}_${index}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $output
-  $inst setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
+  set site [nearest_free_site [[$root getBBox] xMin] [[$root getBBox] yMin] \
+    [[$inst getMaster] getWidth] [um_to_dbu 5.0]]
+  if {[llength $site]} {
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  } else {
+    $inst setLocation [[$root getBBox] xMin] [[$root getBBox] yMin]
+  }
   $inst setPlacementStatus PLACED
   $input disconnect
   $input connect $output

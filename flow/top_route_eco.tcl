@@ -86,42 +86,81 @@ if {$mode eq "clock"} {
   report_balance routed
 
   # Chain stages
-  # A group that stands a stage or more before the banks' registers at SS
-  # gets SLVT chain stages next to its root. A stage is kept while the group
-  # stays before the banks by the stage's wire allowance, which covers its
-  # nets before they are routed, and while no register of the group passes
-  # the insertion limit less its margin.
-  set target [bank_corner_mean $bank_lib ss]
+  # A group gets SLVT chain stages next to its root while a stage brings it
+  # nearer the banks' registers at both corners, each gap weighed against
+  # what the plan allows there. Each stage takes the buffer size that comes
+  # nearest: by its size a stage is 13 to 22 ps at SS, and it falls by about
+  # a third at FF. A stage's nets are not routed yet, so both gaps count its
+  # wire allowance. No stage may take the group past the banks at SS by more
+  # than is allowed there, or a register of it past the insertion limit less
+  # its margin.
+  set targets [dict create]
+  foreach corner $repair_corners {
+    dict set targets $corner [bank_corner_mean $bank_lib $corner]
+  }
+  proc balance_cost {root {allowance 0.0}} {
+    global targets balance_allowed
+    set cost 0.0
+    dict for {corner target} $targets {
+      set gap [expr {abs([lindex [group_arrivals $root $corner] 0] + $allowance - $target)}]
+      set cost [expr {max($cost, $gap / [dict get $balance_allowed $corner])}]
+    }
+    return $cost
+  }
+  set passing [expr {[dict get $targets ss] + [dict get $balance_allowed ss]}]
+
+  # The trials stand outside the incremental routing session, since a
+  # session removes the wires of every net whose pins change in it, and a
+  # group that keeps no stage keeps its input net as routed. Each group's
+  # chosen stages are taken out again and put back inside the session.
+  set plan [dict create]
+  foreach root $roots {
+    set name [string range [$root getName] [string length clock_group_] end]
+    set cost [balance_cost $root]
+    set mean [lindex [group_arrivals $root ss] 0]
+    set kept {}
+    for {set count 1} {1} {incr count} {
+      set allowance [expr {$count * $chain_stage_wire_allowance}]
+      set best {}
+      foreach master $chain_stage_buffers {
+        set stage [add_chain_stage $name $root $master]
+        lassign [group_arrivals $root ss] after after_latest
+        if {$after <= $mean} {
+          error "clock stages: [$stage getName] as $master does not delay group $name ($mean ps, then $after ps)"
+        }
+        set trial [balance_cost $root $allowance]
+        if {$after + $allowance <= $passing && $after_latest <= $latest_allowed && $trial < $cost
+            && ($best eq {} || $trial < [lindex $best 0])} {
+          set best [list $trial $master $after]
+        }
+        remove_chain_stage $root $stage
+      }
+      if {$best eq {}} {
+        puts [format "clock stages: group %-8s takes no more stages, at %.2f of the allowed" $name $cost]
+        break
+      }
+      if {$count > $chain_stage_limit} {
+        error [format "clock stages: group %s still at %.2f of the allowed after %d stages" \
+          $name $cost $chain_stage_limit]
+      }
+      lassign $best cost master after
+      lappend kept [add_chain_stage $name $root $master]
+      puts [format "clock stages: group %-8s %.1f ps, now %.1f ps at SS with a stage as %s, %.2f of the allowed" \
+        $name $mean $after $master $cost]
+      set mean $after
+    }
+    dict set plan $name [lmap stage $kept {[$stage getMaster] getName}]
+    foreach stage [lreverse $kept] {
+      remove_chain_stage $root $stage
+    }
+  }
+
   global_route -start_incremental
   set added 0
   foreach root $roots {
     set name [string range [$root getName] [string length clock_group_] end]
-    lassign [group_arrivals $root ss] mean latest
-    for {set count 1} {1} {incr count} {
-      if {$count > $chain_stage_limit} {
-        error [format "clock stages: group %s still %.1f ps before the target after %d stages" \
-          $name [expr {$target - $mean}] $chain_stage_limit]
-      }
-      set stage [add_chain_stage $name $root]
-      lassign [group_arrivals $root ss] after after_latest
-      if {$after <= $mean} {
-        error "clock stages: [$stage getName] does not delay group $name ($mean ps, then $after ps)"
-      }
-      set reason ""
-      if {$after + $count * $chain_stage_wire_allowance > $target} {
-        set reason [format "%.1f ps with %.1f ps of wire allowance would pass the banks' %.1f ps" $after \
-          [expr {$count * $chain_stage_wire_allowance}] $target]
-      } elseif {$after_latest > $latest_allowed} {
-        set reason [format "its latest register would stand at %.1f ps" $after_latest]
-      }
-      if {$reason ne ""} {
-        remove_chain_stage $root $stage
-        puts "clock stages: group $name takes no more stages, $reason"
-        break
-      }
-      puts [format "clock stages: group %-8s %.1f ps, now %.1f ps with %s, for %.1f ps" \
-        $name $mean $after [$stage getName] $target]
-      set mean $after
+    foreach master [dict get $plan $name] {
+      add_chain_stage $name $root $master
       incr added
     }
   }
@@ -206,22 +245,12 @@ if {$mode eq "clock"} {
 
   # Flavour trim
   # Each group's first cells, from the chain's start, take the flavour whose
-  # arrival comes nearest the banks' registers at both corners, each gap
-  # weighed against what the plan allows there. A cell's delay falls by 34%
-  # in SLVT and by about half in RVT from SS to FF, and a wire's not at all,
-  # so a group balanced at SS alone stood 30.1 ps before the banks at FF.
-  set targets [dict create]
+  # arrival comes nearest the banks' registers at both corners, weighed as
+  # for the stages. A cell's delay falls by 34% in SLVT and by about half in
+  # RVT from SS to FF, and a wire's not at all, so a group balanced at SS
+  # alone stood 30.1 ps before the banks at FF.
   foreach corner $repair_corners {
     dict set targets $corner [bank_corner_mean $bank_lib $corner]
-  }
-  proc balance_cost {root} {
-    global targets balance_allowed
-    set cost 0.0
-    dict for {corner target} $targets {
-      set gap [expr {abs([lindex [group_arrivals $root $corner] 0] - $target)}]
-      set cost [expr {max($cost, $gap / [dict get $balance_allowed $corner])}]
-    }
-    return $cost
   }
   foreach root $roots {
     lassign [clock_group_cells $root] chain_length cells
@@ -260,7 +289,31 @@ if {$mode eq "clock"} {
 # wires, routes the changes and takes back a round that does not gain.
 set eco_hold_margin [dict get $eco_hold_margins $mode]
 set eco_setup_margin $route_setup_margin
+
+# The final pass mends the functional setup that the shift pass's hold
+# buffers took, and in one build it sized up and swapped to LVT cells on
+# the link inputs until shift hold at FF stood at -4.2 ps. It leaves alone
+# the cells of every shift path that the shift pass left near its hold
+# margin, and mends functional setup around them.
+set shift_hold_cells $reports/shift_hold_cells.txt
+if {$mode eq "final"} {
+  if {![file exists $shift_hold_cells]} {
+    error "eco final: no list of shift hold cells at $shift_hold_cells"
+  }
+  set channel [open $shift_hold_cells]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set guarded [get_cells $names]
+  if {[llength $guarded] != [llength $names]} {
+    error "eco final: [llength $names] shift hold cells listed, [llength $guarded] found"
+  }
+  set_dont_touch $guarded
+  puts "eco final: [llength $guarded] cells of shift hold paths left alone"
+}
 source $::env(ROUTED_REPAIR)
+if {$mode eq "final"} {
+  unset_dont_touch $guarded
+}
 
 # The repair routes its changes. A few violations that it leaves are for
 # the next stage's first call, and the database is written before
@@ -271,6 +324,30 @@ write_db $build_dir/route_$mode.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corners repaired
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_${mode}_hold.rpt
+
+# The cells of shift paths under the guard at FF, but for scan paths into
+# the flops' scan inputs, which the functional mode does not time
+if {$mode eq "shift"} {
+  set cells [dict create]
+  set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $shift_hold_guard]
+  foreach path $paths {
+    if {[string match */SI [get_full_name [get_property $path endpoint]]]} continue
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] && [get_full_name $cell] ne ""} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    error "eco shift: no shift path under $shift_hold_guard ps of hold at FF, so none to guard"
+  }
+  set channel [open $shift_hold_cells w]
+  puts $channel [join [lsort [dict keys $cells]] "\n"]
+  close $channel
+  puts "eco shift: [dict size $cells] cells on shift paths under $shift_hold_guard ps of hold at FF"
+}
 
 # What the final pass leaves, for the finish stage to hold to
 if {$mode eq "final"} {

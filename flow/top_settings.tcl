@@ -155,9 +155,9 @@ set repair_corners {ss ff}
 
 # Clock tree
 # The register trees, chains and clock gates are SLVT like the banks'
-# trees. On the routed wires a group that stands a stage or more before the
-# banks' registers gets SLVT chain stages, and the trim then takes it the
-# rest of the way by LVT or RVT.
+# trees. On the routed wires a group gets SLVT chain stages while they
+# bring it nearer the banks' registers at both corners, and the trim then
+# takes it the rest of the way by LVT or RVT.
 set register_root_offset 2.0
 # The head group's root and chain stand clear of the head mouth, where the
 # spine's wires enter the head strip and most routing violations were.
@@ -169,13 +169,15 @@ set clock_max_slew 60
 # Insertion from the PLL output to any register, the banks' own included, at SS
 set insertion_limit 595.0
 set chain_buffer BUFx4_ASAP7_75t_SL
+# Sizes that the clock step tries for each chain stage on the routed wires
+set chain_stage_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # Most chain stages that the clock step adds to one group; the head group
 # took three
 set chain_stage_limit 8
 # Wire of a chain stage before its nets are routed, and the gap after the
 # banks' registers at which a routed group gives its last stage back (what
-# the balance allows at SS: a stage is about 21 ps there, and the trim can
-# only add delay)
+# the balance allows at SS, since the trim can only add delay)
 set chain_stage_wire_allowance 1.0
 set stage_return_gap 10.0
 # Insertion margin, and what the balance may leave between each group and
@@ -207,6 +209,9 @@ set group_root_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75
 # 5.8 ps of shift hold in one build.
 set cts_setup_margin 20
 set eco_hold_margins {func 5 shift 10 final 5}
+# Shift paths whose hold at FF stands under this after the shift pass keep
+# their cells through the final functional pass
+set shift_hold_guard 20.0
 
 # Finish
 # Each threshold voltage has its own fillers, which continue its implant.
