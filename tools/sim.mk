@@ -7,11 +7,11 @@ SIM_THREADS ?= 4
 SIM_BUILD := build/sim
 
 # The design as simulated: the PLL's behavioral model stands in for its
-# black box, and own models for the SRAMs and the clock gate.
+# black box, and own models for the SRAMs and the clock gate. The bench's
+# files (BENCH_FILES) are the patched copy of bench/bench.mk.
 SIM_RTL := rtl/ptm_pkg.sv $(filter-out rtl/ptm_pkg.sv rtl/ptm_pll.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard views/*_model.sv))
 SIM_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-BENCH_FILES := tb/ptm_ref_pkg.sv tb/ptm_drive_if.sv tb/ptm_sense_if.sv tb/ptm_bench_pkg.sv tb/ptm_tb.sv
 BENCH_RUNS ?= workload hazards retire limit config reset bypass parity backpressure random1 random2 random3
 
 .PHONY: bench $(addprefix bench-,$(BENCH_RUNS))
@@ -25,10 +25,11 @@ $(SIM_BUILD)/files.f: $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES)
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(BENCH_FILES) > $@
 
-# A run passes only when its last line is BENCH PASS.
+# A run passes only when the bench's last line is BENCH PASS. The simulator
+# sums up its repeated compile warnings after the run, in lines of its own.
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(SIM_BUILD)/files.f
 	$(SIMULATOR) sim -f $(SIM_BUILD)/files.f -v $(SIM_CELLS) --top ptm_tb --timescale 1ns/1ps \
 		--threads $(SIM_THREADS) --cache $(SIM_BUILD)/cache $(call bench_plusargs,$*) +period_ns=20 \
 		> $(SIM_BUILD)/$*.log 2>&1; status=$$?; \
-		tail -n 1 $(SIM_BUILD)/$*.log; \
-		test $$status -eq 0 && test "$$(tail -n 1 $(SIM_BUILD)/$*.log)" = "BENCH PASS"
+		last=$$(grep -v '^$(SIMULATOR): warning: [0-9]* more like ' $(SIM_BUILD)/$*.log | tail -n 1); \
+		echo "$$last"; test $$status -eq 0 && test "$$last" = "BENCH PASS"
