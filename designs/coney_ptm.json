@@ -57,11 +57,11 @@
  "bench": {
   "top": "ptm_tb",
   "files": [
-   "tb/ptm_ref_pkg.sv",
-   "tb/ptm_drive_if.sv",
-   "tb/ptm_sense_if.sv",
-   "tb/ptm_bench_pkg.sv",
-   "tb/ptm_tb.sv"
+   "build/bench/tb/ptm_ref_pkg.sv",
+   "build/bench/tb/ptm_drive_if.sv",
+   "build/bench/tb/ptm_sense_if.sv",
+   "build/bench/tb/ptm_bench_pkg.sv",
+   "build/bench/tb/ptm_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -83,7 +83,7 @@
   "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
- "model": "tb/ptm_ref_pkg.sv",
+ "model": "build/bench/tb/ptm_ref_pkg.sv",
  "macros": [
   "fakeram_256x128",
   "fakeregfile_128x64",

@@ -53,11 +53,11 @@
    "rtl/ptm_head_tables.sv",
    "rtl/ptm_lane_stage.sv",
    "rtl/ptm_pll.sv",
-   "tb/ptm_ref_pkg.sv",
-   "tb/ptm_drive_if.sv",
-   "tb/ptm_sense_if.sv",
-   "tb/ptm_bench_pkg.sv",
-   "tb/ptm_tb.sv"
+   "build/bench/tb/ptm_ref_pkg.sv",
+   "build/bench/tb/ptm_drive_if.sv",
+   "build/bench/tb/ptm_sense_if.sv",
+   "build/bench/tb/ptm_bench_pkg.sv",
+   "build/bench/tb/ptm_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -80,7 +80,7 @@
   "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
- "model": "tb/ptm_ref_pkg.sv",
+ "model": "build/bench/tb/ptm_ref_pkg.sv",
  "macros": [
   "fakeram_256x128",
   "fakeregfile_128x64"
