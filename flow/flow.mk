@@ -181,7 +181,27 @@ $(foreach corner,ss tt ff,$(eval $(call bank_view,$(corner),$(BANK_BUILD)/ptm_ba
 
 bank-views: $(BANK_VIEWS)
 
-bank-backend: bank-gds bank-views
+# Equivalence of the routed netlist with the RTL. It holds the clock tree's
+# SLVT cells and the tree's copies of the clock gates.
+.PHONY: bank-equivalence-routed
+
+bank-equivalence-routed: $(BANK_BUILD)/equivalence_routed/passed
+
+$(BANK_BUILD)/equivalence_routed/passed: EQUIVALENCE_LIBS = $(ROUTED_EQUIVALENCE_LIBS)
+
+$(BANK_BUILD)/stamps/equivalence_routed: stamp-check $(BANK_BUILD)/final.v
+	@$(call stamp,$@,$(BANK_RTL) $(BANK_BUILD)/final.v tools/ptm_bank.routed_equivalence.yaml tools/strip_ports.py,\
+		$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(value check_equivalence))
+
+$(BANK_BUILD)/equivalence_routed/passed: $(BANK_BUILD)/stamps/equivalence_routed
+	rm -f $@
+	mkdir -p $(BANK_BUILD)/logs
+	$(call check_equivalence,ptm_bank,$(BANK_BUILD)/equivalence_routed,$(BANK_RTL),$(BANK_BUILD)/final.v,\
+		$(BANK_BUILD)/synth/stages,tools/ptm_bank.routed_equivalence.yaml) > $(BANK_BUILD)/logs/equivalence_routed.log 2>&1 \
+		|| { tail -n 20 $(BANK_BUILD)/logs/equivalence_routed.log; exit 1; }
+	touch $@
+
+bank-backend: bank-gds bank-views bank-equivalence-routed
 
 # Sign-off of the routed bank, in full or only its timing; one full run at
 # a time on this machine.

@@ -13,11 +13,12 @@ HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-# The design handed off: the top with ECO 1 in every bank, its GDS merged
-# with the ECO's bank. Earlier releases are handed off from their commits.
-HANDOFF_BANK_BUILD := $(ECO_BANK_BUILD)
+# The design handed off: the top and the bank of this release, the top's GDS
+# with the bank's merged in. Earlier releases are handed off from their
+# commits.
+HANDOFF_BANK_BUILD := $(BANK_BUILD)
 HANDOFF_TOP_GDS := $(TOP_LAYOUT)/final.gds
-HANDOFF_TOP_ENV := $(subst $(BANK_BUILD)/,$(HANDOFF_BANK_BUILD)/,$(TOP_ENV))
+HANDOFF_TOP_ENV := $(TOP_ENV)
 
 .PHONY: handoff handoff-views handoff-readback handoff-timing test-handoff-checks handoff-sdc-coney_ptm \
 	handoff-sdc-ptm_bank test-handoff-sdc

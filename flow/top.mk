@@ -24,8 +24,8 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakereg
 # TOP_BANK_PLACEHOLDER=1, for trials of the top before the bank exists. The
 # choice must not hang on which files a build folder holds: from a clean
 # checkout the top was laid out around the placeholder's outline.
-BANK_ABSTRACT_LEF ?= build/ptm_bank-eco1/ptm_bank.lef
-BANK_ABSTRACT_LIB ?= build/ptm_bank-eco1/ptm_bank_ss.lib
+BANK_ABSTRACT_LEF ?= build/ptm_bank/ptm_bank.lef
+BANK_ABSTRACT_LIB ?= build/ptm_bank/ptm_bank_ss.lib
 ifeq ($(TOP_BANK_PLACEHOLDER),1)
 BANK_LEF := $(TOP_LAYOUT)/placeholder/ptm_bank.lef
 BANK_LIB := $(TOP_LAYOUT)/placeholder/ptm_bank.lib
@@ -180,7 +180,7 @@ $(TOP_LAYOUT)/reports/clock_%.rpt: $(TOP_LAYOUT)/final.odb flow/top_clock_report
 # PLL and the banks' SRAMs are black boxes without a layout. The reader takes
 # relative LEF and GDS paths from the DEF's folder, so they go in whole.
 TOP_GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(BANK_LEF) $(PLL_LEF)
-TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/ptm_bank-eco1/final.gds
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/ptm_bank/final.gds
 TOP_EMPTY_CELLS := ptm_pll fakeram_* fakeregfile_*
 
 top-gds: $(TOP_LAYOUT)/final.gds

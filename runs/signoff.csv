@@ -32,39 +32,6 @@ coney_ptm,setup_slack_ns,0.059609
 coney_ptm,synth_cells,19294
 coney_ptm,timed_endpoints,27610
 coney_ptm,wire_length_um,655534
-coney_ptm-eco1,bench_bank_lookups_per_cycle,1
-coney_ptm-eco1,bench_bank_miss_lookups_per_cycle,0.5
-coney_ptm-eco1,bench_ingress_lookups_per_cycle,2
-coney_ptm-eco1,bench_ingress_to_lane_cycles,9
-coney_ptm-eco1,bench_retire_walk_cycles,2061
-coney_ptm-eco1,bench_retire_walk_saturated_dirty16_cycles,2059
-coney_ptm-eco1,bench_retire_walk_saturated_dirty16_total_cycles,9709
-coney_ptm-eco1,bench_retire_walk_saturated_dirty1_cycles,2057
-coney_ptm-eco1,bench_retire_walk_saturated_dirty1_total_cycles,2057
-coney_ptm-eco1,bench_retire_walk_saturated_dirty2_cycles,2061
-coney_ptm-eco1,bench_retire_walk_saturated_dirty2_total_cycles,2573
-coney_ptm-eco1,bench_retire_walk_saturated_dirty3_cycles,2060
-coney_ptm-eco1,bench_retire_walk_saturated_dirty3_total_cycles,3084
-coney_ptm-eco1,bench_retire_walk_saturated_dirty4_cycles,2059
-coney_ptm-eco1,bench_retire_walk_saturated_dirty4_total_cycles,3595
-coney_ptm-eco1,bench_retire_walk_saturated_dirty8_cycles,2061
-coney_ptm-eco1,bench_retire_walk_saturated_dirty8_total_cycles,5645
-coney_ptm-eco1,bench_retire_walk_total_cycles,2573
-coney_ptm-eco1,bench_retire_walk_uniform_cycles,900
-coney_ptm-eco1,bench_retire_walk_uniform_total_cycles,954
-coney_ptm-eco1,cell_area_um2,4746.61
-coney_ptm-eco1,core_area_um2,177699
-coney_ptm-eco1,die_area_um2,178029
-coney_ptm-eco1,excepted_endpoints,76
-coney_ptm-eco1,exceptions,13
-coney_ptm-eco1,hold_slack_ns,0.006901
-coney_ptm-eco1,max_delays_ns,1.176
-coney_ptm-eco1,period_ns,20
-coney_ptm-eco1,power_mw,302.055
-coney_ptm-eco1,setup_slack_ns,0.056916
-coney_ptm-eco1,synth_cells,19294
-coney_ptm-eco1,timed_endpoints,27610
-coney_ptm-eco1,wire_length_um,676653
 ptm_bank,bench_bank_lookups_per_cycle,1
 ptm_bank,bench_bank_miss_lookups_per_cycle,0.5
 ptm_bank,bench_ingress_lookups_per_cycle,2
@@ -98,36 +65,3 @@ ptm_bank,setup_slack_ns,0.08414
 ptm_bank,synth_cells,17714
 ptm_bank,timed_endpoints,19690
 ptm_bank,wire_length_um,207398
-ptm_bank-eco1,bench_bank_lookups_per_cycle,1
-ptm_bank-eco1,bench_bank_miss_lookups_per_cycle,0.5
-ptm_bank-eco1,bench_ingress_lookups_per_cycle,2
-ptm_bank-eco1,bench_ingress_to_lane_cycles,9
-ptm_bank-eco1,bench_retire_walk_cycles,2061
-ptm_bank-eco1,bench_retire_walk_saturated_dirty16_cycles,2059
-ptm_bank-eco1,bench_retire_walk_saturated_dirty16_total_cycles,9709
-ptm_bank-eco1,bench_retire_walk_saturated_dirty1_cycles,2057
-ptm_bank-eco1,bench_retire_walk_saturated_dirty1_total_cycles,2057
-ptm_bank-eco1,bench_retire_walk_saturated_dirty2_cycles,2061
-ptm_bank-eco1,bench_retire_walk_saturated_dirty2_total_cycles,2573
-ptm_bank-eco1,bench_retire_walk_saturated_dirty3_cycles,2060
-ptm_bank-eco1,bench_retire_walk_saturated_dirty3_total_cycles,3084
-ptm_bank-eco1,bench_retire_walk_saturated_dirty4_cycles,2059
-ptm_bank-eco1,bench_retire_walk_saturated_dirty4_total_cycles,3595
-ptm_bank-eco1,bench_retire_walk_saturated_dirty8_cycles,2061
-ptm_bank-eco1,bench_retire_walk_saturated_dirty8_total_cycles,5645
-ptm_bank-eco1,bench_retire_walk_total_cycles,2573
-ptm_bank-eco1,bench_retire_walk_uniform_cycles,900
-ptm_bank-eco1,bench_retire_walk_uniform_total_cycles,954
-ptm_bank-eco1,cell_area_um2,3349.2
-ptm_bank-eco1,core_area_um2,17524.7
-ptm_bank-eco1,die_area_um2,17813.1
-ptm_bank-eco1,excepted_endpoints,8
-ptm_bank-eco1,exceptions,8
-ptm_bank-eco1,hold_slack_ns,0.010691
-ptm_bank-eco1,max_delays_ns,0.4
-ptm_bank-eco1,period_ns,1.176
-ptm_bank-eco1,power_mw,36.2473
-ptm_bank-eco1,setup_slack_ns,0.083747
-ptm_bank-eco1,synth_cells,17723
-ptm_bank-eco1,timed_endpoints,19690
-ptm_bank-eco1,wire_length_um,209002

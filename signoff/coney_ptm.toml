@@ -1,7 +1,8 @@
-# Sign-off of the top level: head, spine and south strip, eight banks with
-# ECO 1, and the PLL
-include = ["signoff/coney_ptm.limits.toml", "signoff/coney_ptm.setup.toml", "power/coney_ptm.sources.toml"]
-design = "build/eco1/designs/coney_ptm.json"
+# Sign-off of the top level: head, spine and south strip, eight banks and
+# the PLL
+include = ["signoff/coney_ptm.limits.toml", "signoff/coney_ptm.setup.toml", "power/coney_ptm.sources.toml",
+           "signoff/coney_ptm.faults.toml"]
+design = "designs/coney_ptm.json"
 
 [files]
 synth = "build/coney_ptm/synth.v"
@@ -10,10 +11,10 @@ gds = "build/coney_ptm/final.gds"
 
 [[macro]]
 name = "ptm_bank"
-lef = "build/ptm_bank-eco1/ptm_bank.lef"
-gds = "build/ptm_bank-eco1/final.gds"
-lib = { slow = "build/ptm_bank-eco1/ptm_bank_ss.lib", typical = "build/ptm_bank-eco1/ptm_bank_tt.lib", fast = "build/ptm_bank-eco1/ptm_bank_ff.lib" }
-report = "build/signoff/ptm_bank-eco1/report.json"
+lef = "build/ptm_bank/ptm_bank.lef"
+gds = "build/ptm_bank/final.gds"
+lib = { slow = "build/ptm_bank/ptm_bank_ss.lib", typical = "build/ptm_bank/ptm_bank_tt.lib", fast = "build/ptm_bank/ptm_bank_ff.lib" }
+report = "build/signoff/ptm_bank/report.json"
 
 # Recovery of release 1.3 (record "Top: where the layout's cells come
 # from"). Release 1.2's top placed 4,746.61 um2 of cells. Of them the

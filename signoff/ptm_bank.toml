@@ -1,5 +1,5 @@
 # Sign-off of the tag bank, the hardened partition
-include = ["signoff/ptm_bank.limits.toml", "signoff/ptm_bank.setup.toml"]
+include = ["signoff/ptm_bank.limits.toml", "signoff/ptm_bank.setup.toml", "signoff/ptm_bank.faults.toml"]
 design = "designs/ptm_bank.json"
 
 [files]
