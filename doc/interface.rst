@@ -153,9 +153,10 @@ and it is then written back.
 
 The retiring bit clears when the last bank reports, at least three cycles
 before the response is taken, and earlier still while responses wait for
-``eg_ready``. A packet accepted after the response was taken sees T free. One
-accepted in between may find T retiring or free, so a partner that needs T
-free waits for the response.
+``eg_ready``. A packet accepted before the last bank reports finds T
+retiring. One accepted after that, but before the response is taken, may
+find T retiring or free. A packet accepted after the response was taken sees
+T free, so a partner that needs T free waits for the response.
 
 ``COUNT_READ`` returns the named bank's line or miss count of the tag. The
 value includes every lookup to that bank before the read in ingress order and
@@ -170,12 +171,10 @@ the given bit inverted after its parity is made. Bits 0 to 31 are the way
 entry's bits (see Tag parity). A second ``ERROR_INJECT`` before that fill
 replaces the first. The response leaves at once with status ``OK``.
 
-``ERROR_READ`` returns the bank's error log and leaves it unchanged. Like a
+``ERROR_READ`` returns the bank's error log and then clears it. Like a
 count, the log includes every lookup to that bank before the read in ingress
 order and none after it. Walker steps, which have no place in ingress order,
-are included up to a point that the ports do not show. This is release 1.1;
-the design with ECO 1 also clears the log at each read (see ECO 1:
-``ERROR_READ`` clears the error log).
+are included as Error log gives.
 
 Egress response
 ---------------
@@ -349,13 +348,14 @@ A way entry is 32 bits: ``[31]`` parity, ``[30:26]`` owner, ``[25]`` dirty,
 A way whose entry has bad parity is never a hit, never a victim and never
 written back, and its stored bits are kept unchanged when other ways of its
 word are written. It stays in this state until reset. Its owner's line count
-is not corrected. The first lookup or set visited by the walker that reads it
-(with ECO 1, the first since the bank's last ``ERROR_READ``)
-records it in the bank's error log (the lowest bad way, where one read finds several).
+is not corrected. The first lookup or set visited by the walker that reads it since the bank's
+last ``ERROR_READ`` records it in the bank's error log (the lowest bad way,
+where one read finds several).
 
 Error log (``ERROR_READ`` value): ``[31]`` an error has been seen, ``[30:27]``
 way and ``[26:19]`` set of the first one, ``[15:0]`` the number of lookups and
-sets visited by the walker that found a bad way, saturating at 0xFFFF.
+sets visited by the walker that found a bad way, saturating at 0xFFFF; the
+other bits are 0.
 
 Throughput and latency
 ----------------------
@@ -372,7 +372,8 @@ Retire: with both links offering a request every cycle and ``eg_ready``
 high, the response to a ``RETIRE`` is taken at most 2,200 cycles after the
 ``RETIRE`` was accepted, however many dirty lines (one to sixteen) the tag
 holds in a set. The count leaves out, for the bank where they add up to
-most, the writeback slots and every cycle in which its lane had no credit. A
+most, the writeback slots and every cycle in which its lane had no credit
+(at the ports, a cycle in which all 16 words of the lane are unreturned). A
 writeback slot is two cycles for each walker writeback that leaves at most 8
 cycles after the previous walker writeback of its set, cycles without credit
 not counted in that gap.
@@ -410,16 +411,14 @@ Scan
 bypass. With ``scan_en`` high, every scan flop shifts one place along its
 chain at each ``scan_clk`` edge. The chains invert: a bit shifted in comes out
 inverted after an odd number of flops. In the RTL the scan outputs are 0.
+With ``scan_en`` low, the block works as in functional operation, on
+``scan_clk``.
 
-ECO 1: ``ERROR_READ`` clears the error log
-------------------------------------------
+Error log
+---------
 
-Release 1.1 keeps a bank's error log until reset, so firmware that polls it
-cannot tell a new parity error from one it has already read. ECO 1 changes
-one thing: ``ERROR_READ`` returns the bank's log as before and then clears
-it, in ingress order. Release 1.1 behaves as the rest of this document says,
-with the log cleared only by reset; ports, lane words, the egress response
-format, counts, throughput and latency are the same in both.
+``ERROR_READ`` returns the bank's log and then clears it, in ingress order,
+so firmware that polls the log sees each parity error once.
 
 The rule
 ~~~~~~~~
@@ -427,7 +426,7 @@ The rule
 A bank's error log holds the errors found since the bank's last
 ``ERROR_READ``, or since reset if there was none. An error is one lookup, or
 one set visited by the walker, that found at least one way with bad parity
-(see Tag parity). The log's fields are those of release 1.1, counted over
+(see Tag parity). The log's fields are those of Tag parity, counted over
 that window: ``[31]`` an error is in the window, ``[30:27]`` way and
 ``[26:19]`` set of the window's first error (the lowest bad way of it),
 ``[15:0]`` the number of errors in the window, saturating at 0xFFFF; the
@@ -459,8 +458,8 @@ other bits are 0. An empty log reads 0.
   also when the count stood at 0xFFFF. The next error after the read is the
   new first error.
 - ``ERROR_READ`` of one bank neither reads nor clears another bank's log.
-  Every ``ERROR_READ`` gets its response with status ``OK``, as before.
-- Reset empties the log, as before.
+  Every ``ERROR_READ`` gets its response with status ``OK``.
+- Reset empties the log.
 
 Collisions
 ~~~~~~~~~~

@@ -182,7 +182,8 @@ Port            Dir   Width Meaning
 ``lane_data``   out   56    lane word
 ``lane_credit`` in    1     one lane credit returned
 ``rsp_valid``   out   1     response word valid
-``rsp_data``    out   50    kind 49:48, tag 47:43, source ID 42:32, value 31:0
+``rsp_data``    out   50    kind 49:48 (0 count read, 1 retire completion, 2 error
+                            log read), tag 47:43, source ID 42:32, value 31:0
 ``rsp_credit``  in    1     one response buffer freed at the head
 ``init_done``   out   1     the tag clear after reset has finished
 =============== ===== ===== ====================================================
@@ -271,7 +272,16 @@ Retire and the walker
 so no later lookup can allocate for T, and sends a retire request into each
 bank queue behind the lookups already accepted. ``MASK_WRITE`` and
 ``RETIRE`` naming a retiring tag, and a ``MAP_WRITE`` that makes an entry
-valid with a retiring tag, are refused with ``BUSY``.
+valid with a retiring tag, are refused with ``BUSY``. The refusal follows
+ingress order, so a packet is refused if its tag was retiring in any cycle
+since its acceptance, even if the bit clears while it waits. Each place
+where an accepted flit can wait (the skid, the ingress register and the
+mapped stage) keeps a seen bit beside it, set while the retiring bit of its
+tag is set and handed on with the flit. The seen bit is taken from the
+entry's tag for a ``MAP_WRITE`` and from the address tag otherwise. Only a
+``RETIRE`` ahead in ingress order can set a retiring bit before the packet
+is decided, so the bit never refuses a packet that ingress order lets
+through.
 
 Each bank has one walker with a set pointer and, per tag, a retiring bit, a
 started bit and a start set. The retire request sets T's retiring bit. The
@@ -436,8 +446,12 @@ Count reads, error log reads and retire completions leave the bank on its
 response port. The bank holds 2 response credits, and a count or error read
 reserves its credit at issue. A count or error log word carries the
 request's tag and source ID back, and the head adds the bank's number to
-make the egress response. Retire completions are kept as pending bits per
-tag and sent when a credit is free. The top registers each bank's response
+make the egress response. A completion word carries the tag, with source
+ID and value 0. Retire completions are kept as pending bits per tag and
+sent in a cycle with a spare credit and no read word leaving. While a
+completion is pending, a read issues only if it leaves a credit free for
+the completion, so at most the reads already issued go ahead of it and a
+stream of reads cannot hold it back. The top registers each bank's response
 word into a per-bank buffer and returns ``rsp_credit`` as it drains it.
 
 All responses leave on the egress link from one queue of 8 entries, behind
@@ -460,15 +474,12 @@ the next fill in a bank so that the path can be tested. We chose a log over
 a fourth lane word kind so that the lookup's lane word still reaches the
 data arrays.
 
-In release 1.1 only reset clears the log. ECO 1 clears it at each read, so
-that firmware can tell new errors from old ones (interface specification,
-"ECO 1: ``ERROR_READ`` clears the error log"). The read takes the log at the
-write edge where it stands in the select register, and the same edge clears
-it. A read and an op that found a bad way never stand there together, since
-the stage carries one op a slot, so the op behind the read starts the new
-log one edge later. The change is a patch on the frozen RTL, made on the
-released bank's routed database (record "ECO 1: the error log cleared by
-reads").
+Each read also clears the log, so that firmware can tell new errors from
+old ones (interface specification, "Error log"). The read takes the log at
+the write edge where it stands in the select register, and the same edge
+clears it. A read and an op that found a bad way never stand there
+together, since the stage carries one op a slot, so the op behind the read
+starts the new log one edge later.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -615,13 +626,18 @@ registers within 10 ps of the top registers' mean at SS and within 15 ps
 at FF; the top clock report fails otherwise. The clock step after routing
 does four things, in this order:
 
-1. A group that stands a stage or more before the banks' registers at SS
-   gets SLVT chain stages next to its root. A stage is kept only while the
-   group stays before the banks by 1 ps of wire allowance for each stage
-   whose nets are not yet routed, and while no register of the group would
-   pass 575 ps (the insertion limit less its margin). A stage that does not
-   delay the group stops the flow. In the routed layouts of this release's
-   changes a stage's routed nets added -1.2 to +0.1 ps to the estimate.
+1. A group gets SLVT chain stages next to its root while a stage brings
+   it nearer the banks' registers at both corners, each gap weighed against
+   what is allowed there (10 ps at SS, 15 ps at FF). Each stage takes the
+   buffer size, BUFx4 to BUFx16f, that comes nearest: by its size a stage
+   is 13 to 22 ps at SS and about a third less at FF, so the head group,
+   whose tree falls more from SS to FF than the banks' wire-heavy path, can
+   be balanced at both corners. Both gaps count 1 ps of wire allowance for
+   each stage whose nets are not yet routed, and no stage may take the
+   group more than 10 ps past the banks at SS or a register of it past
+   575 ps (the insertion limit less its margin). A stage that does not
+   delay the group stops the flow. In release 1.3's routed layouts a
+   stage's routed nets added -1.2 to +0.1 ps to the estimate.
 2. Once the stages are routed and extracted, a group that stands more than
    10 ps after the banks at SS gives its last stage back, and the change is
    routed before the next look. The groups' placement estimates price the
@@ -978,8 +994,10 @@ scan ports                 ``shift`` mode   set in the constraints
 
 Hold is repaired only on the routed wires, once the clock step has balanced
 the tree there, in each mode: 5 ps in hand in the functional mode, and 10
-ps in the shift mode, since the final functional pass then sizes up cells
-on the link inputs to mend setup. Repaired on placement estimates, release
+ps in the shift mode. A final functional pass then mends the setup that
+the shift mode's hold buffers took on the link inputs. It leaves alone the
+cells of every shift path (but those into scan inputs) whose hold at FF
+stands under 20 ps, since sizing them up had taken shift hold below 0. Repaired on placement estimates, release
 1.2 carried 1,491 hold buffers that sign-off did not need (record "Top:
 where the layout's cells come from"). Each timing session of the flow
 reads its parasitics before the constraints, since the constraints pick
