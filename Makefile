@@ -25,7 +25,7 @@ include model/model.mk
 
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
-CI_CHECKS := lock,design,bench,coverage,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants,faults
 
 .PHONY: all check signoff-function signoff-early signoff doc-images clean
 
@@ -34,7 +34,7 @@ all: bank-backend top-backend top-check-final
 # Function of both levels in the sign-off command, without layout
 signoff-function: bench-src
 	$(SIGNOFF) run signoff/coney_ptm.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function-coney_ptm
-	$(SIGNOFF) run signoff/ptm_bank.toml --only $(CI_CHECKS),faults --out $(SIGNOFF_OUT)/function-ptm_bank
+	$(SIGNOFF) run signoff/ptm_bank.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/function-ptm_bank
 
 # Constraints and taps of both levels before routing
 signoff-early: bench-src $(BANK_BUILD)/legalize.odb $(TOP_BUILD)/synth.v
