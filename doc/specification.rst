@@ -546,7 +546,7 @@ the trees as measured.
 ================================ ========== =====================================
 Part                             Budget     Measured basis
 ================================ ========== =====================================
-top tree to the bank clock pins  395 ps     336.3 to 348.9 ps at SS, release 1.3
+top tree to the bank clock pins  395 ps     341.9 to 351.6 ps at SS, release 1.4
 tree inside a bank               180 ps     latest register, bank's own check
 margin                           20 ps      placement draws, routing, extraction
 total limit                      595 ps
@@ -555,12 +555,13 @@ total limit                      595 ps
 The bank's share is measured as the bank's insertion check measures it, from
 the driving cell that its constraints put on the clock pin (about 20 ps of
 the figure), which stands for the row's tap at the top. The bank's tree came
-out at 169 to 179 ps in different placement draws of the same netlist, so
-its share has 10 ps over the best draw. The top's tree reached the bank
-pins at 383.5 to 392.4 ps in release 1.1's routed layouts (record "Top: the
-supply and the routing at the spine's mouths") and at 336.3 to 348.9 ps in
-release 1.3's, whose largest insertion is 499.5 ps by the banks' views
-(record "Top: recovery of release 1.3").
+out at 169 to 188 ps in different placement draws of the same netlist, and
+at 182.7 ps in release 1.4's layout, 2.7 ps over its share (record
+"Release 1.4"). The top's tree reached the bank pins at 383.5 to 392.4 ps
+in release 1.1's routed layouts (record "Top: the supply and the routing at
+the spine's mouths") and at 341.9 to 351.6 ps in release 1.4's, whose
+largest insertion is 518.9 ps by the banks' views and 516.3 ps timed flat
+(record "Release 1.4").
 Since the tap is counted in both shares, the flat figure comes out about
 20 ps under the sum, so the margin in flat terms is about 40 ps. The first
 split gave the bank 200 ps, but every RVT tree that the tree builder made
@@ -611,7 +612,7 @@ H-tree's buffers and the groups' roots stand between a VDD and a VSS strap
 (see Power and IR). Each group's root hangs on
 the nearest bank row's tap if it still reaches the banks' registers in
 time from there, and otherwise on the latest point of the trunk or H-tree
-that does. The head group, with 4,896 of the top's 5,874 registers, is too
+that does. The head group, with 4,900 of the top's 5,880 registers, is too
 slow from row 0's tap and hangs on the trunk's last repeater. The trunk
 and H-tree buffers are fixed where the tree puts them.
 
@@ -737,8 +738,8 @@ by location after a first global placement. Once the clock tree is built,
 each of the top's chains is threaded again so that the flops of one leaf
 clock net follow each other, in the order in which the chain first
 reached that net, as the bank's chains are. A link then joins two leaves
-only where the chain moves on to the next net, about 720 times in the
-top's 5,872 flops, and most of the top's scan links need no hold buffer:
+only where the chain moves on to the next net, about 700 times in the
+top's 5,878 flops, and most of the top's scan links need no hold buffer:
 release 1.2, stitched by location alone, carried 671 hold buffers on the
 top's scan inputs. The banks' chains run from their ports straight to the
 bank, so no chain passes between the top's tree and a bank's, and no
@@ -1035,14 +1036,14 @@ states that value.
 first synthesis.
 
 ================== ========== ================ ============== ==============
-Level              Estimate   First synthesis, Release 1.1,   Release 1.1,
+Level              Estimate   First synthesis, Release 1.4,   Release 1.4,
                               ``NUM_TAGS`` =   after layout   with fill and
                               32                              taps
 ================== ========== ================ ============== ==============
-``ptm_bank``, each 21,000     17,310           19,688         266,153
-eight banks        168,000    138,480          157,504        2,129,224
-top logic          16,000     19,294           31,191         701,159
-block              184,000    157,774          188,695        2,830,383
+``ptm_bank``, each 21,000     17,310           19,810         265,748
+eight banks        168,000    138,480          158,480        2,125,984
+top logic          16,000     19,294           30,427         702,502
+block              184,000    157,774          188,907        2,828,486
 ================== ========== ================ ============== ==============
 
 The table counts standard cells, and leaves out the bank's six SRAMs and
@@ -1059,13 +1060,10 @@ The estimate was 14% high for the block. The bank came out at 17,310 cells
 against 21,000, and the top's logic at 19,294 against 16,000. With
 ``NUM_TAGS`` at its maximum no value comes nearer 184,000 cells, so the
 planned size is corrected to about 158,000 cells at synthesis. The layout
-adds the clock trees and the repair and hold buffers: in release 1.1 the
-bank grew from 17,714 cells after synthesis to 19,688 (22,065 in release
-1.0, before its SLVT tree), and the top's logic from 19,294 to 31,191,
-about 189,000 cells in all. With ECO 1 (release 1.2) the bank holds
-17,723 cells after synthesis and 19,734 after layout (266,132 with fill
-and taps), and the block 189,063 (record "Release 1.2"). The cell ceilings
-in the sign-off limits are twice the estimates.
+adds the clock trees and the repair and hold buffers: in release 1.4 the
+bank grows from 17,705 cells after synthesis to 19,810, and the top's
+logic from 19,539 to 30,427, about 189,000 cells in all (record "Release
+1.4"). The cell ceilings in the sign-off limits are twice the estimates.
 
 Verification figures
 --------------------
