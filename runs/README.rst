@@ -55,4 +55,11 @@ ECO 1 top, --record          coney_ptm    PASS       +56.9   0        +6.9     0
 release make signoff 29789e2 all four     sign-off   +56.9   0        +6.9     0         0     n/a      release-1.2
 top cell breakdown (1.2)     coney_ptm    readings   n/a     n/a      n/a      n/a       n/a   n/a      top-cell-breakdown
 top 1.3, --record 0b9f38c    coney_ptm    PASS       +59.6   0        +8.2     0         0     n/a      top-recovery
+bench new cases on 504081c   coney_ptm    bench      n/a     n/a      n/a      n/a       n/a   n/a      release-1.4, fails as meant
+top 1.4, first clock step    coney_ptm    clock      n/a     n/a      n/a      n/a       n/a   n/a      release-1.4, +16.0 ps at FF
+top 1.4, stages on roots     coney_ptm    routed     n/a     n/a      n/a      n/a       91    n/a      release-1.4
+top 1.4, final pass sizing   coney_ptm    finish     n/a     n/a      -4.2 sh  n/a       n/a   n/a      release-1.4
+bank 1.4, --record 6d23556   ptm_bank     PASS       +81.9   0        +10.8    0         0     55.1%    release-1.4
+top 1.4, --record 6d23556    coney_ptm    PASS       +44.1   0        +7.4     0         0     83.8%    release-1.4
+release make signoff 6d23556 both         sign-off   +44.1   0        +7.4     0         0     n/a      release-1.4
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
