@@ -76,9 +76,10 @@ On release 1.4's RTL all twelve runs pass. From the sign-off run of
 Beside the pending completion a count read now waits up to 44 cycles,
 against 40 on release 1.3's RTL, where the completion never went. The
 throughput (2.000 lookups a cycle at ingress, 1.000 a bank), the 9-cycle
-latency, the retire walk (2,061 cycles under full load, 900 uniform) and
-the answer times of count and error reads in the ten other runs are those
-of release 1.3.
+latency and the retire walk (2,061 cycles under full load, 900 uniform)
+are those of release 1.3. ``make bench`` of the ten other runs on both
+RTLs, with the same patched bench, printed the same count and error read
+answer times, line for line.
 
 Faults planted by the sign-off command's faults check, each caught by the
 bench: at the bank ``retire_completion_starved`` (by run retire) and seven
