@@ -4,10 +4,12 @@ Coney-PTM hand-off views
 The chip places 32 copies of ``coney_ptm`` and takes the block from these
 views. ``make handoff`` writes them into ``build/handoff`` from the routed
 databases of both levels, reads each of them back once in another tool, and
-times the whole block flat. They are the views of release 1.2: the
-released top of release 1.1 with the bank of ECO 1, in which ``ERROR_READ``
-clears the error log. ``make handoff HANDOFF_RELEASE=1.1`` writes release
-1.1's views instead. This file stands in that folder as its README.
+times the whole block flat. They are the views of release 1.4, in which the
+bank and the top were both laid out from the RTL. Earlier releases are
+handed off from their own commits: release 1.1 at ``3be690a``, 1.2 at
+``29789e2`` and 1.3 at ``753277f``. ECO 1's scripts stay in the tree but
+run only at ``753277f``, and no view here comes from them. This file stands
+in that folder as its README.
 What the chip must provide around the block (clocks, supplies, reset, scan)
 is given in `Coney-PTM integration notes <integration.rst>`_.
 
@@ -27,7 +29,7 @@ File                           Contents
 ``coney_ptm.{func,shift}.sdc`` constraints of each mode as evaluated on the routed layout
 ``coney_ptm.budgets.txt``      the port budgets of both modes, listed from the constraints
 ``ptm_bank/``
-``ptm_bank.gds``               the routed bank alone, with ECO 1
+``ptm_bank.gds``               the routed bank alone
 ``ptm_bank.lef``               abstract, with the supply on M6
 ``ptm_bank_{ss,tt,ff}.lib``    timing view at each corner
 ``ptm_bank.v``                 routed netlist
@@ -66,8 +68,9 @@ a fast view would take the slow corner's clock-to-output. The views are
 written from copies of the constraints without ``set_driving_cell``, since
 the timing model would otherwise count the clock port's driver into every
 arc, so the chip applies its own drivers. Without them the ports switch
-in no time, which reads some 25 ps less hold at the banks' scan inputs, so
-the session puts the drivers back once the view is written and reports the
+in no time, and the hold slack reads less (in release 1.4's shift view at
+FF, -12.8 ps without the drivers and +9.2 ps with them). The session
+therefore puts the drivers back once the view is written and reports the
 slack with them in its log.
 
 The functional views of the top carry the pin loads and limits, the PLL
@@ -151,10 +154,10 @@ file runs no ``source`` and names no file, that it reads without a warning,
 and that every input but the clock pins and the pins held by case analysis,
 and every output, has a minimum and a maximum delay at both edges. Each
 reference pin must be a register clock pin that its clock reaches at the
-referenced edge. The read-back counts no unconstrained endpoints: in shift
-mode OpenSTA gives the registers behind a clock gate no rising clock edge,
-and 4,105 of the bank's endpoints were unconstrained in that mode with its
-hand-off SDC. The flat timing check read the netlists, parasitics and
+referenced edge. The read-back counts no unconstrained endpoints, since in
+shift mode OpenSTA gives the registers behind a clock gate no rising clock
+edge. How many endpoints that leaves unconstrained in release 1.4's views
+is not measured. The flat timing check read the netlists, parasitics and
 constraints.
 
 ``timing/coney_ptm/summary.txt`` holds the worst setup and hold paths of the
@@ -162,3 +165,13 @@ whole block with every bank linked in, in both modes at SS, TT and FF, and
 the worst path of each path group. ``timing/ptm_bank/summary.txt`` holds
 the same for the bank alone on its own constraints. The reports of each
 session are in the folder named for its mode and corner.
+
+In release 1.4's hand-off every read-back passed, and both GDS files keep
+every shape inside their die. The flat timing of the top with its eight
+banks timed all 41,152 registers in every session, with +63.4 ps of setup
+at SS and +10.1 ps of hold at FF in the functional mode, and +303.0 ps of
+setup at SS and +10.1 ps of hold at FF in shift. The bank alone timed all
+4,409 of its registers, with +78.4 ps of setup at SS in the functional mode
+and +11.4 ps of hold at FF in both modes. No path group of either level had
+negative slack, and the read-back checks' own test
+(``make test-handoff-checks``) ended with all 31 cases as expected.

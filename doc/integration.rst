@@ -12,28 +12,24 @@ behaviour at the ports is specified in `Coney-PTM interface
 <interface.rst>`_, and the design in `Coney-PTM specification
 <specification.rst>`_.
 
-Figures name the run that gave them, by its name in the Runs record. They
-come from release 1.2, which is release 1.1 (RTL frozen at ``f1145c5``)
-with ECO 1, in which ``ERROR_READ`` clears the bank's error log (interface
-specification, "ECO 1: ``ERROR_READ`` clears the error log"). The ECO
-changed the bank's inside alone: the bank's abstract, outline and pins and
-the top's layout are those of release 1.1 (commit ``3be690a``), and the
-figures of the top are those of release 1.1 unless a line says otherwise
-(records "Release 1.1", "ECO 1: the error log cleared by reads" and
-"Release 1.2"). Both levels are signed off in both releases. A figure that
-no run records is marked as not measured.
+Figures come from release 1.4, in which the bank and the top were both
+laid out from the RTL, and each names its run of that release (the top
+sign-off, the bank sign-off, the project's own checks or the hand-off's flat
+timing, record "Release 1.4"). In this RTL ``ERROR_READ`` returns the bank's
+error log and clears it (interface specification, "Error log"). A figure
+that no run of release 1.4 gives is marked as not measured.
 
 Outline and abstract
 --------------------
 
-The block is 305.26 by 583.20 um (178,029 um2), 1.08 um taller than the
-outline frozen with the RTL, for a margin of two rows inside the north and
-south edges that keeps every shape of the GDS inside the die. The
-eight banks stand in two columns beside a 12 um spine, the head strip runs
-along the north edge, and the lane output registers sit in a 10 um strip
-along the south edge. The PLL takes the northeast corner. The block routes
-its signals on M1 to M7, which the final floorplan check of the top sign-off
-confirmed, and its supply grid takes M8 and M9 above them.
+The block is 305.26 by 583.20 um (178,029 um2). Its rows span 582.12 um,
+and a margin of two rows inside the north and south edges keeps every shape
+of the GDS inside the die, as the hand-off's GDS check of release 1.4
+confirmed. The eight banks stand in two columns beside a 12 um spine, the
+head strip runs along the north edge, and the lane output registers sit in
+a 10 um strip along the south edge. The PLL takes the northeast corner. The
+block routes its signals on M1 to M7, which the final floorplan check of the
+routed top confirmed, and its supply grid takes M8 and M9 above them.
 
 The LEF abstract of ``coney_ptm`` holds these layers.
 
@@ -55,8 +51,9 @@ Inside the block a 10 um keep-out holds cells away from it and a routing
 blockage on every layer holds other nets off it. The chip must route
 nothing over the block on M8 and M9 besides the bumps' connections to the
 supply straps, and over the PLL nothing but ``VDD_PLL`` and ``VSS``. The
-final floorplan check of the top sign-off found no cell within 10 um of the
-PLL and the clock buffer 12.041 um from ``u_pll/clk_out``.
+final floorplan check of release 1.4's routed top (``make top-check-final``)
+found no cell within 10 um of the PLL and the one clock buffer on
+``u_pll/clk_out`` 12.029 um from that pin.
 
 Pins
 ----
@@ -105,26 +102,26 @@ and the VSS site next to it lands on the PLL's ground stripes.
 ======== ====== ============== ===================================== =====================
 Net      Bumps  Feed points    Where                                 Drop, top sign-off
 ======== ====== ============== ===================================== =====================
-VDD      71     321 on M9      the whole block                       1.29% (9.0 mV)
-VSS      72     288 on M9      the whole block, one on the PLL       1.24% (8.7 mV)
-VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.60) um   0.0009%
+VDD      71     321 on M9      the whole block                       1.29% (9.04 mV)
+VSS      72     288 on M9      the whole block, one on the PLL       1.26% (8.85 mV)
+VDD_PLL  1      3 on M9        over the PLL at (265.13, 566.60) um   0.0009% (0.006 mV)
 ======== ====== ============== ===================================== =====================
 
-The bump and feed point counts are those of the plan made from the routed
-release top. For 32 copies the chip provides 4,608 bump sites,
-32 of them for ``VDD_PLL``.
+The bump and feed point counts are those of the plan made from release
+1.4's routed top. For 32 copies the chip provides 4,608 bump sites, 32 of
+them for ``VDD_PLL``.
 
 The static drop allowed is 2% on each rail, from the bumps to the cells,
 shared as 0.5% inside a bank and 1.5% at the top. The bank meets its share
 (0.37% at most, bank sign-off), and so does the top on every rail (VDD
-1.29% at ``u_bank5``'s supply pins, top sign-off). The chip's
-own drop above the bumps is not part of these figures and is not
-measured.
+1.29% at ``u_bank5``'s supply pins and VSS 1.26% at a register of the
+response buffers, top sign-off). The chip's drop above the bumps is not part
+of these figures and is not measured.
 
-On the bench's workload one copy draws 302.0 mW, 294 mW of it in the banks
-(8 x 36.25 mW) and the PLL (4 mW, release sign-off), so 32 copies draw about
-9.7 W. The PLL takes
-4 mW of this on ``VDD_PLL``, the analog team's figure.
+On the bench's workload one copy draws 301.7 mW (top sign-off), 293.9 mW of
+it in the banks (8 x 36.24 mW, bank sign-off) and the PLL, so 32 copies draw
+about 9.7 W. The PLL takes 4 mW of this on ``VDD_PLL``, the analog team's
+figure.
 
 PLL reference, straps and bypass
 --------------------------------
@@ -159,6 +156,18 @@ assume that the mesh stop and the data arrays are clocked by ``clk_core`` in
 phase with the block's port registers, so the chip's clock plan must
 provide that clock to them.
 
+``ref_clk`` has no phase relation to ``clk_core``, but one path joins them.
+The PLL's timing views give ``lock`` an arc from a rising edge of
+``ref_clk``, and the lock asserts the core reset of the top and of every
+bank. The functional constraints bound that path like ``rst_n``, with a
+maximum delay of 1,176 ps from the PLL's ``ref_clk`` pin into the reset
+synchronizers and no hold check. In the hand-off flat timing that path
+held +233.4 ps at SS, into the reset synchronizer of ``u_bank6``. The chip
+must not declare ``ref_clk`` and ``clk_core`` asynchronous (as clock groups
+or by false paths between them) in any way that removes this bound. In the
+shift mode ``test_mode`` masks the lock, and no path joins ``ref_clk`` and
+``scan_clk``.
+
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 The budget outside is counted from the mean clock arrival at the block's
 registers. The hand-off SDCs give that arrival as the clock arrival at one
@@ -182,15 +191,22 @@ Ports                           Mode         Outside      Inside
 scan and every other port       shift        4,000 ps     on ``scan_clk`` (10 ns)
 =============================== ============ ============ ==================================
 
-In the release sign-off of the top the worst setup slack was +56.9 ps at SS
-in the functional mode and +281.1 ps in shift, and hold +6.9 ps at FF in
-both. The registers on port paths stood within 35.4 ps of the mean clock
-arrival at every corner (at most 58.8 ps allowed), the most at FF. The
-project's own flat check, which counts the banks' registers into the mean
-clock arrival, passes in both modes at SS and FF with every register
-timed (+59.8 ps of setup at SS, +6.2 ps of hold at FF, record "Release
-1.2"). The slack of each port path
-alone is not recorded.
+In the top sign-off the worst setup slack at SS was +44.1 ps in the
+functional mode and +394.0 ps in shift, and the worst hold slack at FF
++8.2 ps in the functional mode and +7.4 ps in shift. The registers on port
+paths stood within 17.4 ps of the mean clock arrival at every corner (at
+most 58.8 ps allowed), the most at FF. The project's own flat check, which
+counts the banks' registers into the mean clock arrival, passed in both
+modes at SS and FF with all 41,152 registers timed (functional mode
++64.2 ps of setup at SS and +10.1 ps of hold at FF, own checks of release
+1.4).
+
+The slack of each port alone is not recorded. Of the port paths in the top
+sign-off, the worst output had +184.5 ps of setup at SS (``lane4_valid``)
+and +47.8 ps of hold at FF (``eg_data[0]``), and the worst input hold was
++7.4 ps at FF in shift (``lane4_credit``). In the hand-off flat timing the
+worst setup path of the functional mode at SS starts at a link input
+(``in1_flit[40]``, +63.4 ps).
 
 The ``ptm_bank`` views carry the bank's own budgets, its share of each
 boundary cycle with the top. From the bank's port, 600 ps are outside on the
@@ -244,8 +260,8 @@ PLL loses lock. While the core is in reset, ``in0_ready``, ``in1_ready``,
 ``eg_valid`` and every ``laneN_valid`` are low and ``lane_reset`` is high.
 Accepted packets without a response and lookups without a lane word are
 dropped, and their partners must not wait for them. The four-state reset
-simulation of the top sign-off layout found all 12 of these control outputs
-known in reset.
+simulation of release 1.4's routed top (own checks) found all 12 of these
+control outputs known in every cycle after the release.
 
 Power-up runs in this order.
 
@@ -261,8 +277,9 @@ Power-up runs in this order.
    accepted.
 
 These times follow from the design as the specification's Reset section
-derives them. The bench's reset run checks that the links open, but no run
-records the opening time.
+derives them. In the reset simulation of release 1.4's routed top,
+``rst_n`` rose 16 core cycles after lock and ``in0_ready`` was high 260
+core cycles (306 ns) later.
 
 ``lane_reset`` rises asynchronously whenever the core enters reset, so the
 data arrays must treat its rising edge as asynchronous. It falls on a
@@ -281,29 +298,29 @@ while shifting. With ``scan_en`` high each scan flop shifts one place at
 each ``scan_clk`` edge. The chains invert, so a bit comes out inverted after
 an odd number of flops. The reset synchronizers are on no chain.
 
-There are 40 chains per copy, 1,280 for the chip.
+There are 40 chains per copy, 1,280 for the chip, with 41,134 scan flops
+in a copy. The lengths below are those that the scan check of release 1.4
+(own checks) read from the routed netlists.
 
 =========================== =========================== ===========================================
 Chains                      Ports                       Length
 =========================== =========================== ===========================================
-top, 8 chains               ``scan_in[7:0]``,           5,872 scan flops in all (top sign-off
-                            ``scan_out[7:0]``           floorplan check), 734 a chain on average
-bank N, 4 chains each       ``scan_in[11+4N:8+4N]``,    not recorded
-                            the same ``scan_out`` bits
+top, 8 chains               ``scan_in[7:0]``,           816 or 817 flops on chains 0 to 5, 491 on
+                            ``scan_out[7:0]``           chain 6 and 487 on chain 7, 5,878 in all
+bank N, 4 chains each       ``scan_in[11+4N:8+4N]``,    1,101 flops on the first, 1,102 on the
+                            the same ``scan_out`` bits  others, 4,407 a bank
 =========================== =========================== ===========================================
 
-The length of each chain is not recorded in any run record. The scan check
-(``make check-scan-sim``) prints it from the routed netlist, which defines
-it. The plan put the longest chain at about 1,000 flops and a load at about
-10 us at 100 MHz, which no run has measured. All 40 chains shifted correctly
-in the scan check of the top sign-off layout. Fault coverage is not
-measured.
+The longest chain has 1,102 flops, so a load takes 1,102 ``scan_clk``
+cycles (11.0 us at 100 MHz). All 40 chains shifted correctly in the same
+scan check. Fault coverage is not measured.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff/``.
+``make handoff`` builds the views of release 1.4 from a clean checkout into
+``build/handoff/``. Earlier releases are handed off from their own commits
+(release 1.1 at ``3be690a``, 1.2 at ``29789e2`` and 1.3 at ``753277f``).
 
 =================== ================================================================
 View                Contents
@@ -338,8 +355,8 @@ figures are estimates of the analog team's. These figures rest on them.
   as those views.
 * The SRAMs' power is a fixed estimate, 3 mW for each tag SRAM and 1.5 mW
   for each age SRAM (15 mW a bank, 120 mW for the block), and the PLL's
-  4 mW is the analog team's. The power figures (302.0 mW a copy, bank
-  36.25 mW) and every static drop above are estimates that rest on them.
+  4 mW is the analog team's. The power figures (301.7 mW a copy, bank
+  36.24 mW) and every static drop above are estimates that rest on them.
 * LVS treats the SRAMs and the PLL as black boxes, and the GDS has no layout
   for them, so the chip must merge their layouts from their providers before
   its own DRC and LVS.
@@ -348,7 +365,6 @@ figures are estimates of the analog team's. These figures rest on them.
 Status
 ------
 
-Both levels are signed off in release 1.1 (commit ``3be690a``) and in
-release 1.2, which adds ECO 1, and every hand-off view of release 1.2 is
-read back. The README keeps the current state and every
-open item with its figure.
+Both levels of release 1.4 are signed off, and every hand-off view of
+release 1.4 is read back (record "Release 1.4"). The README keeps the
+current state and every open item with its figure.

@@ -45,7 +45,7 @@ $(HANDOFF_TOP)/coney_ptm_%.spef: $(TOP_LAYOUT)/final.odb
 $(HANDOFF_TOP)/coney_ptm.budgets.txt: flow/handoff_budgets.py $(foreach mode,$(HANDOFF_MODES),constraints/coney_ptm.$(mode).sdc)
 	mkdir -p $(@D)
 	python3 flow/handoff_budgets.py --design coney_ptm $(foreach mode,$(HANDOFF_MODES),--sdc $(mode) constraints/coney_ptm.$(mode).sdc) \
-		--section 'Coney-PTM integration notes, section "Ports and clocks"' --out $@
+		--section 'Coney-PTM integration notes, section "Clocks and port budgets"' --out $@
 
 $(HANDOFF_TOP)/coney_ptm.lef: $(TOP_LAYOUT)/final.odb flow/handoff_lef.tcl $(TOP_FLOW)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
