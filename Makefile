@@ -1,11 +1,12 @@
 # Coney-PTM: every result is rebuilt from the committed files.
 #
-#   make            both levels through placement, and the top's trial clock tree
+#   make            both levels to GDS with the bank's views, and the top's
+#                   final floorplan check
 #   make check      the test command that CI runs
 #   make bench      the testbench's runs in the simulator
 #   make model      the protocol models (outside CI)
 #   make signoff    release 1.4 through the sign-off command: the bank and
-#                   the top; then the own checks
+#                   the top; then the own checks and the reference check
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk

@@ -196,6 +196,14 @@ mode, and +11.4 ps at FF at the banks' scan inputs. The SLVT share is 1.47%
 over both levels (top 2.05%, bank 1.35%). The bench's runs took 53 s at
 the bank and 57 s at the top in the sign-off command.
 
+``make top-check-final`` on the same layout also passed::
+
+    pass PLL keep-out: no cell within 10 um of u_pll
+    pass clock buffer: one buffer on u_pll/clk_out, 12.029 um away (10 to 15 um)
+    pass routing layers: settings signal_layers M1-M7, clock_layers M6-M7, routed up to M7, limit M1-M7
+    pass scan chains: 8 chains, 5878 of 5878 scan flops, lengths 487 to 817
+    check_floorplan: PASS
+
 In the same clone ``make handoff THREADS=4`` then wrote release 1.4's
 hand-off views, read each back, and ended with exit status 0 after 33
 minutes. The GDS files keep every shape inside their die::
