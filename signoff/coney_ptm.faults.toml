@@ -1,7 +1,8 @@
-# Faults planted in a copy of the RTL, each undoing the refusal of a packet
-# whose tag retired after its acceptance at one place where it can wait.
-# Every edit is checked with grep, so a command that no longer matches the
-# RTL fails its build instead of planting nothing.
+# Faults planted in a copy of the RTL. The first three each undo the refusal
+# of a packet whose tag retired after its acceptance, at one place where it
+# can wait; the last drops link 1's match against a map write at the edge
+# where it writes. Every edit is checked with grep, so a command that no
+# longer matches the RTL fails its build instead of planting nothing.
 
 # Mapped stage: MASK_WRITE and RETIRE see only the live retiring bit
 [[fault]]
@@ -19,4 +20,11 @@ fails = "bench"
 [[fault]]
 name = "refusal_lost_from_skid"
 build = '''sed -i "s/? skid_full \&\& skid_seen\[link\]/? 1'b0/" rtl/ptm_head_map.sv && grep -q "stage_enable\[link\] ? 1'b0" rtl/ptm_head_map.sv'''
+fails = "bench"
+
+# VMID map: a lookup on link 1 that enters the ingress register at the edge
+# of a map write keeps its match against the entry's old contents
+[[fault]]
+name = "map_write_match_lost_on_link1"
+build = '''sed -i "s/^          stage_match\[1\]\[index\] = stage_writer_q\[1\]\[writer\];/          ;/" rtl/ptm_head_map.sv && ! grep -q "stage_match\[1\]\[index\] = stage_writer_q" rtl/ptm_head_map.sv'''
 fails = "bench"
