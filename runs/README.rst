@@ -62,4 +62,6 @@ top 1.4, final pass sizing   coney_ptm    finish     n/a     n/a      -4.2 sh  n
 bank 1.4, --record 6d23556   ptm_bank     PASS       +81.9   0        +10.8    0         0     55.1%    release-1.4
 top 1.4, --record 6d23556    coney_ptm    PASS       +44.1   0        +7.4     0         0     83.8%    release-1.4
 release make signoff 6d23556 both         sign-off   +44.1   0        +7.4     0         0     n/a      release-1.4
+bench map write, 44890ec      coney_ptm    bench      n/a     n/a      n/a      n/a       n/a   n/a      bench-map-write, fails as meant
+release make signoff 44890ec both         sign-off   +44.1   0        +7.4     0         0     n/a      bench-map-write
 ============================ ============ ========== ======= ======== ======== ========= ===== ======== ===============================
