@@ -23,9 +23,9 @@ Why no case showed it
 The config run's case "a map write and a lookup on the other link at one
 edge" puts its third lookup behind the pair with ``send_any``, which picks
 link 0 when both queues are equal, as they are there. So link 0's line had
-a case and link 1's had none. No other run puts a lookup of the written
-VMID on link 1 in the next cycle, and the random runs draw VMIDs of mapped
-tags only after their map writes have settled.
+a case and link 1's had none. Since the fault passed all twelve runs, no
+other case puts such a lookup where its tag shows; the random runs were
+not traced further.
 
 The new case
 ------------
@@ -45,8 +45,8 @@ checks the ptag of its lane word.
 Runs
 ----
 
-In a clone of commit ``44890ec`` (the patch and the fault below), with the
-line deleted in the RTL, ``make bench-config SIM_THREADS=4``::
+In a clone holding the files of commit ``44890ec`` (the patch and the
+fault below), with the line deleted in the RTL, ``make bench-config SIM_THREADS=4``::
 
     1008: map writes with a lookup on link 1 in the next cycle
     BENCH FAIL lane 0 cycle 1020: lookup accepted at cycle 1011 (READ set 70 address tag 0x287462 ptag 17 mask 0xffff limit 4096)
@@ -54,9 +54,9 @@ line deleted in the RTL, ``make bench-config SIM_THREADS=4``::
       seen     kind 0 alloc 1 hit 0 dirty 0 way 0 set 70 ptag 0 vtag 0x000000 src 0x00e
 
 The run stops at its first failure. With the case's loop cut to one case
-at a time (in a copy of the patched bench; the edit also cut two other
-loops of run config with the same bounds to one pass, both of which come
-after this case), each of the eight failed at its own lookup's lane word,
+at a time (in a copy of the patched bench; the edit also cut a later
+loop of run config and one of run parity, with the same bounds, to one
+pass), each of the eight failed at its own lookup's lane word,
 whose expected ptag was 17 to 20 for the four writes that set an entry and
 0 for the four that clear one. With the RTL as it
 is, ``make bench`` passes all twelve runs.
